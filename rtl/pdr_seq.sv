@@ -16,7 +16,6 @@ module pdr_seq #(
   output logic [12:0]  rec_row,
   output logic [15:0]  rec_mask,
   output logic [63:0]  rec_map,
-  output logic [1:0]   rec_kind,
 
   output logic         save_active,
   output logic         save_start,
@@ -137,12 +136,12 @@ module pdr_seq #(
 
   // Hold gather header
 
-  logic [1:0]   pending_kind;
+  logic         pending_copy;
   logic [58:21] pending_fields;
 
   always_ff @(posedge clk) begin
     if (gather_head) begin
-      pending_kind   <= tap_data_q[61:60];
+      pending_copy   <= kind == KIND_COPY;
       pending_fields <= tap_data_q[58:21];
     end
   end
@@ -233,7 +232,6 @@ module pdr_seq #(
 
   logic [58:21] header;
   logic [7:0]   header_tag;
-  logic [1:0]   header_kind;
   logic         header_copy;
   logic [12:0]  header_base;
   logic [12:0]  header_offset;
@@ -241,9 +239,8 @@ module pdr_seq #(
   logic         record_keep;
 
   assign header        = gather_tail ? pending_fields : tap_data_q[58:21];
-  assign header_kind   = gather_tail ? pending_kind : tap_data_q[61:60];
   assign header_tag    = header[58:51];
-  assign header_copy   = header_kind == KIND_COPY[1:0];
+  assign header_copy   = gather_tail ? pending_copy : (kind == KIND_COPY);
   assign header_base   = header_copy ? smem_base : wave_base[header[50:45]];
   assign header_offset = header_copy ? header[49:37] : {5'd0, header[44:37]};
   assign record_done   = record_single | gather_tail;
@@ -251,7 +248,6 @@ module pdr_seq #(
 
   logic         stage_record;
   logic [7:0]   stage_tag;
-  logic [1:0]   stage_kind;
   logic [12:0]  stage_base;
   logic [12:0]  stage_offset;
   logic [15:0]  stage_mask;
@@ -281,7 +277,6 @@ module pdr_seq #(
 
   always_ff @(posedge clk) begin
     stage_tag    <= header_tag;
-    stage_kind   <= header_kind;
     stage_base   <= header_base;
     stage_offset <= header_offset;
     stage_mask   <= header[36:21];
@@ -317,7 +312,6 @@ module pdr_seq #(
 
   always_ff @(posedge clk) begin
     rec_tag  <= stage_tag;
-    rec_kind <= stage_kind;
     rec_row  <= stage_base + stage_offset;
     rec_mask <= stage_mask;
     rec_map  <= stage_gather ? stage_map : lane_map;
