@@ -70,27 +70,30 @@ module pdr_replay (
 
   // Count drain beats
 
-  logic [8:0] drain_taken;
-  logic [9:0] drain_claimed;
+  logic [8:0] drain_left;
+  logic [1:0] drain_claimed;
+  logic       drain_room;
 
   always_ff @(posedge clk) begin
-    if (!logic_reset_n | !drain_open) begin
-      drain_taken <= '0;
+    if (!drain_open) begin
+      drain_left <= drain_count;
     end else if (drain_valid_q) begin
-      drain_taken <= drain_taken + 9'd1;
+      drain_left <= drain_left - 9'd1;
     end
   end
 
-  // Ready is offered only when every beat that could already be on its way
-  // still fits in the announced count.
-  assign drain_claimed  = 10'(drain_taken) + 10'(drain_valid_q) + 10'(drain_ready_q);
-  assign drain_finished = drain_open & (drain_taken == drain_count);
+  // Ready is offered only while the beats that may already be on their way
+  // (the one registered and the one ready now offers) leave room in the
+  // announced count.
+  assign drain_claimed  = {1'b0, drain_valid_q} + {1'b0, drain_ready_q};
+  assign drain_room     = (drain_left[8:2] != 7'd0) | (drain_left[1:0] > drain_claimed);
+  assign drain_finished = drain_open & (drain_left == 9'd0);
 
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
       drain_ready_q <= 1'b0;
     end else begin
-      drain_ready_q <= drain_open & (drain_claimed < 10'(drain_count));
+      drain_ready_q <= drain_open & drain_room;
     end
   end
 
@@ -103,22 +106,19 @@ module pdr_replay (
   logic       skid_valid;
   logic       out_valid;
   logic       accepted_q;
-  logic [7:0] write_pointer;
-  logic [7:0] issue_pointer;
-  logic [8:0] issue_left;
+  logic [8:0] write_pointer;
+  logic [8:0] issue_pointer;
   logic [8:0] log_count;
-  logic [8:0] log_count_next;
   logic       last_accepted;
 
-  assign read_issue     = replay_active & (issue_left != 9'd0) & ~skid_valid & ~read_dropped & ~drain_valid_q;
-  assign log_count_next = log_count + 9'(drain_valid_q) - 9'(accepted_q);
-  assign last_accepted  = replay_active & accepted_q & (log_count == 9'd1);
+  assign read_issue    = replay_active & (issue_pointer != write_pointer) & ~skid_valid & ~read_dropped;
+  assign last_accepted = replay_active & accepted_q & (log_count == 9'd1);
 
   always_ff @(posedge clk) begin
     if (!logic_reset_n) begin
       write_pointer <= '0;
     end else if (drain_valid_q) begin
-      write_pointer <= write_pointer + 8'd1;
+      write_pointer <= write_pointer + 9'd1;
     end
   end
 
@@ -127,28 +127,29 @@ module pdr_replay (
     if (!logic_reset_n) begin
       issue_pointer <= '0;
     end else if (read_dropped) begin
-      issue_pointer <= issue_pointer - 8'd1;
+      issue_pointer <= issue_pointer - 9'd1;
     end else if (read_issue) begin
-      issue_pointer <= issue_pointer + 8'd1;
+      issue_pointer <= issue_pointer + 9'd1;
+    end
+  end
+
+  // Count entries until reissue accepts them
+  always_ff @(posedge clk) begin
+    if (!logic_reset_n) begin
+      log_count <= '0;
+    end else if (drain_valid_q) begin
+      log_count <= log_count + 9'd1;
+    end else if (accepted_q) begin
+      log_count <= log_count - 9'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!logic_reset_n) begin
-      issue_left <= '0;
-    end else begin
-      issue_left <= issue_left + 9'(drain_valid_q) + 9'(read_dropped) - 9'(read_issue);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!logic_reset_n) begin
-      log_count   <= '0;
       log_empty   <= 1'b1;
       replay_done <= 1'b0;
     end else begin
-      log_count   <= log_count_next;
-      log_empty   <= log_count_next == 9'd0;
+      log_empty   <= (log_count == 9'd0) ? ~drain_valid_q : ((log_count == 9'd1) & accepted_q);
       replay_done <= last_accepted;
     end
   end
@@ -168,7 +169,7 @@ module pdr_replay (
   logic [7:0]   log_address;
   logic [639:0] read_data;
 
-  assign log_address = drain_valid_q ? write_pointer : issue_pointer;
+  assign log_address = drain_valid_q ? write_pointer[7:0] : issue_pointer[7:0];
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_log
     pdr_log_ram u_log (
@@ -264,7 +265,9 @@ module pdr_replay (
   // Assertions
 
   a_log_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) log_count <= LOG_ENTRIES);
-  a_issue_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) issue_left <= log_count);
+  a_issue_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) (write_pointer - issue_pointer) <= log_count);
+  a_count_match: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) log_empty == (log_count == 9'd0));
+  a_one_change: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !(drain_valid_q & accepted_q));
   a_one_direction: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !(drain_valid_q & replay_active));
   a_write_room: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !drain_valid_q || (log_count < LOG_ENTRIES));
   a_accept_entry: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !accepted_q || (log_count != 9'd0));

@@ -35,9 +35,12 @@ module pdr_save_port (
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [1:0] capture_entry;
-  logic [13:0] rows_taken;
+  logic [2:0] stored_next;
+  logic       stored_any;
+  logic [12:0] rows_left;
   logic [2:0] held_claimed;
-  logic [14:0] rows_claimed;
+  logic [1:0] rows_claimed;
+  logic       rows_room;
   logic       pop;
 
   assign save_ready = ready_q;
@@ -58,25 +61,28 @@ module pdr_save_port (
   // Ready assumes that a beat arrives whenever ready was offered and that
   // nothing leaves, because a beat is only known one cycle after the pin.
   assign held_claimed = stored + 3'(valid_q) + 3'(ready_q);
-  assign rows_claimed = 15'(rows_taken) + 15'(valid_q) + 15'(ready_q);
+  assign rows_claimed = {1'b0, valid_q} + {1'b0, ready_q};
+  assign rows_room    = (rows_left[12:2] != 11'd0) | (rows_left[1:0] > rows_claimed);
 
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= save_active & (held_claimed < 3'(ENTRIES)) & (rows_claimed < 15'(image_rows));
+      ready_q <= save_active & (held_claimed < 3'(ENTRIES)) & rows_room;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!logic_reset_n | save_start) begin
-      rows_taken <= '0;
+    if (!logic_reset_n) begin
+      rows_left <= '0;
+    end else if (save_start) begin
+      rows_left <= image_rows;
     end else if (valid_q) begin
-      rows_taken <= rows_taken + 14'd1;
+      rows_left <= rows_left - 13'd1;
     end
   end
 
-  assign save_rows_taken = rows_taken == 14'(image_rows);
+  assign save_rows_taken = rows_left == 13'd0;
 
   // Buffer entries
 
@@ -109,19 +115,32 @@ module pdr_save_port (
 
   // Head of buffer
 
-  assign save_buf_valid = (stored != 3'd0) | valid_q;
+  // Keep a flag of stored beats so that the arbiters see valid two gates
+  // after the flops.
+  assign save_buf_valid = stored_any | valid_q;
   assign save_buf_data  = entry[read_pointer];
   assign pop            = save_grant;
+
+  always_comb begin
+    stored_next = stored;
+    if (valid_q & ~pop) begin
+      stored_next = stored + 3'd1;
+    end else if (~valid_q & pop) begin
+      stored_next = stored - 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!logic_reset_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
+      stored_any    <= 1'b0;
     end else begin
       write_pointer <= capture_entry;
       read_pointer  <= read_pointer + 2'(pop);
-      stored        <= stored + 3'(valid_q) - 3'(pop);
+      stored        <= stored_next;
+      stored_any    <= stored_next != 3'd0;
     end
   end
 
@@ -153,7 +172,8 @@ module pdr_save_port (
   a_pop_head: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !pop || save_buf_valid);
   a_buffer_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) (stored + 3'(valid_q)) <= 3'(ENTRIES));
   a_credit_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) credits_owed <= CREDITS);
-  a_row_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !valid_q || (rows_taken < 14'(image_rows)));
+  a_row_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !valid_q || (rows_left != 13'd0));
+  a_stored_flag: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) stored_any == (stored != 3'd0));
   a_buffer_in_save: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !save_buf_valid || save_active);
 
 endmodule
