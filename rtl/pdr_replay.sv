@@ -25,7 +25,7 @@ module pdr_replay (
   localparam int SLICES = 5;
   localparam logic [8:0] LOG_ENTRIES = 9'd256;
 
-  // Drain port registers
+  // Register drain pins
 
   logic         drain_ready_q;
   logic         drain_offered;
@@ -97,7 +97,7 @@ module pdr_replay (
     end
   end
 
-  // Log pointers
+  // Move log pointers
 
   logic       replay_active;
   logic       read_issue;
@@ -164,7 +164,7 @@ module pdr_replay (
     end
   end
 
-  // Log macros
+  // Access log macros
 
   logic [7:0]   log_address;
   logic [639:0] read_data;
@@ -190,7 +190,7 @@ module pdr_replay (
     end
   end
 
-  // Reissue handshake
+  // Drive reissue registers
 
   logic         accept;
   logic         out_free;
@@ -262,7 +262,7 @@ module pdr_replay (
     assign out_data[128*slice +: 128] = out_q;
   end
 
-  // Assertions
+  // Check invariants
 
   a_log_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) log_count <= LOG_ENTRIES);
   a_issue_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) (write_pointer - issue_pointer) <= log_count);

@@ -25,7 +25,7 @@ module pdr_save_port (
   localparam int SLICES  = 4;
   localparam logic [2:0] CREDITS = 3'd4;
 
-  // Port handshake
+  // Register save handshake
 
   logic       ready_q;
   logic       offered_q;
@@ -84,7 +84,7 @@ module pdr_save_port (
 
   assign save_rows_taken = rows_left == 13'd0;
 
-  // Buffer entries
+  // Capture buffer entries
 
   // The pins are captured into the next free entry whenever ready is
   // offered. valid_q then says whether the entry took a beat, so the write
@@ -113,7 +113,7 @@ module pdr_save_port (
     end
   end
 
-  // Head of buffer
+  // Present buffer head
 
   // Keep a flag of stored beats so that the arbiters see valid two gates
   // after the flops.
@@ -167,7 +167,7 @@ module pdr_save_port (
 
   assign save_credit = credit_q;
 
-  // Assertions
+  // Check invariants
 
   a_pop_head: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !pop || save_buf_valid);
   a_buffer_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) (stored + 3'(valid_q)) <= 3'(ENTRIES));

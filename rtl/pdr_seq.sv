@@ -71,7 +71,7 @@ module pdr_seq #(
   localparam logic [7:0]  HOLD_BACK_MAX    = 8'd248;
   localparam logic [8:0]  DRAIN_MAX        = 9'd256;
 
-  // Tap port registers
+  // Register tap pins
 
   logic        tap_valid_q;
   logic        tap_first_q;
@@ -95,7 +95,7 @@ module pdr_seq #(
     end
   end
 
-  // Beat framing
+  // Frame tap beats
 
   logic [3:0] kind;
   logic       first_beat;
@@ -146,7 +146,7 @@ module pdr_seq #(
     end
   end
 
-  // Configuration registers
+  // Write configuration registers
 
   logic [7:0]  config_register;
   logic [31:0] config_data;
@@ -201,7 +201,7 @@ module pdr_seq #(
     end
   end
 
-  // Wave base table
+  // Write wave base table
 
   logic [12:0] wave_base [64];
   logic [63:0] wave_write;
@@ -300,7 +300,7 @@ module pdr_seq #(
     end
   end
 
-  // Record outputs
+  // Register record outputs
 
   always_ff @(posedge clk) begin
     if (!logic_reset_n) begin
@@ -317,7 +317,7 @@ module pdr_seq #(
     rec_map  <= stage_gather ? stage_map : lane_map;
   end
 
-  // State machine
+  // Step state machine
 
   state_t state;
   state_t state_next;
@@ -376,7 +376,7 @@ module pdr_seq #(
     end
   end
 
-  // Save controls
+  // Drive save controls
 
   always_ff @(posedge clk) begin
     if (!logic_reset_n) begin
@@ -416,7 +416,7 @@ module pdr_seq #(
     end
   end
 
-  // Status outputs
+  // Register status outputs
 
   logic [7:1] error_events;
   logic [2:0] error_lowest;
@@ -448,7 +448,7 @@ module pdr_seq #(
     end
   end
 
-  // Assertions
+  // Check invariants
 
   a_state_flag: assert property (@(posedge clk) disable iff (logic_reset_n !== 1'b1) save_active == (state == SAVE));
   a_drain_in_save: assert property (@(posedge clk) disable iff (logic_reset_n !== 1'b1) !drain_open || (state == SAVE));
