@@ -1,0 +1,66 @@
+# Layout settings
+
+# Design and run
+set design_name pdr
+set layout_dir  [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set netlist     [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/pdr.synth.v"}]
+set sdc_file    [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs    [lmap vt {R L SL} {file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef}]
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeregfile_128x64}
+set slow_libs    [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_2*.lib*]]
+set site_name    asap7sc7p5t
+set tap_master   TAPCELL_ASAP7_75t_R
+
+# Repair may not pick these, and SLVT stays what synthesis chose.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* *_ASAP7_75t_SL}
+
+# Floorplan
+set core_utilization 0.48
+set core_aspect      2.5
+set core_margin      2.16
+set row_height       0.27
+set placement_grid   0.432
+set macro_y_grid     2.16
+
+# Macros
+set macro_halo       2.0
+set staging_channel  16.416
+set middle_channel   14.04
+set east_end_minimum 36.0
+set pin_band         14.04
+set middle_density   0.30
+
+# Pins
+set north_layers     {M5 M7}
+set south_layer      M5
+set south_pin_pitch  0.432
+set pin_depth        0.432
+set strap_clearance  0.1
+
+# Power grid
+set rail_width       0.018
+set m5_strap         {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+set m6_strap         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap         {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
+set m8_strap         {width 1.6   spacing 10.9  pitch 25.0 offset 5.0}
+set m9_strap         {width 1.6   spacing 10.9  pitch 25.0 offset 5.0}
+set m6_m7_cut_pitch  {0.34 0.08}
+set m8_m9_cut_pitch  0.114
+set tap_distance     25
+
+# Placement
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_density    0.60
+set placed_utilization_limit 0.56
+
+# Scan
+set scan_chains      16
+set scan_flops       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude     {*u_reset_sync*}
+set scan_out_buffer  BUFx2_ASAP7_75t_R
