@@ -1,0 +1,135 @@
+# Macro placement
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage 2_scan_swap
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "  %-44s %-3s %9.3f %9.3f" [$inst getName] $orientation [um [$box xMin]] [um [$box yMin]]]
+}
+
+# Sort the staging macros by half and bank set
+foreach inst [macros_of fakeram7_64x256] {
+  set name [$inst getName]
+  if {![regexp -nocase {(low|high)} $name -> half]} {
+    error "staging macro $name names no half"
+  }
+  set staging([string tolower $half],[lindex [regexp -all -inline {\d+} $name] end]) $inst
+}
+set staging_order {low,0 low,1 low,2 low,3 high,3 high,2 high,1 high,0}
+foreach key $staging_order {
+  if {![info exists staging($key)]} {
+    error "no staging macro for $key"
+  }
+}
+
+# Place the staging row on the south edge. Each pair faces its pins into a
+# shared channel, and the high half mirrors the low half about the middle
+# channel so that each bank arbiter reaches its two macros equally far.
+puts "staging row"
+set x $core_x0
+set index 0
+foreach {west east} $staging_order {
+  set inst $staging($west)
+  place $inst $x $core_y0 MY
+  set x [snap_up [expr {$x + [um [[$inst getMaster] getWidth]] + $staging_channel}] $placement_grid]
+  set inst $staging($east)
+  place $inst $x $core_y0 R0
+  set x [snap_up [expr {$x + [um [[$inst getMaster] getWidth]]}] $placement_grid]
+  incr index
+  if {$index == 2} {
+    set middle_x0 $x
+    set x [snap_up [expr {$x + $middle_channel}] $placement_grid]
+    set middle_x1 $x
+  }
+}
+set staging_top [expr {$core_y0 + [um [[$inst getMaster] getHeight]]}]
+set east_end [expr {$core_x1 - $x}]
+puts [format "east end %.3f um wide" $east_end]
+if {$east_end < $east_end_minimum} {
+  error "east end narrower than $east_end_minimum um"
+}
+
+# Keep the middle channel sparse for the bank arbiters and later changes. The
+# blockage stops short of the row ends, where the end caps stand.
+set blockage [odb::dbBlockage_create $block [dbu [expr {$middle_x0 + $macro_halo + 1}]] [dbu $core_y0] \
+  [dbu [expr {$middle_x1 - $macro_halo - 1}]] [dbu $staging_top]]
+$blockage setMaxDensity [expr {100.0 * $middle_density}]
+
+# Count the north pins to find where each lane group will stand
+set north_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![regexp {^(rst_n|scan_en|test_mode|scan_in|scan_out)} [$bterm getName]]} {
+    incr north_pins
+  }
+}
+set lane_pins 176
+set core_width [expr {$core_x1 - $core_x0}]
+
+# Place each log macro under the lane groups whose drain bits it holds
+puts "replay log"
+set log_macros [macros_of fakeram_256x128]
+foreach inst $log_macros {
+  set slice [lindex [regexp -all -inline {\d+} [$inst getName]] end]
+  set master [$inst getMaster]
+  set group [expr {(128.0 * $slice + 64.0) / 40.0}]
+  set pin [expr {$lane_pins * $group + ($group >= 8 ? 1 : 0)}]
+  set center [expr {$core_x0 + $core_width * $pin / $north_pins}]
+  set x [snap_down [expr {$center - [um [$master getWidth]] / 2}] $placement_grid]
+  set y [snap_down [expr {$core_y1 - $pin_band - [um [$master getHeight]]}] $macro_y_grid]
+  place $inst $x $y R0
+}
+
+# Stack the tag macros on the east edge, pins facing the tag state
+puts "tag RAMs"
+set tag_order {}
+foreach inst [macros_of fakeregfile_128x64] {
+  lappend tag_order [list [join [lrange [regexp -all -inline {\d+} [$inst getName]] end-1 end] ,] $inst]
+}
+set y $core_y0
+foreach entry [lsort -index 0 $tag_order] {
+  set inst [lindex $entry 1]
+  set master [$inst getMaster]
+  set x [snap_down [expr {$core_x1 - [um [$master getWidth]]}] $placement_grid]
+  place $inst $x $y R0
+  set y [expr {$y + [um [$master getHeight]]}]
+}
+
+# Check the count and overlaps
+set macros [concat [macros_of fakeram7_64x256] $log_macros [macros_of fakeregfile_128x64]]
+if {[llength $macros] != 17} {
+  error "expected 17 macros, found [llength $macros]"
+}
+foreach a $macros {
+  foreach b $macros {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    if {$a ne $b && [$box_a xMax] > [$box_b xMin] && [$box_b xMax] > [$box_a xMin]
+        && [$box_a yMax] > [$box_b yMin] && [$box_b yMax] > [$box_a yMin]} {
+      error "macros [$a getName] and [$b getName] overlap"
+    }
+  }
+}
+
+save_stage 3_macros
