@@ -1,0 +1,56 @@
+# Placed design report
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage 8_repair
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Report setup at the slow corner, then the worst paths
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Count cells, flavors and the area they take
+set cells 0
+set flops 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[$inst findITerm SI] ne "NULL"} {
+    incr flops
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# Write the figures for the run table
+set figures [open $layout_dir/placed_figures.txt w]
+foreach {name value} [list \
+    wns_ps [format %.1f [sta::worst_slack -max]] \
+    tns_ps [format %.1f [sta::total_negative_slack -max]] \
+    cells $cells scan_flops $flops \
+    slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
+    cell_area_um2 [format %.1f $cell_area] \
+    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]] {
+  puts $figures "$name $value"
+  puts "figure $name $value"
+}
+close $figures
