@@ -55,6 +55,6 @@ floorplan-check: $(PLACE_STAMP)
 layout-picture: $(PLACE_STAMP)
 	mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/placed_full.png $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
-	$(MAGICK) $(LAYOUT_DIR)/placed_full.png -resize 1000x -strip $(PICTURE)
+	$(MAGICK) $(LAYOUT_DIR)/placed_full.png -resize 800x -colors 32 -strip $(PICTURE)
 
 CLEAN_DIRS += $(LAYOUT_DIR)

@@ -25,7 +25,15 @@ proc read_libraries {} {
 
 proc set_timing_setup {} {
   global sdc_file platform_dir signal_layers clock_layers dont_use_cells
-  read_sdc $sdc_file
+
+  # Stop on any constraint that matches nothing
+  with_output_to_variable messages {
+    read_sdc $sdc_file
+  }
+  puts -nonewline $messages
+  if {[regexp {WARNING STA|ERROR} $messages]} {
+    error "the constraints do not apply cleanly"
+  }
   source $platform_dir/setRC.tcl
 
   # The kit gives M8 and M9 no resistance, which stops grid analysis.

@@ -69,10 +69,19 @@ if {$east_end < $east_end_minimum} {
 }
 
 # Keep the middle channel sparse for the bank arbiters and later changes. The
-# blockage stops short of the row ends, where the end caps stand.
-set blockage [odb::dbBlockage_create $block [dbu [expr {$middle_x0 + $macro_halo + 1}]] [dbu $core_y0] \
-  [dbu [expr {$middle_x1 - $macro_halo - 1}]] [dbu $staging_top]]
-$blockage setMaxDensity [expr {100.0 * $middle_density}]
+# placers take a partial blockage as a full one, so the channel is blocked in
+# seven rows of every ten instead. The blockages stop short of the row ends,
+# where the end caps stand.
+set channel_x0 [expr {$middle_x0 + $macro_halo + 1}]
+set channel_x1 [expr {$middle_x1 - $macro_halo - 1}]
+set open_rows [expr {round(10 * $middle_density)}]
+for {set y $core_y0} {$y < $staging_top - 1e-6} {set y [expr {$y + 10 * $row_height}]} {
+  set y0 [expr {$y + $open_rows * $row_height}]
+  set y1 [expr {min($y + 10 * $row_height, $staging_top)}]
+  if {$y1 > $y0} {
+    odb::dbBlockage_create $block [dbu $channel_x0] [dbu $y0] [dbu $channel_x1] [dbu $y1]
+  }
+}
 
 # Count the north pins to find where each lane group will stand
 set north_pins 0

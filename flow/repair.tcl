@@ -1,4 +1,4 @@
-# Electrical repair and legal placement
+# Electrical and timing repair, legal placement
 
 source [file join [file dirname [info script]] load.tcl]
 open_stage 7_scan_stitch
@@ -7,9 +7,14 @@ open_stage 7_scan_stitch
 # so its tree is only built with the held ports included.
 estimate_parasitics -placement
 repair_design -case_ports
-
-# Legalize and join the new cells to the supplies
 detailed_placement
+
+# Repair setup at the slow corner on legal places
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# Join the new cells to the supplies
 global_connect
 check_placement
 

@@ -5,6 +5,34 @@ open_stage 8_repair
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# Stop on unconstrained endpoints, unjoined supply pins and illegal macros
+with_output_to_variable unconstrained {
+  check_setup -verbose -unconstrained_endpoints -no_clock
+}
+if {$unconstrained ne ""} {
+  puts $unconstrained
+  error "some endpoints are unconstrained or unclocked"
+}
+set unjoined 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unjoined
+    }
+  }
+}
+if {$unjoined > 0} {
+  error "$unjoined supply pins are not joined to the grid"
+}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && ([$inst getOrient] ni {R0 MY} || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED}
+      || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax])} {
+    error "macro [$inst getName] is turned, loose or outside the core"
+  }
+}
+
 # Report setup at the slow corner, then the worst paths
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -38,8 +66,10 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# Judge congestion by a trial global route
+set routable [check_routability -allow_congestion -report_file $layout_dir/congestion.rpt]
 
 # Write the figures for the run table
 set figures [open $layout_dir/placed_figures.txt w]
@@ -49,7 +79,8 @@ foreach {name value} [list \
     cells $cells scan_flops $flops \
     slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
     cell_area_um2 [format %.1f $cell_area] \
-    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]] {
+    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+    routable $routable] {
   puts $figures "$name $value"
   puts "figure $name $value"
 }

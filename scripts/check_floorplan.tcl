@@ -187,36 +187,46 @@ if {$halo_hits == 0} {
 } else {
   fail "$halo_hits cells within $macro_halo um of a macro"
 }
-set partial {}
+set blocked 0.0
+set channel {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    lappend partial $blockage
-  }
-}
-if {[llength $partial] != 1} {
-  fail "[llength $partial] partial placement blockages, expected the middle channel alone"
-} else {
-  set blockage [lindex $partial 0]
   set box [$blockage getBBox]
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    fail "partial blockage at [um [$box xMin]] [um [$box yMin]], which the placers take as full"
+  }
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+  if {$channel eq ""} {
+    set channel [list $x0 $y0 $x1 $y1]
+  }
+  set channel [list [expr {min([lindex $channel 0], $x0)}] [expr {min([lindex $channel 1], $y0)}] \
+    [expr {max([lindex $channel 2], $x1)}] [expr {max([lindex $channel 3], $y1)}]]
+  set blocked [expr {$blocked + ($x1 - $x0) * ($y1 - $y0)}]
+}
+if {$channel eq ""} {
+  fail "no blockage keeps the middle channel sparse"
+} else {
+  lassign $channel x0 y0 x1 y1
+  set channel_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  set open [expr {1 - $blocked / $channel_area}]
   set inside 0.0
   foreach inst $cells {
     set cell_box [$inst getBBox]
-    set dx [expr {min([$cell_box xMax], [$box xMax]) - max([$cell_box xMin], [$box xMin])}]
-    set dy [expr {min([$cell_box yMax], [$box yMax]) - max([$cell_box yMin], [$box yMin])}]
+    set dx [expr {min([um [$cell_box xMax]], $x1) - max([um [$cell_box xMin]], $x0)}]
+    set dy [expr {min([um [$cell_box yMax]], $y1) - max([um [$cell_box yMin]], $y0)}]
     if {$dx > 0 && $dy > 0} {
-      set inside [expr {$inside + [um $dx] * [um $dy]}]
+      set inside [expr {$inside + $dx * $dy}]
     }
   }
-  set density [expr {$inside / ([um [$box getDX]] * [um [$box getDY]])}]
-  set middle [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-  if {![near [$blockage getMaxDensity] [expr {100 * $middle_density}] 0.01]} {
-    fail "middle channel allows [$blockage getMaxDensity]%"
-  } elseif {$density > $middle_density + 0.05} {
+  set density [expr {$inside / $channel_area}]
+  set middle [expr {($x0 + $x1) / 2}]
+  if {abs($open - $middle_density) > 0.05} {
+    fail [format "middle channel is %.0f%% open" [expr {100 * $open}]]
+  } elseif {$density > $middle_density + 0.01} {
     fail [format "middle channel filled to %.1f%%" [expr {100 * $density}]]
   } elseif {$middle < $core_x0 + 0.3 * $core_width || $middle > $core_x0 + 0.6 * $core_width} {
     fail "the sparse channel is not in the middle of the staging row"
   } else {
-    pass [format "middle channel filled to %.1f%% of %.0f%%" [expr {100 * $density}] [expr {100 * $middle_density}]]
+    pass [format "middle channel %.0f%% open, filled to %.1f%%" [expr {100 * $open}] [expr {100 * $density}]]
   }
 }
 
