@@ -44,7 +44,8 @@ PLACE_STAMP := $(LAYOUT_STAMP_9_report)
 PLACE_DEF := $(LAYOUT_DIR)/placed.def
 PLACE_NETLIST := $(LAYOUT_DIR)/placed.v
 
-.PHONY: place floorplan-check layout-picture
+.PHONY: floorplan place floorplan-check layout-picture
+floorplan: $(LAYOUT_STAMP_5_pins)
 place: $(PLACE_STAMP)
 
 # Hold the placed design to the floorplan and scan targets
