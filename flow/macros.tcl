@@ -41,6 +41,18 @@ foreach key $staging_order {
   }
 }
 
+# Give the staging pairs' channels what the row leaves after the middle
+# channel and the east end, since their pins and hold buffers crowd most
+set staging_width 0.0
+foreach key $staging_order {
+  set staging_width [expr {$staging_width + [snap_up [um [[$staging($key) getMaster] getWidth]] $placement_grid]}]
+}
+set staging_channel [snap_down [expr {($core_x1 - $core_x0 - $staging_width - $middle_channel - $east_end_width) / 4}] $placement_grid]
+puts [format "staging channels %.3f um wide" $staging_channel]
+if {$staging_channel < $staging_channel_minimum} {
+  error "staging channels narrower than $staging_channel_minimum um"
+}
+
 # Place the staging row on the south edge. Each pair faces its pins into a
 # shared channel, and the high half mirrors the low half about the middle
 # channel so that each bank arbiter reaches its two macros equally far.
@@ -62,11 +74,7 @@ foreach {west east} $staging_order {
   }
 }
 set staging_top [expr {$core_y0 + [um [[$inst getMaster] getHeight]]}]
-set east_end [expr {$core_x1 - $x}]
-puts [format "east end %.3f um wide" $east_end]
-if {$east_end < $east_end_minimum} {
-  error "east end narrower than $east_end_minimum um"
-}
+puts [format "east end %.3f um wide" [expr {$core_x1 - $x}]]
 
 # Keep the middle channel sparse for the bank arbiters and later changes. The
 # placers take a partial blockage as a full one, so the channel is blocked in

@@ -16,22 +16,26 @@ set slow_libs    [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT
 set site_name    asap7sc7p5t
 set tap_master   TAPCELL_ASAP7_75t_R
 
-# Repair may not pick these, and SLVT stays what synthesis chose.
+# Keep repairs off the cells that synthesis bars, and off SLVT
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* *_ASAP7_75t_SL}
 
 # Floorplan
 set core_utilization 0.48
 set core_aspect      2.5
-set core_margin      2.16
 set row_height       0.27
+
+# Macros and channel edges stand on 0.432 um in x, a multiple of the site and
+# the M5 pitch, and 2.16 um in y, a multiple of the row and the M4 pitch, so
+# that every macro pin lies on an M4 track.
 set placement_grid   0.432
 set macro_y_grid     2.16
+set core_margin      2.16
 
 # Macros
 set macro_halo       2.0
-set staging_channel  16.416
-set middle_channel   14.04
-set east_end_minimum 36.0
+set staging_channel_minimum 16.416
+set middle_channel   14.256
+set east_end_width   40.0
 set pin_band         14.04
 set middle_density   0.30
 

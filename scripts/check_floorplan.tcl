@@ -151,7 +151,9 @@ foreach inst $macros {
   }
 }
 
-# Each staging macro facing east has a partner facing west across one channel
+# Each staging macro facing east has a partner facing west across a channel,
+# and the four channels are equal
+set gaps {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256" || [$inst getOrient] ne "MY"} {
     continue
@@ -160,13 +162,19 @@ foreach inst $macros {
   foreach other $macros {
     set gap [expr {[um [[$other getBBox] xMin]] - [um [[$inst getBBox] xMax]]}]
     if {[[$other getMaster] getName] eq "fakeram7_64x256" && [$other getOrient] eq "R0"
-        && $gap >= $staging_channel - 0.5 && $gap <= $staging_channel + 0.5} {
+        && $gap >= $staging_channel_minimum - 0.5 && $gap < 2 * $staging_channel_minimum} {
       set partner $other
+      lappend gaps [format %.3f $gap]
     }
   }
   if {$partner eq ""} {
     fail "staging macro [$inst getName] has no partner across a channel"
   }
+}
+if {[llength $gaps] == 4 && [llength [lsort -unique $gaps]] == 1} {
+  pass "four staging pairs face channels of [lindex $gaps 0] um"
+} else {
+  fail "staging pair channels: $gaps"
 }
 pass "macro placement rules checked on [llength $macros] macros"
 
