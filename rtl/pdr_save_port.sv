@@ -115,9 +115,9 @@ module pdr_save_port (
 
   // Present buffer head
 
-  // Keep a flag of stored beats so that the arbiters see valid two gates
-  // after the flops.
-  assign save_buf_valid = stored_any | valid_q;
+  // Offer a beat one cycle after it lands, so that the arbiters see valid
+  // straight from a flop and not through the pin register at the east end.
+  assign save_buf_valid = stored_any;
   assign save_buf_data  = entry[read_pointer];
   assign pop            = save_grant;
 
