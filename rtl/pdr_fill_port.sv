@@ -1,0 +1,156 @@
+// Fill return port
+
+module pdr_fill_port (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         port_reset_n,
+  input  logic         scan_en,
+
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  output logic         fill_credit,
+  input  logic         fill_taken,
+  input  logic [7:0]   fill_tag,
+  input  logic [511:0] fill_data,
+
+  output logic         head_valid,
+  output logic         head_taken,
+  output logic [7:0]   head_tag,
+  output logic [1:0]   head_entry,
+  input  logic         head_pop,
+  input  logic         entry_release,
+
+  input  logic [1:0]   read_entry,
+  output logic [511:0] read_data,
+  output logic         fill_empty
+);
+
+  localparam int DEPTH = 4;
+
+  logic [511:0] entry_data [DEPTH];
+  logic [7:0]   entry_tag [DEPTH];
+  logic         entry_taken [DEPTH];
+
+  logic         valid_q;
+  logic         ready_q;
+  logic         arrived;
+  logic [1:0]   slot_q;
+  logic [1:0]   capture_slot;
+  logic [1:0]   head_q;
+  logic [2:0]   queued_q;
+  logic [2:0]   used_q;
+  logic [2:0]   occupied;
+  logic [2:0]   ready_count;
+  logic [2:0]   credit_owed_q;
+  logic         credit_give;
+
+  // Register the handshake pins
+  // The beat is written at the pins' edge whenever ready is high, and it
+  // counts as a fill one cycle later once the registered valid is seen, so
+  // no gate sits between a pin and its first flop.
+  always_ff @(posedge clk) begin
+    valid_q <= fill_valid;
+    ready_q <= fill_ready;
+  end
+
+  assign arrived      = valid_q & ready_q;
+  assign capture_slot = slot_q + {1'b0, arrived};
+
+  // Capture beats straight into the buffer entries
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic         entry_clk;
+    logic [511:0] data_q;
+    logic [7:0]   tag_q;
+    logic         taken_q;
+
+    pdr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_ready & (capture_slot == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q  <= fill_data;
+      tag_q   <= fill_tag;
+      taken_q <= fill_taken;
+    end
+
+    assign entry_data[entry]  = data_q;
+    assign entry_tag[entry]   = tag_q;
+    assign entry_taken[entry] = taken_q;
+  end
+
+  // Track the write slot, the head and the occupancy
+  assign occupied = used_q + {2'b0, arrived};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_q   <= '0;
+      head_q   <= '0;
+      queued_q <= '0;
+      used_q   <= '0;
+    end else begin
+      slot_q   <= capture_slot;
+      head_q   <= head_q + {1'b0, head_pop};
+      queued_q <= queued_q + {2'b0, arrived} - {2'b0, head_pop};
+      used_q   <= occupied - {2'b0, entry_release};
+    end
+  end
+
+  // Present the head to F1
+  assign head_valid = (queued_q != 0) | arrived;
+  assign head_entry = head_q;
+  assign head_tag   = entry_tag[head_q];
+  assign head_taken = entry_taken[head_q];
+
+  // Read the entry of the fill in F3
+  assign read_data  = entry_data[read_entry];
+  assign fill_empty = (occupied == 0);
+
+  // Raise ready only with room for a beat in this cycle and the next
+  // Ready assumes that a beat arrives whenever it is high, which keeps the
+  // valid pin out of the ready flop's input and still streams one beat a cycle.
+  assign ready_count = occupied + {2'b0, fill_ready} - {2'b0, entry_release};
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      fill_ready <= 1'b0;
+    end else begin
+      fill_ready <= (ready_count < 3'(DEPTH));
+    end
+  end
+
+  // Return one credit a cycle for every freed entry and four after reset
+  assign credit_give = (credit_owed_q != 0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_owed_q <= 3'(DEPTH);
+    end else begin
+      credit_owed_q <= credit_owed_q - {2'b0, credit_give} + {2'b0, entry_release};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_reset_n) begin
+      fill_credit <= 1'b0;
+    end else begin
+      fill_credit <= credit_give;
+    end
+  end
+
+  // Check the buffer bookkeeping
+  a_no_overrun: assert property (@(posedge clk) disable iff (!reset_n)
+    arrived |-> (used_q < 3'(DEPTH)));
+
+  a_pop_has_head: assert property (@(posedge clk) disable iff (!reset_n)
+    head_pop |-> head_valid);
+
+  a_release_in_use: assert property (@(posedge clk) disable iff (!reset_n)
+    entry_release |-> (occupied > queued_q + {2'b0, arrived}));
+
+  a_fresh_beat_at_head: assert property (@(posedge clk) disable iff (!reset_n)
+    (arrived && queued_q == 0) |-> (head_entry == slot_q));
+
+endmodule

@@ -1,0 +1,442 @@
+// In-flight tag tracker
+
+module pdr_tracker #(
+  parameter int TAGS = 256
+) (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         scan_en,
+
+  input  logic         rec_valid,
+  input  logic [7:0]   rec_tag,
+  input  logic [12:0]  rec_row,
+  input  logic [15:0]  rec_mask,
+  input  logic [63:0]  rec_map,
+  input  logic         save_active,
+  input  logic         save_start,
+  input  logic [12:0]  image_rows,
+
+  input  logic         head_valid,
+  input  logic         head_taken,
+  input  logic [7:0]   head_tag,
+  input  logic [1:0]   head_entry,
+  output logic         head_pop,
+  output logic         entry_release,
+
+  output logic [1:0]   f3_entry,
+  output logic [63:0]  f3_map,
+  output logic         f3_placed,
+  output logic         f3_merge,
+  output logic [12:0]  f3_row,
+  output logic [15:0]  f3_mask,
+  input  logic         f4_free,
+  input  logic         read_advance,
+  input  logic         save_advance,
+  input  logic [13:0]  read_pointer,
+  input  logic [13:0]  save_pointer,
+  output logic         patch_valid,
+  output logic         patch_late,
+  input  logic         patch_room,
+
+  input  logic         lookup_valid,
+  input  logic [12:0]  lookup_row,
+  output logic         lookup_done,
+  output logic [15:0]  lookup_mask,
+
+  output logic         tags_busy,
+  output logic         tracker_idle,
+  output logic         error_stray_fill,
+  output logic         error_row_range,
+  output logic         error_tag_overflow
+);
+
+  logic [1:0]   tag_count [TAGS];
+  logic [TAGS-1:0] count_nonzero;
+  logic         rec_in_range;
+  logic         head_in_range;
+  logic [1:0]   rec_count;
+  logic [1:0]   head_count;
+  logic         rec_accept;
+  logic         head_stray;
+  logic         head_hold;
+  logic         count_down;
+
+  logic [63:0]  ram_data [2][2];
+  logic         ram_read;
+
+  logic         valid2_q;
+  logic [7:0]   tag2_q;
+  logic [1:0]   entry2_q;
+  logic         discard2_q;
+  logic         f2_free;
+  logic [12:0]  row2;
+  logic [15:0]  mask2;
+  logic [63:0]  map2;
+
+  logic         ready3;
+  logic         take2;
+  logic         main_free;
+  logic         skid_valid_q;
+  logic [7:0]   skid_tag_q;
+  logic [1:0]   skid_entry_q;
+  logic         skid_discard_q;
+  logic [12:0]  skid_row_q;
+  logic [15:0]  skid_mask_q;
+  logic [63:0]  skid_map_q;
+  logic         valid3_q;
+  logic [7:0]   tag3_q;
+  logic [1:0]   entry3_q;
+  logic         discard3_q;
+  logic [12:0]  row3_q;
+  logic [15:0]  mask3_q;
+  logic [63:0]  map3_q;
+
+  logic [13:0]  row3_wide;
+  logic         range3;
+  logic         late3;
+  logic         early3;
+  logic         merge3;
+  logic         busy3;
+  logic         place3;
+  logic         patch_go;
+  logic         advance3;
+  logic         early_set;
+
+  logic [TAGS-1:0] early_valid;
+  logic [TAGS-1:0] lookup_hit;
+  logic [TAGS-1:0] lookup_hit_q;
+  logic         lookup_stage_q;
+  logic [15:0]  hit_mask [TAGS];
+  logic [15:0]  lookup_or;
+
+  // Check tag ranges
+  if (TAGS >= 256) begin : gen_all_tags
+    assign rec_in_range  = 1'b1;
+    assign head_in_range = 1'b1;
+  end else begin : gen_some_tags
+    assign rec_in_range  = (rec_tag < 8'(TAGS));
+    assign head_in_range = (head_tag < 8'(TAGS));
+  end
+
+  // Count records and fills per tag
+  assign rec_count  = rec_in_range ? tag_count[rec_tag] : 2'd0;
+  assign head_count = head_in_range ? tag_count[head_tag] : 2'd0;
+  assign rec_accept = rec_valid & rec_in_range & (rec_count != 2'd2);
+
+  for (genvar tag = 0; tag < TAGS; tag++) begin : gen_count
+    logic [1:0] count_q;
+    logic       up;
+    logic       down;
+
+    assign up   = rec_accept & (rec_tag == 8'(tag));
+    assign down = count_down & (head_tag == 8'(tag));
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        count_q <= '0;
+      end else if (up & ~down) begin
+        count_q <= count_q + 2'd1;
+      end else if (down & ~up) begin
+        count_q <= count_q - 2'd1;
+      end
+    end
+
+    assign tag_count[tag]     = count_q;
+    assign count_nonzero[tag] = (count_q != 2'd0);
+  end
+
+  assign tags_busy = |count_nonzero;
+
+  // Store the tag payload at the record
+  // Each half holds 128 tags as two macros side by side: the lane map in
+  // word 0, and the row and lane mask in the low 29 bits of word 1.
+  for (genvar half = 0; half < 2; half++) begin : gen_half
+    for (genvar word = 0; word < 2; word++) begin : gen_word
+      logic [63:0] write_data;
+
+      if (word == 0) begin : gen_map
+        assign write_data = rec_map;
+      end else begin : gen_place
+        assign write_data = {35'd0, rec_mask, rec_row};
+      end
+
+      pdr_tag_ram u_ram (
+        .clk           (clk),
+        .write         (rec_accept & (rec_tag[7] == 1'(half))),
+        .write_address (rec_tag[6:0]),
+        .write_data    (write_data),
+        .read          (ram_read & (head_tag[7] == 1'(half))),
+        .read_address  (head_tag[6:0]),
+        .read_data     (ram_data[half][word])
+      );
+    end
+  end
+
+  // F1: check the head fill and read its payload
+  assign head_stray = ~head_in_range | (head_count == 2'd0);
+  assign head_hold  = ~head_stray & ~head_taken & ~save_active;
+  assign f2_free    = ~valid2_q | ready3;
+  assign ram_read   = head_valid & f2_free;
+  assign head_pop   = ram_read & ~head_hold;
+  assign count_down = head_pop & ~head_stray;
+
+  // F2: hold the fill beside the payload read
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid2_q <= 1'b0;
+    end else if (f2_free) begin
+      valid2_q <= head_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (f2_free) begin
+      tag2_q     <= head_tag;
+      entry2_q   <= head_entry;
+      discard2_q <= head_stray | head_taken;
+    end
+  end
+
+  logic [34:0] ram_spare_unused;
+
+  assign map2             = ram_data[tag2_q[7]][0];
+  assign row2             = ram_data[tag2_q[7]][1][12:0];
+  assign mask2            = ram_data[tag2_q[7]][1][28:13];
+  assign ram_spare_unused = ram_data[tag2_q[7]][1][63:29];
+
+  // F3 entry: a main register and a skid register
+  // F2 moves on a registered ready, so the stall chain from the bank
+  // arbiters ends at F3 and never reaches the tag macros or the fill port.
+  assign ready3    = ~skid_valid_q;
+  assign take2     = valid2_q & ready3;
+  assign main_free = ~valid3_q | advance3;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_valid_q <= 1'b0;
+      valid3_q     <= 1'b0;
+    end else begin
+      skid_valid_q <= skid_valid_q ? ~main_free : (take2 & ~main_free);
+      valid3_q     <= main_free ? (skid_valid_q | take2) : 1'b1;
+    end
+  end
+
+  logic skid_clk;
+  logic main_clk;
+
+  pdr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (take2),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  pdr_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_free & (skid_valid_q | valid2_q)),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_tag_q     <= tag2_q;
+    skid_entry_q   <= entry2_q;
+    skid_discard_q <= discard2_q;
+    skid_row_q     <= row2;
+    skid_mask_q    <= mask2;
+    skid_map_q     <= map2;
+  end
+
+  always_ff @(posedge main_clk) begin
+    tag3_q     <= skid_valid_q ? skid_tag_q : tag2_q;
+    entry3_q   <= skid_valid_q ? skid_entry_q : entry2_q;
+    discard3_q <= skid_valid_q ? skid_discard_q : discard2_q;
+    row3_q     <= skid_valid_q ? skid_row_q : row2;
+    mask3_q    <= skid_valid_q ? skid_mask_q : mask2;
+    map3_q     <= skid_valid_q ? skid_map_q : map2;
+  end
+
+  // F3: classify against each pointer and its next value
+  // Both outcomes of each comparison are formed from registers, and the late
+  // advance signals from the arbiters only pick between them.
+  assign row3_wide = {1'b0, row3_q};
+  assign range3    = (row3_q >= image_rows);
+  assign late3     = read_advance ? (row3_wide <= read_pointer) : (row3_wide < read_pointer);
+  assign early3    = save_advance ? (row3_wide > save_pointer) : (row3_wide >= save_pointer);
+  assign merge3    = ~late3 & ~early3;
+  assign busy3     = early_valid[tag3_q];
+  assign place3    = valid3_q & ~discard3_q & ~range3;
+  assign patch_go  = place3 & ~merge3 & patch_room & ~(early3 & busy3);
+  assign early_set = patch_go & early3;
+
+  always_comb begin
+    if (discard3_q | range3) begin
+      advance3 = valid3_q;
+    end else if (merge3) begin
+      advance3 = valid3_q & f4_free;
+    end else begin
+      advance3 = valid3_q & patch_room & ~(early3 & busy3);
+    end
+  end
+
+  assign entry_release = advance3;
+  assign f3_entry      = entry3_q;
+  assign f3_map        = map3_q;
+  assign f3_row        = row3_q;
+  assign f3_mask       = mask3_q;
+  assign f3_placed     = valid3_q & ~discard3_q;
+  assign f3_merge      = place3 & merge3;
+  assign patch_valid   = patch_go;
+  assign patch_late    = late3;
+  assign tracker_idle  = ~valid2_q & ~skid_valid_q & ~valid3_q;
+
+  // Early records and the row lookup
+  // The lookup compares every record in its first cycle and ORs the hit
+  // masks in its second. A hit record is cleared as the mask is formed.
+  for (genvar tag = 0; tag < TAGS; tag++) begin : gen_early
+    logic        valid_q;
+    logic [12:0] row_q;
+    logic [15:0] mask_q;
+    logic        set;
+    logic        record_clk;
+
+    assign set = early_set & (tag3_q == 8'(tag));
+
+    pdr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (set),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      row_q  <= row3_q;
+      mask_q <= mask3_q;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || save_start) begin
+        valid_q <= 1'b0;
+      end else if (set) begin
+        valid_q <= 1'b1;
+      end else if (lookup_stage_q & lookup_hit_q[tag]) begin
+        valid_q <= 1'b0;
+      end
+    end
+
+    assign early_valid[tag] = valid_q;
+    assign lookup_hit[tag]  = valid_q & (row_q == lookup_row);
+    assign hit_mask[tag]    = {16{lookup_hit_q[tag]}} & mask_q;
+  end
+
+  logic hit_clk;
+
+  pdr_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    lookup_hit_q <= lookup_hit;
+  end
+
+  always_comb begin
+    lookup_or = '0;
+    for (int tag = 0; tag < TAGS; tag++) begin
+      lookup_or = lookup_or | hit_mask[tag];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_stage_q <= 1'b0;
+      lookup_done    <= 1'b0;
+    end else begin
+      lookup_stage_q <= lookup_valid;
+      lookup_done    <= lookup_stage_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_stage_q) begin
+      lookup_mask <= lookup_or;
+    end
+  end
+
+  // Report errors one cycle later
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_stray_fill   <= 1'b0;
+      error_row_range    <= 1'b0;
+      error_tag_overflow <= 1'b0;
+    end else begin
+      error_stray_fill   <= head_pop & head_stray;
+      error_row_range    <= valid3_q & ~discard3_q & range3;
+      error_tag_overflow <= rec_valid & rec_in_range & (rec_count == 2'd2);
+    end
+  end
+
+  // Front half of the seven-cycle bound
+  // A fill leaves F3 two cycles after F1 unless F3 stalled on a busy F4, a
+  // full patch register or an early record while the fill was in F2 or F3.
+  logic       front_stall;
+  logic [1:0] age2_q;
+  logic [1:0] age3_q;
+  logic [1:0] skid_age_q;
+  logic       excused2_q;
+  logic       excused3_q;
+  logic       skid_excused_q;
+
+  assign front_stall = valid3_q & ~advance3;
+
+  always_ff @(posedge clk) begin
+    if (f2_free) begin
+      age2_q     <= 2'd1;
+      excused2_q <= front_stall;
+    end else begin
+      age2_q     <= (age2_q == 2'd3) ? age2_q : age2_q + 2'd1;
+      excused2_q <= excused2_q | front_stall;
+    end
+
+    if (take2) begin
+      skid_age_q     <= age2_q + 2'd1;
+      skid_excused_q <= excused2_q | front_stall;
+    end else begin
+      skid_age_q     <= (skid_age_q == 2'd3) ? skid_age_q : skid_age_q + 2'd1;
+      skid_excused_q <= skid_excused_q | front_stall;
+    end
+
+    if (main_free) begin
+      age3_q     <= skid_valid_q ? skid_age_q + 2'd1 : age2_q + 2'd1;
+      excused3_q <= (skid_valid_q ? skid_excused_q : excused2_q) | front_stall;
+    end else begin
+      age3_q     <= (age3_q == 2'd3) ? age3_q : age3_q + 2'd1;
+      excused3_q <= excused3_q | front_stall;
+    end
+  end
+
+  a_front_bound: assert property (@(posedge clk) disable iff (!reset_n)
+    (advance3 && !excused3_q && !front_stall) |-> (age3_q == 2'd2));
+
+  a_f2_moves: assert property (@(posedge clk) disable iff (!reset_n)
+    (valid2_q && !excused2_q && !front_stall) |-> ready3);
+
+  // Check classification and early records
+  a_one_class: assert property (@(posedge clk) disable iff (!reset_n)
+    place3 |-> !(late3 && early3));
+
+  a_early_free: assert property (@(posedge clk) disable iff (!reset_n)
+    early_set |-> !busy3);
+
+  a_early_row_unsaved: assert property (@(posedge clk) disable iff (!reset_n)
+    early_set |-> (row3_wide >= save_pointer));
+
+  a_lookup_row_saved: assert property (@(posedge clk) disable iff (!reset_n)
+    lookup_valid |-> ({1'b0, lookup_row} < save_pointer));
+
+  a_count_limit: assert property (@(posedge clk) disable iff (!reset_n)
+    rec_accept |-> (rec_count != 2'd2));
+
+endmodule
