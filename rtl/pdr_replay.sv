@@ -108,11 +108,16 @@ module pdr_replay (
   logic       accepted_q;
   logic [8:0] write_pointer;
   logic [8:0] issue_pointer;
+  logic [8:0] accept_pointer;
+  logic [8:0] accept_following;
   logic [8:0] log_count;
+  logic       last_entry;
   logic       last_accepted;
 
   assign read_issue    = replay_active & (issue_pointer != write_pointer) & ~skid_valid & ~read_dropped;
-  assign last_accepted = replay_active & accepted_q & (log_count == 9'd1);
+  assign log_count     = write_pointer - accept_pointer;
+  assign last_entry    = accept_following == write_pointer;
+  assign last_accepted = replay_active & accepted_q & last_entry;
 
   always_ff @(posedge clk) begin
     if (!logic_reset_n) begin
@@ -133,14 +138,15 @@ module pdr_replay (
     end
   end
 
-  // Count entries until reissue accepts them
+  // Keep the next accept pointer in flops, so that the last entry is found
+  // by a compare and no adder sits behind the drain valid.
   always_ff @(posedge clk) begin
     if (!logic_reset_n) begin
-      log_count <= '0;
-    end else if (drain_valid_q) begin
-      log_count <= log_count + 9'd1;
+      accept_pointer   <= '0;
+      accept_following <= 9'd1;
     end else if (accepted_q) begin
-      log_count <= log_count - 9'd1;
+      accept_pointer   <= accept_following;
+      accept_following <= accept_following + 9'd1;
     end
   end
 
@@ -149,7 +155,11 @@ module pdr_replay (
       log_empty   <= 1'b1;
       replay_done <= 1'b0;
     end else begin
-      log_empty   <= (log_count == 9'd0) ? ~drain_valid_q : ((log_count == 9'd1) & accepted_q);
+      if (drain_valid_q) begin
+        log_empty <= 1'b0;
+      end else if (accepted_q & last_entry) begin
+        log_empty <= 1'b1;
+      end
       replay_done <= last_accepted;
     end
   end
@@ -266,6 +276,7 @@ module pdr_replay (
 
   a_log_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) log_count <= LOG_ENTRIES);
   a_issue_limit: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) (write_pointer - issue_pointer) <= log_count);
+  a_following: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) accept_following == accept_pointer + 9'd1);
   a_count_match: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) log_empty == (log_count == 9'd0));
   a_one_change: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !(drain_valid_q & accepted_q));
   a_one_direction: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1) !(drain_valid_q & replay_active));
