@@ -157,7 +157,10 @@ it alone.
 
 The save and fill ports also return credits. Each has a buffer of 4 beats, and
 the port pulses its credit output for one cycle whenever an entry of that
-buffer is freed. After a reset each port returns a full set of 4 credits, one
+buffer is freed. A fill buffer entry is freed when its fill leaves the head of
+the buffer and the unit reads its tag's record, so the credit for a fill also
+tells you that its record has been read. Credits return in the order in which
+the beats were accepted. After a reset each port returns a full set of 4 credits, one
 pulse a cycle. A sender that runs ahead on credits must saturate its count at
 4, so that the credits returned after a reset of the unit alone never push it
 past the buffer depth.
@@ -305,16 +308,30 @@ one.
 A preempt in RESTORE acts at once: the state becomes SAVE, the save starts as
 above and fills are placed. The replay carries on until the log is empty, so
 ``reissue_valid`` can be high in state SAVE. ``drain_ready`` stays low until
-the log is empty, and the save does not complete before that.
+the log is empty, and the save does not complete before that. The replay then
+ends without a ``stat_done`` pulse of its own, and ``stat_done`` pulses once,
+when the save completes.
+
+The compute unit issues the requests that it takes from ``reissue_data`` after
+such a preempt, so their fills belong to the new save. It must put the record
+of each of them on the tap no later than it sends the last save row. The save
+can complete soon after that row, and a record that came later would find the
+unit in HELD and its fill would be lost from the image.
 
 Tags and fills
 --------------
 
 Each tag counts its outstanding uses, 0 to 2. A complete record adds one and a
 fill takes one away. The newest record of a tag is the one that a fill is
-placed by. A tag may be reused before its fill returns, but only once, and only
-when the register file takes the older use's fill (``fill_taken`` high),
-because that fill is then retired without its record.
+placed by, so the compute unit must follow two rules when it reuses a tag:
+
+* A tag whose fill was sent with ``fill_taken`` high may be reused at once,
+  because that fill is retired without its record. The tag must not be reused
+  a second time before the credit for that fill has returned, so no tag ever
+  has more than two uses outstanding.
+* A tag whose fill was sent with ``fill_taken`` low may be reused only after
+  the credit for that fill has returned. A record that arrives earlier would
+  replace the one that the fill is placed by.
 
 Fills are handled in the order in which they are accepted:
 
