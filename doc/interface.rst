@@ -157,10 +157,7 @@ it alone.
 
 The save and fill ports also return credits. Each has a buffer of 4 beats, and
 the port pulses its credit output for one cycle whenever an entry of that
-buffer is freed. A fill buffer entry is freed when its fill leaves the head of
-the buffer and the unit reads its tag's record, so the credit for a fill also
-tells you that its record has been read. Credits return in the order in which
-the beats were accepted. After a reset each port returns a full set of 4 credits, one
+buffer is freed. After a reset each port returns a full set of 4 credits, one
 pulse a cycle. A sender that runs ahead on credits must saturate its count at
 4, so that the credits returned after a reset of the unit alone never push it
 past the buffer depth.
@@ -321,17 +318,20 @@ unit in HELD and its fill would be lost from the image.
 Tags and fills
 --------------
 
-Each tag counts its outstanding uses, 0 to 2. A complete record adds one and a
-fill takes one away. The newest record of a tag is the one that a fill is
-placed by, so the compute unit must follow two rules when it reuses a tag:
+Each tag counts its outstanding uses, 0 to 2. A complete record adds one and an
+accepted fill takes one away. A fill is placed by the newest record of its tag
+that was complete when the fill was accepted. A record that completes later
+never changes where an accepted fill goes, even while the fill still waits
+inside the unit. The compute unit must therefore follow two rules when it
+reuses a tag:
 
-* A tag whose fill was sent with ``fill_taken`` high may be reused at once,
-  because that fill is retired without its record. The tag must not be reused
-  a second time before the credit for that fill has returned, so no tag ever
-  has more than two uses outstanding.
-* A tag whose fill was sent with ``fill_taken`` low may be reused only after
-  the credit for that fill has returned. A record that arrives earlier would
-  replace the one that the fill is placed by.
+* A tag whose fill was sent with ``fill_taken`` high may be recorded again at
+  once, because that fill is retired without its record. It must not be
+  recorded a third time while two of its fills are still to be accepted, so no
+  tag ever has more than two uses outstanding.
+* A tag whose fill was sent with ``fill_taken`` low may be recorded again only
+  after that fill has been accepted. A record that completed earlier would be
+  the one that the fill is placed by.
 
 Fills are handled in the order in which they are accepted:
 
