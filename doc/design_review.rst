@@ -1,0 +1,221 @@
+Intrados-PDR design review
+==========================
+
+The plan was reviewed against the statement of work alone, by reviewers who
+had no part in writing it and who reported only faults they could show with a
+failing case. A second review worked through the corrected plan in the same
+way. The protocol models then added cases of their own. Every fix below is in
+the Intrados-PDR plan and the Intrados-PDR interface document. The bench runs
+are those of the testbench (``make bench``), and the model runs those of
+``make model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fill reaches the register file just before the preempt point, while
+       its copy reaches the unit after the preempt command, or the other way
+       round. The unit either writes a stale value over a newer register or
+       nobody writes the fill.
+     - serious
+     - Each fill carries ``fill_taken`` from the split point. The unit places
+       exactly the fills with ``fill_taken`` low and holds such a fill until it
+       has taken the preempt command.
+     - bench ``fills``, model ``messages``
+   * - R2
+     - ``rst_n`` falls while fill, save and image transfers are in flight. A
+       beat that the sender counts is lost, credits on the wire never return
+       and the L2 waits for write data that never comes.
+     - serious
+     - Reset is synchronized on assertion too, and every ready and valid
+       output falls a cycle before the logic. Ready is the handshake of
+       record, a full set of credits returns after reset, and the sender
+       saturates its count. The L2 port is reset with the unit or only while
+       the image port is idle, and stray responses are ignored and counted.
+     - bench ``reset``, model ``messages_reset``
+   * - R3
+     - Reset ends between the two beats of a gather record, and the lane map
+       beat is decoded as a header that can act as a preempt or a
+       configuration write.
+     - serious
+     - ``tap_first`` marks the first beat of every record and packet, and the
+       unit discards beats after reset until a first beat.
+     - bench ``reset``
+   * - R4
+     - In the ECO revision a near merge takes the bank set from the save
+       write, but the save path ignores its grant, so the save pointer moves
+       on and the slot keeps row ``S - 256``, which is later written out as
+       row ``S``.
+     - serious
+     - The save buffer, save pointer and save credit advance only on the save
+       grant, also in the base revision.
+     - bench ``backpressure``, models ``pipeline`` and ``pipeline_eco``
+   * - R5
+     - A preempt arrives during a restore, or while the log holds an
+       unrestored context. The log mixes two contexts and replays stores out
+       of order.
+     - serious
+     - The log holds one context. A preempt in HELD is refused with error 2.
+       A preempt during a restore is handled as in the second review, case 2.
+     - bench ``restore``, model ``messages``
+   * - R6
+     - With every ready input registered, the image and reissue ports can
+       move a beat only every other cycle, so 5,120 rows take 10,240 cycles
+       against the limit of 5,632.
+     - serious
+     - ``img_awready``, ``img_wready`` and ``reissue_ready`` drive their output
+       registers' and skid buffers' load enables directly, with a budgeted
+       path.
+     - bench ``workload`` (``save_cycles``), placed timing of the
+       ready-enable paths
+   * - R7
+     - Loads that hit in L2 issue one a cycle, but a two-beat record takes two
+       cycles on a tap that cannot stall. Records are lost, and their tags
+       keep the previous use's row and lanes.
+     - serious
+     - A regular lane map fits a one-beat record. Only a gather takes a
+       second beat, and the compute unit leaves room for it.
+     - bench ``tap``
+   * - R8
+     - With a hold-back of 11, fill A waits in F6 behind a save write while
+       fill B's read data arrives in F5. A cycle later the bank shows another
+       row, and B writes that row's data into its own.
+     - serious
+     - Staging read data is captured in a register in the cycle it arrives.
+     - bench ``merge``, model ``pipeline``
+   * - R9
+     - A registered grant adds a cycle, so an uncontended fill is written
+       eight cycles after acceptance. Without the register, classification,
+       arbitration and the wire to the far half do not fit F4.
+     - serious
+     - Classification moves to F3 against each pointer and its next value.
+       The arbiters sit in the middle channel, so unregistered grants reach
+       both halves in F4.
+     - RTL assertion on the seven-cycle bound, placed timing of F4
+   * - R10
+     - Three fills to one register back to back meet merge writes and image
+       reads that outrank the merge read. The third is written nine cycles
+       after acceptance with no save traffic at all.
+     - serious
+     - A bypass hit skips its staging read, a merge read ranks above an image
+       read, and the bound holds when no other access takes the bank set in
+       the fill's F4 or F6 cycle.
+     - bench ``merge``, RTL assertion, model ``pipeline``
+   * - R11
+     - The plan called 96,000 the cell limit, but the size check allows 1.5
+       times the ``cells`` setting.
+     - minor
+     - The plan states both figures.
+     - cell count of the first synthesis in the run table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Fills to rows 40, 41 and 40 in a row. The third matches the first in F6,
+       but when it reaches F5 the merge register already holds row 41, so the
+       bypass has nothing to give it.
+     - serious
+     - Only a match with F5 is a bypass hit. A match with F6 alone waits for
+       that write and then reads staging.
+     - bench ``merge``, model ``pipeline``
+   * - S2
+     - A preempt during a restore either waited for the log to empty, while
+       held fills kept tags from retiring and the compute unit could drop
+       ``reissue_ready``, or let fills go unplaced.
+     - serious
+     - The preempt acts at once. Only the drain, and so completion, waits for
+       the log to be empty.
+     - bench ``restore``, model ``messages``
+   * - S3
+     - A reset of the unit alone during a save left a fill with
+       ``fill_taken`` low held at the port forever, because its state never
+       became SAVE again.
+     - serious
+     - A fill whose tag has no record is accepted, discarded and reported as
+       error 1, and the reset abandons the save.
+     - bench ``reset`` and ``random`` at seed 3, model ``messages_reset``
+   * - S4
+     - A late fill of an old use retired a new request that had reused its
+       tag.
+     - serious
+     - Each tag keeps an outstanding count of up to two uses.
+     - bench ``fills`` and ``tap``, model ``messages``
+   * - S5
+     - The floorplan registered the bank grants that the seven-cycle pipeline
+       needs unregistered.
+     - serious
+     - The grants are unregistered, and the F4 and F6 paths from the arbiters
+       to the farthest macro of a bank set are budgeted.
+     - placed timing of F4 and F6, RTL assertion on the seven-cycle bound
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A fill goes back with ``fill_taken`` low, the compute unit frees its tag
+       and records it again before the unit has taken the fill. The fill is
+       placed by the new record, at the new request's row.
+     - serious
+     - A fill is placed by the record complete at its acceptance, and the
+       compute unit records such a tag again only after the fill has been
+       accepted.
+     - model ``messages``, bench ``fills``
+   * - M2
+     - After a preempt during a restore, the save completes before the record
+       of a reissued request arrives. The record then finds the unit in HELD
+       and the fill never reaches the image.
+     - serious
+     - The compute unit puts the records of reissued requests on the tap no
+       later than the last save row.
+     - model ``messages``, bench ``restore``
+   * - M3
+     - The lookup of a row starts before the row is saved, when the image
+       writer has caught up with the save stream. A fill of that row then
+       becomes an early patch, and the row is written over it with its strobes
+       high.
+     - serious
+     - The lookup of a row starts only once the row is in staging.
+     - model ``pipeline``, bench ``patch``
+   * - M4
+     - Every fill of a tag that holds an early record waits in F3. A waiting
+       fill of the row at the read pointer holds the image read through the
+       interlock, while its tag's record waits for a later row.
+     - serious
+     - Only an early patch waits, and its row can never be the next row read.
+     - model ``pipeline``, bench ``patch``
+   * - M5
+     - In the ECO order a near merge read outranks a far merge write on one
+       bank set. The read request depends on F5 moving on, which depends on
+       the write grant, so the arbiter closes a combinational loop.
+     - serious
+     - A merge write goes ahead of a merge read on its bank set in both
+       revisions.
+     - model ``pipeline_eco``, ECO bench run

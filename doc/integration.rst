@@ -1,0 +1,164 @@
+Intrados-PDR integration notes
+==============================
+
+``pdr`` is placed once beside each compute unit. It watches the compute unit's
+memory requests on the request tap, takes the save stream, the fill return and
+the drained requests, writes the saved image to the L2 over one AXI4 write
+port, and plays the drained requests back on restore. These notes give what
+you must do around the block. The port list and the behaviour at the ports are
+in the Intrados-PDR interface document.
+
+Clocks and modes
+----------------
+
+The block has one clock, ``clk``. It runs at 952 ps in mode ``func`` and 10 ns
+in mode ``shift``, and every port is timed against it. There is no divided or
+generated clock inside.
+
+=======  ===========  ============  ===========
+Mode     ``clk``      ``scan_en``   ``test_mode``
+=======  ===========  ============  ===========
+func     952 ps       0             0
+shift    10 ns        1             1
+=======  ===========  ============  ===========
+
+Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of about 1,350
+flip-flops each. ``test_mode`` bypasses the reset synchronizer, so in shift
+``rst_n`` acts on the flip-flops directly.
+
+Pins
+----
+
+The block is a rectangle of 405 by 162 um with its long edge north. All buses
+and the clock are on the north edge, on M5 and M7 alternately, at an average
+pitch of 133 nm. Reset and scan are on the south edge. Signals use M1 to M7,
+and M8 and M9 carry power only.
+
+The north edge holds, from west to east, 16 lane groups and then the control
+group, with ``clk`` at the middle of the edge. Lane group ``g`` holds, from
+west to east:
+
+============================  ====
+Bits                          Pins
+============================  ====
+``drain_data[40g+39:40g]``    40
+``reissue_data[40g+39:40g]``  40
+``fill_data[32g+31:32g]``     32
+``save_data[32g+31:32g]``     32
+``img_wdata[32g+31:32g]``     32
+============================  ====
+
+The control group holds, from west to east: ``img_awready``, ``img_wready``,
+``reissue_ready``, ``fill_tag``, ``fill_valid``, ``fill_ready``,
+``fill_credit``, ``fill_taken``, ``save_valid``, ``save_ready``,
+``save_credit``, ``drain_valid``, ``drain_ready``, ``reissue_valid``, the AW
+channel, ``img_wvalid``, ``img_wstrb``, the B channel, the tap and the status
+outputs. Route the compute unit's and the L2's buses to the lane groups in the
+same lane order, so that no bus crosses another above the block.
+
+Port timing
+-----------
+
+The block's budgets assume the following outside it. Every port is registered
+inside, except the three ready inputs, which drive load enables inside the
+block directly and so need their full external delay budget honoured.
+
+=========================================  ============  ============
+Ports                                      Input delay   Output delay
+=========================================  ============  ============
+fill return                                430 ps        380 ps
+image port (to the L2 request port)        380 ps        475 ps
+every other port                           380 ps        380 ps
+=========================================  ============  ============
+
+Inputs are taken as driven by ``BUFx2_ASAP7_75t_R``, and outputs as loaded with
+5 fF, or 10 fF on the image port.
+
+Reset
+-----
+
+``rst_n`` is active low and may be asynchronous to ``clk``, because the block
+synchronizes both its assertion and its release. Hold it low across at least
+one rising edge of ``clk``. Every ready, valid and credit output is low while
+the logic behind it is in reset, and no transfer is accepted then.
+
+You may reset the block alone while the compute unit and the L2 run on. The
+block then loses its context: a save or restore in progress is abandoned, the
+log is emptied, the tags are cleared and the configuration returns to its reset
+values, so you must configure it again before the next preempt. Fills that
+return later for requests from before the reset are accepted and discarded with
+error 1, so they never block the fill port.
+
+Writes in progress on the image port are abandoned by such a reset. Reset the
+L2 request port together with the block, or reset the block only while the
+image port is idle (no AW or W beat waiting and no response outstanding). A
+write response that arrives for a write from before the reset is ignored and
+reported as error 5.
+
+Credits
+-------
+
+The save and fill ports each have a buffer of 4 beats and return one credit
+pulse for every entry they free, and a full set of 4 after every reset. A
+sender that runs ahead on credits must saturate its count at 4, so that the
+credits returned after a reset of the block alone do not push it past the
+buffer depth. Ready is the handshake of record, so a beat that is not accepted
+is never lost to a stale count.
+
+Rules for the compute unit
+--------------------------
+
+The block depends on these rules, and breaking one can put a wrong value in
+the saved image.
+
+* Mark every fill with ``fill_taken`` at the point where its path splits
+  between the register file and the block, and stop the register file taking
+  fills at the same point as the preempt command. A fill with ``fill_taken``
+  low that arrives before the block has taken the preempt is held at the fill
+  port until it has.
+* Return a fill no earlier than 4 cycles after the last tap beat of its record.
+* Keep at most two uses of a tag outstanding, and reuse a tag before its fill
+  has been accepted only when that fill goes with ``fill_taken`` high. A tag
+  whose fill went with ``fill_taken`` low may be recorded again only after the
+  block has accepted that fill.
+* Leave a free tap cycle after the first beat of a gather record for its lane
+  map beat. A regular lane map needs one beat, so loads can be recorded one a
+  cycle.
+* Preempt only when no unrestored context is in the log: never in state HELD.
+  A preempt during a restore is allowed. The requests that you take from the
+  reissue port after such a preempt must have their records on the tap no
+  later than the last save row.
+* Set the image base, the row count, the hold-back and the wave and
+  shared-memory bases before the preempt command.
+
+Image port
+----------
+
+Every write is a single 64-byte beat with one ID. The block has no ports for
+the AXI fields that never change, so tie them at the L2 request port:
+
+=============  ============================================
+Field          Value
+=============  ============================================
+AWID           one constant ID
+AWLEN          0
+AWSIZE         6 (64 bytes)
+AWBURST        INCR (1)
+WLAST          1
+AWLOCK         0 (normal access)
+=============  ============================================
+
+The remaining AW fields (cache, protection, QoS and region) are yours to
+choose for the image buffer. The block relies on the AXI rule that writes with
+one ID complete in order, because a patch must land after the row it corrects,
+and it keeps ``img_bready`` high whenever it is out of reset.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, which you feed from the bumps on a
+grid of about 50 um with VDD and VSS alternating. The block keeps its own
+static drop within 3% of 0.63 V on each rail, measured from those pins. The
+drop from the bumps to the pins is the chip's own and adds to it, so budget it
+at the chip level. The block is planned at about 93 mW, 53 mW of it in the
+macros (an estimate from the macros' figures and the plan's logic estimate).

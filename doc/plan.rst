@@ -1,0 +1,574 @@
+Intrados-PDR plan
+=================
+
+Intrados-PDR (``pdr``) is the preemption drain and replay unit of one GPU
+compute unit. When the compute unit is preempted, ``pdr`` takes its register
+and shared-memory image as a save stream, merges into it the fills of loads,
+async copies and atomics that were still in flight, writes the image to memory
+over AXI4 and logs the requests that had not issued, so that they can be
+reissued on restore. It is one flat block in ASAP7 at 952 ps (1.05 GHz), of
+about 48,000 standard cells and 17 SRAM macros.
+
+This plan is the specification of the block, with its floorplan and clocking.
+Everything seen at the ports is in the Intrados-PDR interface document, which
+you should read first. This plan refers to its sections by name.
+
+Operation
+---------
+
+While the compute unit runs, every request it issues to memory shows on the
+request tap. The tracker records each request under its tag and retires the
+tag when its fill returns. The compute unit marks each fill with
+``fill_taken`` where the fill path splits between the register file and
+``pdr``, and ``pdr`` places in the image exactly the fills that arrive with
+``fill_taken`` low. The two can therefore never disagree about a fill, whatever
+its order against the tap.
+
+A preempt command starts a save. The save stream delivers one 64-byte row a
+cycle, in row order, into a staging window of 256 rows, and the image writer
+reads the rows out and writes them to memory. Fills that return during the save
+are merged into their rows in the window, or written as patches when their row
+has already left the window or has not yet arrived. The compute unit drains its
+unissued requests into the replay log at the same time. A restore command plays
+the log back on the reissue port in the order in which it was written.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 24 44
+
+   * - Unit
+     - Instance
+     - Macros
+     - Function
+   * - In-flight tracker
+     - ``u_tracker``
+     - 4 x fakeregfile_128x64
+     - tag payload in RAM, per-tag counts and early records in flip-flops,
+       row lookup
+   * - Fill crossbar
+     - ``u_xbar``
+     - none
+     - steers the 16 words of a fill onto 16 lanes
+   * - Staging buffer
+     - ``u_staging``
+     - 8 x fakeram7_64x256
+     - 256-row window, merge pipeline, bypass, four bank arbiters, image read
+       mux
+   * - Replay log
+     - ``u_replay``
+     - 5 x fakeram_256x128
+     - 256 entries of 640 bits
+   * - Image writer
+     - ``u_image``
+     - none
+     - AXI4 write master for rows and patches
+   * - Sequencer
+     - ``u_seq``
+     - none
+     - tap decode, configuration, state, completion, status
+
+The macros, the clock gate and the reset synchronizer stand behind wrappers
+(``pdr_stage_ram``, ``pdr_log_ram``, ``pdr_tag_ram``, ``pdr_clock_gate``,
+``pdr_reset_sync``). The save and fill port buffers are ``pdr_save_port`` and
+``pdr_fill_port``, and the bank arbiters are ``u_arb0`` to ``u_arb3`` of module
+``pdr_bank_arbiter``.
+
+Tracker
+-------
+
+The tracker keeps a 128-bit entry per tag in a pair of 128x64 macros side by
+side, one pair for tags 0 to 127 and one for tags 128 to 255. An entry holds
+the image row, lane mask, lane map and kind, written when the record completes.
+A fill reads both pairs and ``tag[7]`` selects the entry in F2.
+
+Each tag also has flip-flops for its outstanding count (0 to 2) and its early
+record (valid, row and lane mask). The early records are what the image writer
+looks up before it reads a row: it takes the OR of the masks of all early
+records of the row, clears those records, and writes the row with those lanes'
+strobes low. The lookup compares the row against all 256 early records, so it
+is split over two cycles (match bits registered, then the mask OR registered)
+and runs a few rows ahead of the reads.
+
+The lookup of row ``R`` starts only once row ``R`` is in staging (save pointer
+above ``R``). An early record of ``R`` can be set only while the save pointer's
+next value is at or below ``R``, so from then on no new one can appear. The
+hold-back of 8 or more rows gives this with room to spare in normal operation,
+but it must hold at the end of the stream too, when the hold-back no longer
+applies.
+
+The tag count is the sizing parameter ``TAGS``. The specification accepts 192
+to 384, but more than 256 would need six tracker macros against the 17 that are
+fixed, so ``TAGS`` stays between 192 and 256 and is set after the first
+synthesis.
+
+Fill pipeline
+-------------
+
+A fill is written into staging within seven cycles of its acceptance when no
+other access takes its bank set in its F4 or F6 cycle. The neighbor sizes its
+hold-back window on this bound, and an RTL assertion checks it.
+
+=====  ===============================================================  ======
+Stage  Work                                                             Budget
+=====  ===============================================================  ======
+F0     fill accepted into the port register, the head of a 4-beat       492 ps
+       buffer
+F1     tag drives the read address of both tracker pairs                922 ps
+F2     tracker entry registered (row, mask, map, kind)                  922 ps
+F3     classification against each pointer and its next value, lane     922 ps
+       map broadcast, crossbar, registered
+F4     bank arbitration, staging read issued, or none on a bypass hit   922 ps
+F5     staging data captured, bypass, lane merge, result registered     922 ps
+F6     write arbitration, staging write issued                          922 ps
+=====  ===============================================================  ======
+
+The budget is the cycle less the setup uncertainty, or for F0 less the input
+delay as well (see Timing budgets).
+
+Same-row bypass
+~~~~~~~~~~~~~~~
+
+Back-to-back fills often write different lanes of one register. A fill in F4
+whose row equals the row of the fill in F5 is a bypass hit: it skips its staging
+read, and in F5 it takes the older fill's merged row from the merge register as
+its base. Only a match with F5 counts. A fill in F4 whose row matches the fill
+in F6 alone waits in F4 until that write is granted and then reads staging,
+because by the time it reached F5 the merge register would hold the next fill's
+row (rows 40, 41, 40 in a row show this).
+
+Staging read data is captured in a register in the cycle it arrives. A fill
+that is held in F5 behind a held write therefore keeps its data while the bank
+outputs another row.
+
+Stalls
+~~~~~~
+
+These are the only stalls. The pipeline model checks that nothing else holds a
+fill.
+
+* F6 waits while a save write takes its bank set (in the ECO revision, only
+  when the merge is not near the read pointer).
+* F5 waits while F6 is full and not granted.
+* F4 waits for its read grant, for a write of its row in F6 alone, or for F5 to
+  move on. It requests the bank only when F5 will be free in the next cycle.
+* F3 waits while F4 is full for a merge, or while the image queue has no room
+  for a patch. An early patch also waits while its tag still holds an early
+  record from an earlier use. A merge or a late patch of such a tag does not
+  wait, because it sets no record.
+
+Staging
+-------
+
+The staging buffer has four bank sets of two macros. Row ``r`` lives in bank set
+``r[1:0]`` at address ``r[7:2]``, in window slot ``r mod 256``. The low macro of
+a bank set holds lanes 0 to 7 and the high macro lanes 8 to 15. Consecutive save
+rows rotate over the bank sets, so each bank set sees a save write at most every
+fourth cycle. A save write of row ``S`` is allowed only when ``S`` is less than
+256 rows above the read pointer.
+
+Arbitration
+~~~~~~~~~~~
+
+Each bank set grants one access a cycle. The grants are not registered: the
+four arbiters sit together in the middle channel between the west and east
+halves of the staging row and drive both macros of their bank set in the same
+cycle.
+
+=====  ==========================  =========================================
+Order  Base revision               ECO revision
+=====  ==========================  =========================================
+1      save write                  merge write within 8 rows of the read
+                                   pointer
+2      merge write (F6)            merge read within 8 rows of the read
+                                   pointer
+3      merge read (F4)             save write
+4      image read                  merge write, other rows
+5                                  merge read, other rows
+6                                  image read
+=====  ==========================  =========================================
+
+In both revisions a merge write goes ahead of a merge read on its bank set,
+whatever their rows. The F4 read request depends on F5 moving on, which
+depends on the F6 grant, so a read that could beat a write would close a loop
+through the arbiter.
+
+The save buffer, the save pointer and the save credit advance only on the save
+grant. The base revision withholds that grant only when the window is full, and
+the ECO revision also when a near merge takes the bank set.
+
+Placement of fills
+~~~~~~~~~~~~~~~~~~
+
+F3 compares the fill's row with the next values of both pointers, that is, with
+each pointer and the pointer plus one, and selects by this cycle's grants:
+
+* below the read pointer: late patch,
+* from the read pointer to below the save pointer: merge,
+* at or above the save pointer: early patch, and the tag's early record is set.
+
+The image writer reads row ``R`` only when the save pointer is at least ``R + H``
+or the stream has ended, when the lookup of ``R`` has finished and when no fill
+of ``R`` is between F3 and its staging write. Only an early patch waits in F3
+on its tag's record, and its row is at or above the save pointer, where no read
+is allowed, so the interlock never holds the read that would end such a wait.
+
+Image writer
+~~~~~~~~~~~~
+
+Writes go onto the image queue in the order in which they are decided. A row
+goes on in the cycle after its read grant, when its data arrives, and a patch
+in the cycle after F3. When both go on in one cycle, the row goes first. Because
+the interlock holds off the read of a row while a fill of that row is in F3, a
+late patch is always decided after its row's read grant, so it follows its row.
+
+The AW and W output registers have one-entry skid buffers whose load enables
+``img_awready`` and ``img_wready`` drive directly, and ``reissue_ready`` does the
+same for the reissue output. A registered ready would halve the rate of these
+ports.
+
+Sequencer
+---------
+
+The sequencer decodes the tap, keeps the configuration registers and the state,
+and decides completion. The beat formats, registers, states, commands and error
+codes are in the interface document (Request tap, Configuration registers,
+States and commands, Status and errors). The sequencer samples the image base,
+the row count and the hold-back at the preempt command and hands them to the
+staging buffer and the image writer.
+
+A preempt during a restore starts the save at once, while the log carries on
+replaying. The drain waits for the log to be empty and so does completion,
+because the log holds one context. The compute unit must put the records of
+the requests that it reissues after the preempt on the tap no later than the
+last save row (interface document, States and commands).
+
+Reset
+-----
+
+``rst_n`` enters through ``pdr_reset_sync``, a three-stage synchronizer that
+synchronizes both assertion and release. It gives two resets. The port reset
+falls one cycle before the logic reset and rises with it, and it holds every
+ready and valid output low, so no transfer completes against logic in reset.
+Every other flip-flop resets synchronously or not at all, because the kit's
+scan flip-flops have no asynchronous reset. Datapath registers need no reset.
+
+A reset of the unit alone abandons a save or restore in progress, empties the
+log, clears every tag and early record, returns the configuration registers to
+their reset values and makes the tap discard beats until a first beat. Fills
+for tags from before the reset are accepted and discarded as stray fills, so
+they never block the fill port. Writes in progress on the image port are
+abandoned, and the interface document (Reset) gives the rule for the L2 port.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop except the three of the synchronizer is scanned, in 16 chains
+of about 1,350 flip-flops, stitched by placement after the first global
+placement. One load at 100 MHz takes about 13.5 us. Mode ``func`` holds
+``scan_en`` and ``test_mode`` at 0, and mode ``shift`` holds both at 1.
+``test_mode`` bypasses the reset synchronizer so that shift reaches every
+flip-flop.
+
+Large register groups with one load enable are clock gated through
+``pdr_clock_gate``, which wraps the kit's ``ICGx1_ASAP7_75t_R`` with its test
+enable on ``scan_en``: the 512-bit pipeline registers, the port buffer
+entries, the early record of each tag and the configuration table.
+
+Sizes
+-----
+
+Flip-flops
+~~~~~~~~~~
+
+The count below is taken from the specified registers with ``TAGS`` at 256.
+
+=================================================================  ======
+Group                                                              Bits
+=================================================================  ======
+per-tag state: count 2, early valid 1, row 13, mask 16 (x 256)     8,192
+fill buffer: 4 beats of data 512, tag 8 and taken 1                2,084
+fill pipeline F1 to F5 (522, 616, 552, 552, capture 512, merge     3,280
+526)
+save buffer: 4 beats of 512                                        2,048
+drain port register                                                640
+reissue output register and skid buffer                            1,280
+image writer: row capture and strobes, patch register, W           2,397
+register and skid, AW register and skid
+row lookup: 256 match bits, mask and row                           285
+tap port, record assembly, tag RAM write data                      233
+configuration: 64 wave bases, image base, rows, hold-back,         955
+shared-memory base, values sampled at preempt
+sequencer, pointers, counters, status, port control (estimate)     250
+total                                                              21,644
+=================================================================  ======
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+======================  =========================================  ==========
+Item                    Derivation                                 Area (um2)
+======================  =========================================  ==========
+staging macros          8 x 33.25 x 46.8                           12,448.8
+log macros              5 x 16.72 x 84                             7,022.4
+tracker macros          4 x 8.36 x 33.6                            1,123.6
+macros                                                             20,594.8
+scan flip-flops         21,644 x 0.3645 (SDFHx1)                   7,889
+other cells             about 26,400 at 0.10 on average            2,640
+clock gates             about 700 x 0.262 (ICGx1)                  183
+standard cells          about 48,700 cells                         10,712
+cells and macros                                                   31,307
+======================  =========================================  ==========
+
+At 48% utilization the core needs 65,220 um2. At 5:2 that is 404 by 161.6 um,
+so the die is set at 405 by 162 um (600 rows of 0.27 um), and the core is the
+die less a 1.35 um margin on every side, 402.3 by 159.3 um. Utilization is then
+48.8% of the core. The cell area rests on estimates and is recomputed from the
+first scan netlist. The locked cell ceiling is 96,000, and the size check
+allows 1.5 times that.
+
+Floorplan
+---------
+
+The floorplan follows the data: buses come in at the north edge lane by lane,
+the wide fill and drain data fall straight down into the crossbar and the log,
+and the staging row at the south edge gathers lanes 0 to 7 in its west half and
+lanes 8 to 15 in its east half.
+
+==============  =======  =======================================================
+Band            Height   Contents
+==============  =======  =======================================================
+north pin band  14 um    port registers of every lane group
+upper tier      84 um    the five log macros, each under the lane groups whose
+                         drain bits it holds, with the crossbar, fill pipeline
+                         and image registers between them
+channel         14.5 um  merge and read data wiring from the staging row
+south tier      46.8 um  the eight staging macros in a row, flush with the
+                         south edge
+east end        full     the four tracker macros, tag state and lookup,
+                         sequencer
+==============  =======  =======================================================
+
+Log macro ``k`` holds drain bits ``128k`` to ``128k + 127``, which come from
+lane groups ``3.2k`` to ``3.2k + 3.2``. Its center is therefore placed at
+``x = 75 (k + 0.5)`` um (37, 112, 187, 262 and 337 um).
+
+The staging macros form four pairs whose pin faces look into a shared channel
+that holds the merge and read muxes of the pair. From the middle outward, the
+west half holds the low macros of bank sets 2 and 3, then 0 and 1, and the east
+half mirrors it with the high macros. The middle channel between the halves
+holds the four arbiters. With pair channels of about 10 um and a middle
+channel of about 12 um, the row is about 318 um long, and the farthest macro
+of a bank set is about 150 um from the arbiters. The east end keeps the
+remaining 84 um. Macros keep orientation R0 or MY because their pins are on M4 and a
+turned macro would put them across the preferred direction. The reset and scan
+pins of the south edge are placed in the middle channel and at the east end,
+where no macro lies below the edge.
+
+Pins
+~~~~
+
+The north edge holds 3,021 pins: 16 lane groups of 176 (drain 40, reissue 40,
+fill 32, save 32, image 32, west to east), ``clk`` at the middle, and an east
+control group of 204 that starts with ``img_awready``, ``img_wready`` and
+``reissue_ready``. The south edge holds 35. Over the 402 um of usable north
+edge that is one pin every 133 nm. The pins alternate between M5 and M7, so
+each layer has one pin every 266 nm, which is 5.5 tracks of M5 (48 nm) or 4.2
+tracks of M7 (64 nm). A lane group takes about 23.4 um of edge and the control
+group about 27 um.
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 952 ps in mode ``func`` and 10 ns in mode
+``shift``. Its pin is at the middle of the north edge, and the tree is built
+from there to about 21,600 flip-flops, the clock gates and the 17 macros. Port
+budgets count from the mean clock arrival at the registers, so the insertion
+delay does not eat into them, but the port registers must stay within 30 ps of
+that mean. The tree is built with its skew bounded to hold this, and the clock
+gates sit beside the groups they drive so that the gated leaves stay short.
+
+Timing budgets
+--------------
+
+Every register-to-register path has the period less 30 ps of setup
+uncertainty, 922 ps, from the launching clock to the capturing setup. A port
+path has that less its external delay, counted from the mean clock arrival at
+the registers. The estimates below include the clock-to-output and setup of
+the registers at each end. At the slow corner a scan flip-flop takes about
+90 ps from clock to output and needs about 40 ps of setup. The macros have a
+typical view only and carry 10% derate, so a staging read takes 240 ps from
+clock to output and a macro needs 55 ps of setup. Wire is estimated at 70 ps
+per 100 um when buffered. The margin is the budget less the estimate with 5%
+late derate on it.
+
+=============================================  =====  ======  ======
+Path                                           Est.   Budget  Margin
+=============================================  =====  ======  ======
+F1 tag register to tracker address, 150 um     270    922     638
+F2 tracker read, pair select, register         340    922     565
+F3 lane map broadcast over 400 um, 16:1 mux    530    922     365
+F3 classification select by this cycle's       400    922     502
+grants
+F4 request, arbiter, grant to the farthest     490    922     407
+macro (150 um), address mux, macro setup
+F5 staging read, 130 um to the merge           470    922     428
+register, bank select, base select, merge
+F5 bypass from the merge register across the   280    922     628
+half array
+F6 request, arbiter, grant and write enable    490    922     407
+to the farthest macro
+=============================================  =====  ======  ======
+
+All figures are in ps.
+
+===========================================  =====  ======  =====  ======
+Port path                                    Delay  Budget  Est.   Margin
+===========================================  =====  ======  =====  ======
+fill input to port register                  430    492     100    387
+other inputs to port register                380    542     100    437
+port register to image output                475    447     150    289
+port register to other outputs               380    542     150    384
+ready input to output register and skid      380    542     505    12
+load enables, registers at their pins
+same, registers within 200 um of the ready   380    542     365    159
+pins
+image output from a register 200 um from     475    447     290    142
+its pin
+===========================================  =====  ======  =====  ======
+
+The ready-enable paths are the tightest. ``img_wready`` and ``reissue_ready``
+each drive about 1,200 load enables (the W or reissue register and its skid
+buffer), and their pins are at the west end of the east control group. With
+the registers at their pins along the whole north edge, the estimate is 30 ps
+for the input buffer, 280 ps for 400 um of wire, 125 ps for five levels of
+fan-out, 30 ps for the enable mux and 40 ps of setup, which leaves almost
+nothing. The W, AW and reissue output registers and their skid buffers are
+therefore placed within 200 um of the ready pins. The wire then moves to the
+output side, where the image port still has 142 ps to spare.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps that also reach the macros' M4
+pins, and a mesh on M7, M8 and M9. M8 and M9 carry power only, and the block's
+supply pins are its M9 straps, fed from the chip's bumps on a 50 um grid of
+alternating VDD and VSS.
+
+=============================  =================================  ==========
+Load                           Derivation                         Power (mW)
+=============================  =================================  ==========
+staging macros                 8 x 4.0                            32.0
+log macros                     5 x 3.0                            15.0
+tracker macros                 4 x 1.5                            6.0
+logic and clock (estimate)     21,600 flip-flops, tree, datapath  40.0
+total                                                             93.0
+=============================  =================================  ==========
+
+At 0.63 V this is 148 mA. The static drop must stay within 3% of 0.63 V, which
+is 18.9 mV on each rail. It is measured from the block's M9 pins, so the chip's
+own drop down to those pins is a separate budget at the chip level and adds to
+this one. Inside the block it is shared out as follows.
+
+==========================  ==========
+Part of the grid            Budget
+==========================  ==========
+M9 and M8 mesh              4 mV
+M7, M6 and M5 straps        6 mV
+M2 and M1 rails and vias    8 mV
+total                       18 mV
+==========================  ==========
+
+The staging row draws 32 mW from the south 46.8 um of the die, so the M5 and M6
+straps over it are kept at full density. The macro figures are the
+specification's estimates and the logic figure is a plan estimate. The
+workload run gives the activity for the measured figure.
+
+ECO revision
+------------
+
+The ECO revision changes only the order in the four bank arbiters: a merge read
+or write whose row is less than 8 rows above the read pointer goes ahead of the
+save write. Would-be patches near the read pointer then merge in place. The
+change is about 80 gates and two flip-flops, which hold the near flags of the
+fills in F4 and F6. They are computed a cycle ahead against the read pointer's
+next value so that the compare stays off the arbitration path. It is made on
+the routed database, with the clock tree and the placement outside the arbiters
+frozen, at most 150 cells added and 400 moved. The base RTL needs nothing more
+for it, because the save path already waits for its grant. The image in memory
+is the same in both revisions. Only the timing and the number of patches
+differ.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/`` check the protocol and the pipeline. ``make
+model`` builds and runs them with rumur (C compiled with ``-O2 -mcx16``, two
+threads). They check ownership (a fill is placed by its own record, and a
+staging slot holds the row that is read or written), data (every lane of the
+image holds the value that the rules above give it), order (reissue in drain
+order, rows once each) and deadlock.
+
+===============  ===========================================================
+Run              Contents and size
+===============  ===========================================================
+messages         save rows, fills with ``fill_taken``, tap records, preempt
+                 and restore, patches, drain and reissue, as messages on
+                 unordered channels: 2 rows, 2 lanes, 2 tags, 2 requests, 2
+                 preempts (so a preempt during a restore), hold-back 1
+messages_wide    as above with 3 requests and one preempt
+messages_reset   as messages, with one reset of the unit alone at any point
+pipeline         F3 to F6 cycle by cycle with the staging arbitration,
+                 bypass, captured read data, image reads with hold-back,
+                 interlock and lookup, early records and the image queue: 2
+                 bank sets of 2 slots (a window of 4), 5 rows, 2 lanes, 3
+                 fills (fills 1 and 3 share a tag), hold-back 1, image queue
+                 of 2, save stream and L2 stalling at will
+pipeline_eco     as pipeline, in the ECO order with "near" meaning the row at
+                 the read pointer
+===============  ===========================================================
+
+The models found the following, and the specification above holds each
+decision.
+
+* A tag freed by a fill with ``fill_taken`` low was recorded again before the
+  unit had taken the fill, and the fill went to the new request's row. The
+  compute unit now records such a tag again only after the fill has been
+  accepted, and the unit places a fill by the record that was complete at its
+  acceptance.
+* After a preempt during a restore, the save could complete before the record of
+  a reissued request reached the unit, and that request's fill was lost. The
+  compute unit must put those records on the tap no later than the last save
+  row.
+* With a lookup that started as soon as the row was next to read, an early
+  patch of that row recorded afterwards was missed, and the row overwrote it.
+  The lookup starts only once the row is in staging.
+* When every fill of a tag with an early record waited in F3, as first
+  planned, a waiting fill held the image read of its own row through the
+  interlock while its tag's record waited for a later row. Only an early patch
+  waits now.
+* A bypass from F6 took the next fill's row from the merge register (second
+  plan review, case 1). Only F5 is a bypass source.
+* A merge write and a merge read on one bank set in the ECO order formed a loop
+  through F5's advance. A merge write always goes first.
+
+The models leave out the following, to stay within five minutes a run: the tap
+framing, gather records and configuration packets, rows outside the image,
+the error codes (an unexpected message is a model error instead), the kinds of
+request (all behave as loads), F0 to F2 (fills reach F3 with their record),
+the AXI handshake and write responses in the pipeline model, and the window
+of 256 rows and the hold-back of 8, which are scaled to 4 rows and 1. The
+reset run takes the tap beats sent before a reset as lost and the compute unit
+as abandoning its context. It checks that no message is unexpected apart from
+stray fills and responses, and that every port keeps moving, but not the image.
+
+Estimates
+---------
+
+These figures rest on estimates and are replaced by measured ones as the flow
+reaches them: the cell count and area, the outline, the wire delays in the
+timing budgets, the ready-enable margin, the logic power and the split of the
+IR budget. The macro timing comes from typical views only and carries 10%
+derate, so the staging read and macro setup figures are estimates too.
