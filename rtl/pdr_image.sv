@@ -211,9 +211,29 @@ module pdr_image (
   assign row_go     = (row_count_q != 0) & push_ready & ~patch_go;
   assign push       = patch_go | row_go;
 
+  logic [511:0] head_data;
+  logic [15:0]  head_mask;
+
+  always_comb begin
+    case (row_read_q)
+      2'd1: begin
+        head_data = row_queue_data[1];
+        head_mask = row_queue_mask[1];
+      end
+      2'd2: begin
+        head_data = row_queue_data[2];
+        head_mask = row_queue_mask[2];
+      end
+      default: begin
+        head_data = row_queue_data[0];
+        head_mask = row_queue_mask[0];
+      end
+    endcase
+  end
+
   assign push_address = patch_go ? patch_address_q : row_address_q;
-  assign push_data    = patch_go ? patch_data_q : row_queue_data[row_read_q];
-  assign push_lanes   = patch_go ? patch_mask_q : ~row_queue_mask[row_read_q];
+  assign push_data    = patch_go ? patch_data_q : head_data;
+  assign push_lanes   = patch_go ? patch_mask_q : ~head_mask;
 
   for (genvar lane = 0; lane < 16; lane++) begin : gen_strobe
     assign push_strobe[4*lane +: 4] = {4{push_lanes[lane]}};

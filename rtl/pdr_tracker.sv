@@ -58,8 +58,7 @@ module pdr_tracker #(
   logic [1:0]   head_count;
   logic         rec_accept;
   logic         head_stray;
-  logic         head_hold;
-  logic         count_down;
+  logic         head_go;
 
   logic [63:0]  ram_data [2][2];
   logic         ram_read;
@@ -119,17 +118,21 @@ module pdr_tracker #(
   end
 
   // Count records and fills per tag
+  // Each tag decides its own step from its own count, so neither the record
+  // nor the F1 decision has to pass through a mux over all tags to update a
+  // count. A fill that finds its count at zero is stray and is never held.
   assign rec_count  = rec_in_range ? tag_count[rec_tag] : 2'd0;
   assign head_count = head_in_range ? tag_count[head_tag] : 2'd0;
-  assign rec_accept = rec_valid & rec_in_range & (rec_count != 2'd2);
+  assign head_stray = ~head_in_range | (head_count == 2'd0);
+  assign head_go    = head_valid & f2_free & (head_taken | save_active);
 
   for (genvar tag = 0; tag < TAGS; tag++) begin : gen_count
     logic [1:0] count_q;
     logic       up;
     logic       down;
 
-    assign up   = rec_accept & (rec_tag == 8'(tag));
-    assign down = count_down & (head_tag == 8'(tag));
+    assign up   = rec_valid & (rec_tag == 8'(tag)) & (count_q != 2'd2);
+    assign down = head_go & (head_tag == 8'(tag)) & (count_q != 2'd0);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -147,7 +150,41 @@ module pdr_tracker #(
 
   assign tags_busy = |count_nonzero;
 
-  // Store the tag payload at the record
+  // Register the accepted record for the payload write
+  // A fill of the tag reaches F1 no earlier than three cycles after rec_valid,
+  // so the write one cycle later is still ahead of its read.
+  logic        rec_write_q;
+  logic [7:0]  rec_tag_q;
+  logic [12:0] rec_row_q;
+  logic [15:0] rec_mask_q;
+  logic [63:0] rec_map_q;
+  logic        rec_clk;
+
+  assign rec_accept = rec_valid & rec_in_range & (rec_count != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rec_write_q <= 1'b0;
+    end else begin
+      rec_write_q <= rec_accept;
+    end
+  end
+
+  pdr_clock_gate u_rec_gate (
+    .clk         (clk),
+    .enable      (rec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (rec_clk)
+  );
+
+  always_ff @(posedge rec_clk) begin
+    rec_tag_q  <= rec_tag;
+    rec_row_q  <= rec_row;
+    rec_mask_q <= rec_mask;
+    rec_map_q  <= rec_map;
+  end
+
+  // Store the tag payload
   // Each half holds 128 tags as two macros side by side: the lane map in
   // word 0, and the row and lane mask in the low 29 bits of word 1.
   for (genvar half = 0; half < 2; half++) begin : gen_half
@@ -155,15 +192,15 @@ module pdr_tracker #(
       logic [63:0] write_data;
 
       if (word == 0) begin : gen_map
-        assign write_data = rec_map;
+        assign write_data = rec_map_q;
       end else begin : gen_place
-        assign write_data = {35'd0, rec_mask, rec_row};
+        assign write_data = {35'd0, rec_mask_q, rec_row_q};
       end
 
       pdr_tag_ram u_ram (
         .clk           (clk),
-        .write         (rec_accept & (rec_tag[7] == 1'(half))),
-        .write_address (rec_tag[6:0]),
+        .write         (rec_write_q & (rec_tag_q[7] == 1'(half))),
+        .write_address (rec_tag_q[6:0]),
         .write_data    (write_data),
         .read          (ram_read & (head_tag[7] == 1'(half))),
         .read_address  (head_tag[6:0]),
@@ -173,12 +210,22 @@ module pdr_tracker #(
   end
 
   // F1: check the head fill and read its payload
-  assign head_stray = ~head_in_range | (head_count == 2'd0);
-  assign head_hold  = ~head_stray & ~head_taken & ~save_active;
-  assign f2_free    = ~valid2_q | ready3;
-  assign ram_read   = head_valid & f2_free;
-  assign head_pop   = ram_read & ~head_hold;
-  assign count_down = head_pop & ~head_stray;
+  // A held fill that turns out stray is popped one cycle later from a flop,
+  // which keeps the count mux off the pop path. No record for its tag may
+  // arrive in between, so the flop still holds when the fill leaves.
+  logic stray_hold_q;
+
+  assign f2_free  = ~valid2_q | ready3;
+  assign ram_read = head_valid & f2_free;
+  assign head_pop = head_go | (ram_read & stray_hold_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stray_hold_q <= 1'b0;
+    end else begin
+      stray_hold_q <= head_valid & ~head_pop & head_stray & ~(rec_valid & (rec_tag == head_tag));
+    end
+  end
 
   // F2: hold the fill beside the payload read
   always_ff @(posedge clk) begin
@@ -436,7 +483,7 @@ module pdr_tracker #(
   a_lookup_row_saved: assert property (@(posedge clk) disable iff (!reset_n)
     lookup_valid |-> ({1'b0, lookup_row} < save_pointer));
 
-  a_count_limit: assert property (@(posedge clk) disable iff (!reset_n)
-    rec_accept |-> (rec_count != 2'd2));
+  a_hold_outside_save: assert property (@(posedge clk) disable iff (!reset_n)
+    (head_pop && !head_stray) |-> (head_taken || save_active));
 
 endmodule
