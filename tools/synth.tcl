@@ -62,8 +62,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Constrain and build
+# Constrain and build. Register paths get 5% beyond the sign-off derate,
+# because synthesis spends every spare picosecond on area and placement
+# then has nothing left to lose.
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+set_layout_estimate -figures {derate 0.05}
 synthesize -effort high -stages $out_dir/stages
 
 # Write the netlist and reports
