@@ -26,13 +26,13 @@ module pdr_bank_arbiter (
                            & ~merge_read_request;
 
   // Check one access a cycle and merges inside the window
-  a_one_grant: assert property (@(posedge clk) disable iff (!reset_n)
+  a_one_grant: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     $onehot0({save_write_grant, merge_write_grant, merge_read_grant, image_read_grant}));
 
-  a_write_row_in_window: assert property (@(posedge clk) disable iff (!reset_n)
+  a_write_row_in_window: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     merge_write_request |-> ((merge_write_row - read_pointer) < 13'd256));
 
-  a_read_row_in_window: assert property (@(posedge clk) disable iff (!reset_n)
+  a_read_row_in_window: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     merge_read_request |-> ((merge_read_row - read_pointer) < 13'd256));
 
 endmodule

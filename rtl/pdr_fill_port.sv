@@ -13,7 +13,12 @@ module pdr_fill_port (
   input  logic [7:0]   fill_tag,
   input  logic [511:0] fill_data,
 
+  output logic         arrival_valid,
+  output logic [7:0]   arrival_tag,
+  output logic [1:0]   arrival_entry,
+
   output logic         head_valid,
+  output logic         head_fresh,
   output logic         head_taken,
   output logic [7:0]   head_tag,
   output logic [1:0]   head_entry,
@@ -49,12 +54,17 @@ module pdr_fill_port (
   // counts as a fill one cycle later once the registered valid is seen, so
   // no gate sits between a pin and its first flop.
   always_ff @(posedge clk) begin
-    valid_q <= fill_valid;
-    ready_q <= fill_ready;
+    valid_q     <= fill_valid;
+    ready_q     <= fill_ready;
+    arrival_tag <= fill_tag;
   end
 
   assign arrived      = valid_q & ready_q;
   assign capture_slot = slot_q + {1'b0, arrived};
+
+  // Announce the accepted beat for its tag count and payload read
+  assign arrival_valid = arrived;
+  assign arrival_entry = slot_q;
 
   // Capture beats straight into the buffer entries
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
@@ -100,6 +110,7 @@ module pdr_fill_port (
 
   // Present the head to F1
   assign head_valid = (queued_q != 0) | arrived;
+  assign head_fresh = (queued_q == 0) & arrived;
   assign head_entry = head_q;
   assign head_tag   = entry_tag[head_q];
   assign head_taken = entry_taken[head_q];
@@ -141,16 +152,16 @@ module pdr_fill_port (
   end
 
   // Check the buffer bookkeeping
-  a_no_overrun: assert property (@(posedge clk) disable iff (!reset_n)
+  a_no_overrun: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     arrived |-> (used_q < 3'(DEPTH)));
 
-  a_pop_has_head: assert property (@(posedge clk) disable iff (!reset_n)
+  a_pop_has_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     head_pop |-> head_valid);
 
-  a_release_in_use: assert property (@(posedge clk) disable iff (!reset_n)
+  a_release_in_use: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     entry_release |-> (occupied > queued_q + {2'b0, arrived}));
 
-  a_fresh_beat_at_head: assert property (@(posedge clk) disable iff (!reset_n)
+  a_fresh_beat_at_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (arrived && queued_q == 0) |-> (head_entry == slot_q));
 
 endmodule

@@ -323,16 +323,16 @@ module pdr_image (
   assign image_idle = ~patch_valid_q & (row_count_q == 0) & ~row_valid & (outstanding_q == 0);
 
   // Check the queues
-  a_row_slot: assert property (@(posedge clk) disable iff (!reset_n)
+  a_row_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     row_valid |-> (row_count_q < 2'(ROW_DEPTH)));
 
-  a_mask_ready: assert property (@(posedge clk) disable iff (!reset_n)
+  a_mask_ready: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     image_read |-> (masks_ready_q != 0));
 
-  a_late_after_row: assert property (@(posedge clk) disable iff (!reset_n)
+  a_late_after_row: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (patch_go && patch_late_q) |-> ({1'b0, patch_row_q} < rows_sent_q));
 
-  a_early_before_row: assert property (@(posedge clk) disable iff (!reset_n)
+  a_early_before_row: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (patch_go && !patch_late_q) |-> ({1'b0, patch_row_q} >= rows_sent_q));
 
 endmodule

@@ -64,7 +64,7 @@ module pdr_skid #(
   end
 
   // Check the sender keeps to in_ready
-  a_push_ready: assert property (@(posedge clk) disable iff (!port_reset_n)
+  a_push_ready: assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1)
     in_valid |-> in_ready);
 
 endmodule

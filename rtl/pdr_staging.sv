@@ -271,7 +271,7 @@ module pdr_staging (
 
   pdr_clock_gate u_f4_gate (
     .clk         (clk),
-    .enable      (f4_free & f3_placed),
+    .enable      (f4_free & f3_merge),
     .test_enable (scan_en),
     .gated_clk   (f4_clk)
   );
@@ -433,30 +433,30 @@ module pdr_staging (
     end
   end
 
-  a_back_bound: assert property (@(posedge clk) disable iff (!reset_n)
+  a_back_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (valid6_q && !excused6_q && !back_stall) |-> (merge_write_grant[bank6] && age6_q == 2'd2));
 
   // Check the interlock, the window and the bypass
-  a_interlock: assert property (@(posedge clk) disable iff (!reset_n)
+  a_interlock: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     image_read |-> !((valid4_q && row4_q == read_row) || (valid5_q && row5_q == read_row)
                      || (valid6_q && row6_q == read_row) || (f3_merge && f3_row == read_row)));
 
-  a_window: assert property (@(posedge clk) disable iff (!reset_n)
+  a_window: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (window_count_q <= 9'd256) && ((save_ptr - rd_ptr) == {5'd0, window_count_q}));
 
-  a_window_full: assert property (@(posedge clk) disable iff (!reset_n)
+  a_window_full: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     save_grant |-> (window_count_q < 9'd256));
 
-  a_rows_saved: assert property (@(posedge clk) disable iff (!reset_n)
+  a_rows_saved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     save_grant |-> (save_ptr < {1'b0, image_rows}));
 
-  a_read_saved: assert property (@(posedge clk) disable iff (!reset_n)
+  a_read_saved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     image_read |-> (rd_ptr < save_ptr));
 
-  a_merge_saved: assert property (@(posedge clk) disable iff (!reset_n)
+  a_merge_saved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     valid4_q |-> ({1'b0, row4_q} < save_ptr) && ({1'b0, row4_q} >= rd_ptr));
 
-  a_bypass_source: assert property (@(posedge clk) disable iff (!reset_n)
+  a_bypass_source: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (valid5_q && bypass5_q) |-> (valid6_q && row6_q == row5_q));
 
 endmodule

@@ -16,7 +16,12 @@ module pdr_tracker #(
   input  logic         save_start,
   input  logic [12:0]  image_rows,
 
+  input  logic         arrival_valid,
+  input  logic [7:0]   arrival_tag,
+  input  logic [1:0]   arrival_entry,
+
   input  logic         head_valid,
+  input  logic         head_fresh,
   input  logic         head_taken,
   input  logic [7:0]   head_tag,
   input  logic [1:0]   head_entry,
@@ -50,27 +55,34 @@ module pdr_tracker #(
   output logic         error_tag_overflow
 );
 
+  localparam int DEPTH = 4;
+
   logic [1:0]   tag_count [TAGS];
   logic [TAGS-1:0] count_nonzero;
   logic         rec_in_range;
-  logic         head_in_range;
+  logic         arrival_in_range;
   logic [1:0]   rec_count;
-  logic [1:0]   head_count;
+  logic [1:0]   arrival_count;
   logic         rec_accept;
+  logic         arrival_stray;
+
+  logic [63:0]  ram_data [2][2];
+  logic         arrival_valid_q;
+  logic [1:0]   arrival_entry_q;
+  logic         arrival_half_q;
+  logic [92:0]  ram_payload;
+  logic [92:0]  stored_payload [DEPTH];
+  logic [DEPTH-1:0] entry_stray_q;
   logic         head_stray;
   logic         head_go;
 
-  logic [63:0]  ram_data [2][2];
-  logic         ram_read;
-
   logic         valid2_q;
+  logic         fresh2_q;
   logic [7:0]   tag2_q;
   logic [1:0]   entry2_q;
   logic         discard2_q;
   logic         f2_free;
-  logic [12:0]  row2;
-  logic [15:0]  mask2;
-  logic [63:0]  map2;
+  logic [92:0]  payload2;
 
   logic         ready3;
   logic         take2;
@@ -79,9 +91,7 @@ module pdr_tracker #(
   logic [7:0]   skid_tag_q;
   logic [1:0]   skid_entry_q;
   logic         skid_discard_q;
-  logic [12:0]  skid_row_q;
-  logic [15:0]  skid_mask_q;
-  logic [63:0]  skid_map_q;
+  logic [92:0]  skid_payload_q;
   logic         valid3_q;
   logic [7:0]   tag3_q;
   logic [1:0]   entry3_q;
@@ -95,6 +105,9 @@ module pdr_tracker #(
   logic         late3;
   logic         early3;
   logic         merge3;
+  logic         held_valid;
+  logic [13:0]  held_row;
+  logic         busy_now;
   logic         busy3;
   logic         place3;
   logic         patch_go;
@@ -102,6 +115,7 @@ module pdr_tracker #(
   logic         early_set;
 
   logic [TAGS-1:0] early_valid;
+  logic [12:0]  early_row [TAGS];
   logic [TAGS-1:0] lookup_hit;
   logic [TAGS-1:0] lookup_hit_q;
   logic         lookup_stage_q;
@@ -110,21 +124,20 @@ module pdr_tracker #(
 
   // Check tag ranges
   if (TAGS >= 256) begin : gen_all_tags
-    assign rec_in_range  = 1'b1;
-    assign head_in_range = 1'b1;
+    assign rec_in_range     = 1'b1;
+    assign arrival_in_range = 1'b1;
   end else begin : gen_some_tags
-    assign rec_in_range  = (rec_tag < 8'(TAGS));
-    assign head_in_range = (head_tag < 8'(TAGS));
+    assign rec_in_range     = (rec_tag < 8'(TAGS));
+    assign arrival_in_range = (arrival_tag < 8'(TAGS));
   end
 
-  // Count records and fills per tag
-  // Each tag decides its own step from its own count, so neither the record
-  // nor the F1 decision has to pass through a mux over all tags to update a
-  // count. A fill that finds its count at zero is stray and is never held.
-  assign rec_count  = rec_in_range ? tag_count[rec_tag] : 2'd0;
-  assign head_count = head_in_range ? tag_count[head_tag] : 2'd0;
-  assign head_stray = ~head_in_range | (head_count == 2'd0);
-  assign head_go    = head_valid & f2_free & (head_taken | save_active);
+  // Count records and accepted fills per tag
+  // A fill takes its use away when it is accepted, so a record that
+  // completes later never counts for it. Each tag steps its own count from
+  // its own value, which keeps the all-tag mux off the update path.
+  assign rec_count     = rec_in_range ? tag_count[rec_tag] : 2'd0;
+  assign arrival_count = arrival_in_range ? tag_count[arrival_tag] : 2'd0;
+  assign arrival_stray = ~arrival_in_range | (arrival_count == 2'd0);
 
   for (genvar tag = 0; tag < TAGS; tag++) begin : gen_count
     logic [1:0] count_q;
@@ -132,7 +145,7 @@ module pdr_tracker #(
     logic       down;
 
     assign up   = rec_valid & (rec_tag == 8'(tag)) & (count_q != 2'd2);
-    assign down = head_go & (head_tag == 8'(tag)) & (count_q != 2'd0);
+    assign down = arrival_valid & (arrival_tag == 8'(tag)) & (count_q != 2'd0);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -151,8 +164,8 @@ module pdr_tracker #(
   assign tags_busy = |count_nonzero;
 
   // Register the accepted record for the payload write
-  // A fill of the tag reaches F1 no earlier than three cycles after rec_valid,
-  // so the write one cycle later is still ahead of its read.
+  // A fill of the tag is accepted no earlier than two cycles after rec_valid,
+  // so the write one cycle later is still ahead of the fill's read.
   logic        rec_write_q;
   logic [7:0]  rec_tag_q;
   logic [12:0] rec_row_q;
@@ -184,7 +197,7 @@ module pdr_tracker #(
     rec_map_q  <= rec_map;
   end
 
-  // Store the tag payload
+  // Store the tag payload and read it as the fill is accepted
   // Each half holds 128 tags as two macros side by side: the lane map in
   // word 0, and the row and lane mask in the low 29 bits of word 1.
   for (genvar half = 0; half < 2; half++) begin : gen_half
@@ -202,37 +215,74 @@ module pdr_tracker #(
         .write         (rec_write_q & (rec_tag_q[7] == 1'(half))),
         .write_address (rec_tag_q[6:0]),
         .write_data    (write_data),
-        .read          (ram_read & (head_tag[7] == 1'(half))),
-        .read_address  (head_tag[6:0]),
+        .read          (arrival_valid & (arrival_tag[7] == 1'(half))),
+        .read_address  (arrival_tag[6:0]),
         .read_data     (ram_data[half][word])
       );
     end
   end
 
-  // F1: check the head fill and read its payload
-  // A held fill that turns out stray is popped one cycle later from a flop,
-  // which keeps the count mux off the pop path. No record for its tag may
-  // arrive in between, so the flop still holds when the fill leaves.
-  logic stray_hold_q;
+  logic [34:0] ram_spare_unused;
 
-  assign f2_free  = ~valid2_q | ready3;
-  assign ram_read = head_valid & f2_free;
-  assign head_pop = head_go | (ram_read & stray_hold_q);
+  assign ram_payload      = {ram_data[arrival_half_q][0], ram_data[arrival_half_q][1][28:0]};
+  assign ram_spare_unused = ram_data[arrival_half_q][1][63:29];
 
+  // Keep each buffered fill's payload and stray flag beside its entry
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      stray_hold_q <= 1'b0;
+      arrival_valid_q <= 1'b0;
     end else begin
-      stray_hold_q <= head_valid & ~head_pop & head_stray & ~(rec_valid & (rec_tag == head_tag));
+      arrival_valid_q <= arrival_valid;
     end
   end
 
-  // F2: hold the fill beside the payload read
+  always_ff @(posedge clk) begin
+    arrival_entry_q <= arrival_entry;
+    arrival_half_q  <= arrival_tag[7];
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_store
+    logic        store_clk;
+    logic [92:0] payload_q;
+
+    pdr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrival_valid_q & (arrival_entry_q == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      payload_q <= ram_payload;
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrival_valid & (arrival_entry == 2'(entry))) begin
+        entry_stray_q[entry] <= arrival_stray;
+      end
+    end
+
+    assign stored_payload[entry] = payload_q;
+  end
+
+  // F1: hold or issue the head fill
+  // A held fill is let go as stray only from its stored flag, one cycle after
+  // it arrives, which keeps the count mux off the pop path.
+  assign f2_free    = ~valid2_q | ready3;
+  assign head_stray = ~head_fresh & entry_stray_q[head_entry];
+  assign head_go    = head_valid & f2_free;
+  assign head_pop   = head_go & (head_taken | save_active | head_stray);
+
+  // F2: take the payload from the macro, or from the store after a wait
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid2_q <= 1'b0;
+      fresh2_q <= 1'b0;
     end else if (f2_free) begin
       valid2_q <= head_pop;
+      fresh2_q <= head_pop & head_fresh;
+    end else begin
+      fresh2_q <= 1'b0;
     end
   end
 
@@ -240,20 +290,15 @@ module pdr_tracker #(
     if (f2_free) begin
       tag2_q     <= head_tag;
       entry2_q   <= head_entry;
-      discard2_q <= head_stray | head_taken;
+      discard2_q <= head_taken | (head_fresh ? arrival_stray : entry_stray_q[head_entry]);
     end
   end
 
-  logic [34:0] ram_spare_unused;
-
-  assign map2             = ram_data[tag2_q[7]][0];
-  assign row2             = ram_data[tag2_q[7]][1][12:0];
-  assign mask2            = ram_data[tag2_q[7]][1][28:13];
-  assign ram_spare_unused = ram_data[tag2_q[7]][1][63:29];
+  assign payload2 = fresh2_q ? ram_payload : stored_payload[entry2_q];
 
   // F3 entry: a main register and a skid register
   // F2 moves on a registered ready, so the stall chain from the bank
-  // arbiters ends at F3 and never reaches the tag macros or the fill port.
+  // arbiters ends at F3 and never reaches the fill port.
   assign ready3    = ~skid_valid_q;
   assign take2     = valid2_q & ready3;
   assign main_free = ~valid3_q | advance3;
@@ -289,19 +334,23 @@ module pdr_tracker #(
     skid_tag_q     <= tag2_q;
     skid_entry_q   <= entry2_q;
     skid_discard_q <= discard2_q;
-    skid_row_q     <= row2;
-    skid_mask_q    <= mask2;
-    skid_map_q     <= map2;
+    skid_payload_q <= payload2;
   end
 
   always_ff @(posedge main_clk) begin
-    tag3_q     <= skid_valid_q ? skid_tag_q : tag2_q;
-    entry3_q   <= skid_valid_q ? skid_entry_q : entry2_q;
-    discard3_q <= skid_valid_q ? skid_discard_q : discard2_q;
-    row3_q     <= skid_valid_q ? skid_row_q : row2;
-    mask3_q    <= skid_valid_q ? skid_mask_q : mask2;
-    map3_q     <= skid_valid_q ? skid_map_q : map2;
+    tag3_q                   <= skid_valid_q ? skid_tag_q : tag2_q;
+    entry3_q                 <= skid_valid_q ? skid_entry_q : entry2_q;
+    discard3_q               <= skid_valid_q ? skid_discard_q : discard2_q;
+    {map3_q, mask3_q, row3_q} <= skid_valid_q ? skid_payload_q : payload2;
   end
+
+  // F3: wait on the tag's own early patch until its row is read
+  // The interlock ignores a waiting fill, so the image writer can read that
+  // row, after which the fill goes on against the new read pointer.
+  assign held_valid = early_valid[tag3_q];
+  assign held_row   = {1'b0, early_row[tag3_q]};
+  assign busy_now   = held_valid & (held_row >= read_pointer);
+  assign busy3      = held_valid & (read_advance ? (held_row > read_pointer) : (held_row >= read_pointer));
 
   // F3: classify against each pointer and its next value
   // Both outcomes of each comparison are formed from registers, and the late
@@ -311,18 +360,19 @@ module pdr_tracker #(
   assign late3     = read_advance ? (row3_wide <= read_pointer) : (row3_wide < read_pointer);
   assign early3    = save_advance ? (row3_wide > save_pointer) : (row3_wide >= save_pointer);
   assign merge3    = ~late3 & ~early3;
-  assign busy3     = early_valid[tag3_q];
-  assign place3    = valid3_q & ~discard3_q & ~range3;
-  assign patch_go  = place3 & ~merge3 & patch_room & ~(early3 & busy3);
+  assign place3    = valid3_q & ~discard3_q & ~range3 & ~busy3;
+  assign patch_go  = place3 & ~merge3 & patch_room;
   assign early_set = patch_go & early3;
 
   always_comb begin
     if (discard3_q | range3) begin
       advance3 = valid3_q;
+    end else if (busy3) begin
+      advance3 = 1'b0;
     end else if (merge3) begin
       advance3 = valid3_q & f4_free;
     end else begin
-      advance3 = valid3_q & patch_room & ~(early3 & busy3);
+      advance3 = valid3_q & patch_room;
     end
   end
 
@@ -331,15 +381,17 @@ module pdr_tracker #(
   assign f3_map        = map3_q;
   assign f3_row        = row3_q;
   assign f3_mask       = mask3_q;
-  assign f3_placed     = valid3_q & ~discard3_q;
+  assign f3_placed     = valid3_q & ~discard3_q & ~busy_now;
   assign f3_merge      = place3 & merge3;
   assign patch_valid   = patch_go;
   assign patch_late    = late3;
   assign tracker_idle  = ~valid2_q & ~skid_valid_q & ~valid3_q;
 
   // Early records and the row lookup
-  // The lookup compares every record in its first cycle and ORs the hit
-  // masks in its second. A hit record is cleared as the mask is formed.
+  // A record stays until a new save; once its row is read it no longer holds
+  // the tag back, and the lookup, which only asks for unread rows, never
+  // meets it again. The lookup compares every record in its first cycle and
+  // ORs the hit masks in its second.
   for (genvar tag = 0; tag < TAGS; tag++) begin : gen_early
     logic        valid_q;
     logic [12:0] row_q;
@@ -366,12 +418,11 @@ module pdr_tracker #(
         valid_q <= 1'b0;
       end else if (set) begin
         valid_q <= 1'b1;
-      end else if (lookup_stage_q & lookup_hit_q[tag]) begin
-        valid_q <= 1'b0;
       end
     end
 
     assign early_valid[tag] = valid_q;
+    assign early_row[tag]   = row_q;
     assign lookup_hit[tag]  = valid_q & (row_q == lookup_row);
     assign hit_mask[tag]    = {16{lookup_hit_q[tag]}} & mask_q;
   end
@@ -419,15 +470,15 @@ module pdr_tracker #(
       error_row_range    <= 1'b0;
       error_tag_overflow <= 1'b0;
     end else begin
-      error_stray_fill   <= head_pop & head_stray;
+      error_stray_fill   <= arrival_valid & arrival_stray;
       error_row_range    <= valid3_q & ~discard3_q & range3;
       error_tag_overflow <= rec_valid & rec_in_range & (rec_count == 2'd2);
     end
   end
 
   // Front half of the seven-cycle bound
-  // A fill leaves F3 two cycles after F1 unless F3 stalled on a busy F4, a
-  // full patch register or an early record while the fill was in F2 or F3.
+  // A fill leaves F3 two cycles after F1 unless F3 stalled while the fill
+  // was in F2 or F3.
   logic       front_stall;
   logic [1:0] age2_q;
   logic [1:0] age3_q;
@@ -464,26 +515,26 @@ module pdr_tracker #(
     end
   end
 
-  a_front_bound: assert property (@(posedge clk) disable iff (!reset_n)
+  a_front_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (advance3 && !excused3_q && !front_stall) |-> (age3_q == 2'd2));
 
-  a_f2_moves: assert property (@(posedge clk) disable iff (!reset_n)
+  a_f2_moves: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (valid2_q && !excused2_q && !front_stall) |-> ready3);
 
-  // Check classification and early records
-  a_one_class: assert property (@(posedge clk) disable iff (!reset_n)
+  // Check classification, holds and early records
+  a_one_class: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     place3 |-> !(late3 && early3));
 
-  a_early_free: assert property (@(posedge clk) disable iff (!reset_n)
+  a_hold_outside_save: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (head_pop && !head_taken && !save_active) |-> head_stray);
+
+  a_early_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     early_set |-> !busy3);
 
-  a_early_row_unsaved: assert property (@(posedge clk) disable iff (!reset_n)
+  a_early_row_unsaved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     early_set |-> (row3_wide >= save_pointer));
 
-  a_lookup_row_saved: assert property (@(posedge clk) disable iff (!reset_n)
-    lookup_valid |-> ({1'b0, lookup_row} < save_pointer));
-
-  a_hold_outside_save: assert property (@(posedge clk) disable iff (!reset_n)
-    (head_pop && !head_stray) |-> (head_taken || save_active));
+  a_lookup_row_saved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    lookup_valid |-> ({1'b0, lookup_row} < save_pointer) && ({1'b0, lookup_row} >= read_pointer));
 
 endmodule
