@@ -92,7 +92,16 @@ module pdr_fill_port (
   end
 
   // Track the write slot, the head and the occupancy
-  assign occupied = used_q + {2'b0, arrived};
+  // The pop and the release come late from the fill pipeline, so each count
+  // is formed both ways from flops and the late signal only selects.
+  logic [2:0] queued_kept;
+  logic [2:0] queued_popped;
+  logic [2:0] used_freed;
+
+  assign occupied      = used_q + {2'b0, arrived};
+  assign queued_kept   = queued_q + {2'b0, arrived};
+  assign queued_popped = queued_kept - 3'd1;
+  assign used_freed    = occupied - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -102,9 +111,9 @@ module pdr_fill_port (
       used_q   <= '0;
     end else begin
       slot_q   <= capture_slot;
-      head_q   <= head_q + {1'b0, head_pop};
-      queued_q <= queued_q + {2'b0, arrived} - {2'b0, head_pop};
-      used_q   <= occupied - {2'b0, entry_release};
+      head_q   <= head_pop ? head_q + 2'd1 : head_q;
+      queued_q <= head_pop ? queued_popped : queued_kept;
+      used_q   <= entry_release ? used_freed : occupied;
     end
   end
 
@@ -122,11 +131,13 @@ module pdr_fill_port (
   // Raise ready only with room for a beat in this cycle and the next
   // Ready assumes that a beat arrives whenever it is high, which keeps the
   // valid pin out of the ready flop's input and still streams one beat a cycle.
-  assign ready_count = occupied + {2'b0, fill_ready} - {2'b0, entry_release};
+  assign ready_count = occupied + {2'b0, fill_ready};
 
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin
       fill_ready <= 1'b0;
+    end else if (entry_release) begin
+      fill_ready <= (ready_count <= 3'(DEPTH));
     end else begin
       fill_ready <= (ready_count < 3'(DEPTH));
     end
@@ -139,7 +150,8 @@ module pdr_fill_port (
     if (!reset_n) begin
       credit_owed_q <= 3'(DEPTH);
     end else begin
-      credit_owed_q <= credit_owed_q - {2'b0, credit_give} + {2'b0, entry_release};
+      credit_owed_q <= entry_release ? credit_owed_q + {2'b0, ~credit_give}
+                                     : credit_owed_q - {2'b0, credit_give};
     end
   end
 

@@ -93,24 +93,33 @@ module pdr_image (
 
   // Look up early records a few rows ahead of the reads
   // A row is looked up only once it is saved, so no early record of it can
-  // appear after its lookup.
-  assign lookup_valid = (lookup_ptr_q < save_ptr) & (lookup_ptr_q < {1'b0, image_rows})
-                      & (lookups_held_q < 4'(MASK_DEPTH));
-  assign lookup_row   = lookup_ptr_q[12:0];
+  // appear after its lookup. The conditions are registered against the
+  // previous cycle's save pointer, which can only delay a lookup.
+  logic [13:0] lookup_ptr_next;
+  logic [3:0]  lookups_held_next;
+  logic        lookup_allowed_q;
+
+  assign lookup_valid      = lookup_allowed_q;
+  assign lookup_row        = lookup_ptr_q[12:0];
+  assign lookup_ptr_next   = lookup_ptr_q + {13'd0, lookup_valid};
+  assign lookups_held_next = lookups_held_q + {3'd0, lookup_valid} - {3'd0, row_valid};
 
   always_ff @(posedge clk) begin
     if (!reset_n || save_start) begin
-      lookup_ptr_q   <= '0;
-      lookups_held_q <= '0;
-      mask_write_q   <= '0;
-      mask_read_q    <= '0;
-      masks_ready_q  <= '0;
+      lookup_ptr_q     <= '0;
+      lookups_held_q   <= '0;
+      lookup_allowed_q <= 1'b0;
+      mask_write_q     <= '0;
+      mask_read_q      <= '0;
+      masks_ready_q    <= '0;
     end else begin
-      lookup_ptr_q   <= lookup_ptr_q + {13'd0, lookup_valid};
-      lookups_held_q <= lookups_held_q + {3'd0, lookup_valid} - {3'd0, row_valid};
-      mask_write_q   <= mask_write_q + {2'd0, lookup_done};
-      mask_read_q    <= mask_read_q + {2'd0, row_valid};
-      masks_ready_q  <= masks_ready_next;
+      lookup_ptr_q     <= lookup_ptr_next;
+      lookups_held_q   <= lookups_held_next;
+      lookup_allowed_q <= (lookup_ptr_next < save_ptr) & (lookup_ptr_next < {1'b0, image_rows})
+                        & (lookups_held_next < 4'(MASK_DEPTH));
+      mask_write_q     <= mask_write_q + {2'd0, lookup_done};
+      mask_read_q      <= mask_read_q + {2'd0, row_valid};
+      masks_ready_q    <= masks_ready_next;
     end
   end
 
@@ -313,7 +322,11 @@ module pdr_image (
       error_bresp   <= 1'b0;
       error_stray_b <= 1'b0;
     end else begin
-      outstanding_q <= outstanding_q + {13'd0, push} - {13'd0, b_event & (outstanding_q != 0)};
+      if (push & ~(b_event & (outstanding_q != 0))) begin
+        outstanding_q <= outstanding_q + 14'd1;
+      end else if (~push & b_event & (outstanding_q != 0)) begin
+        outstanding_q <= outstanding_q - 14'd1;
+      end
       error_bresp   <= b_event & (outstanding_q != 0) & (bresp_q != 2'd0);
       error_stray_b <= b_event & (outstanding_q == 0);
     end
