@@ -184,7 +184,11 @@ module pdr #(
 
   // Fill buffer
 
+  logic         fill_arrival_valid;
+  logic [7:0]   fill_arrival_tag;
+  logic [1:0]   fill_arrival_entry;
   logic         fill_head_valid;
+  logic         fill_head_fresh;
   logic         fill_head_taken;
   logic [7:0]   fill_head_tag;
   logic [1:0]   fill_head_entry;
@@ -205,7 +209,11 @@ module pdr #(
     .fill_taken,
     .fill_tag,
     .fill_data,
+    .arrival_valid (fill_arrival_valid),
+    .arrival_tag   (fill_arrival_tag),
+    .arrival_entry (fill_arrival_entry),
     .head_valid    (fill_head_valid),
+    .head_fresh    (fill_head_fresh),
     .head_taken    (fill_head_taken),
     .head_tag      (fill_head_tag),
     .head_entry    (fill_head_entry),
@@ -252,7 +260,11 @@ module pdr #(
     .save_active,
     .save_start,
     .image_rows,
+    .arrival_valid (fill_arrival_valid),
+    .arrival_tag   (fill_arrival_tag),
+    .arrival_entry (fill_arrival_entry),
     .head_valid    (fill_head_valid),
+    .head_fresh    (fill_head_fresh),
     .head_taken    (fill_head_taken),
     .head_tag      (fill_head_tag),
     .head_entry    (fill_head_entry),
