@@ -513,7 +513,8 @@ here.
      - They never run at once. After a preempt during a restore, drain waits
        until the replay has emptied the log.
    * - Tap records and fills of one tag
-     - A fill is placed by the newest complete record of its tag. A fill that
+     - A fill is placed by the newest record of its tag that was complete
+       when the fill was accepted. A later record never moves it. A fill that
        arrives with no use of its tag outstanding is a stray fill (error 1).
    * - A preempt during a restore
      - The save starts at once and the replay carries on. Drain and the end of

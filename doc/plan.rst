@@ -558,7 +558,9 @@ The models leave out the following, to stay within five minutes a run: the tap
 framing, gather records and configuration packets, rows outside the image,
 the error codes (an unexpected message is a model error instead), the kinds of
 request (all behave as loads), F0 to F2 (fills reach F3 with their record),
-the AXI handshake and write responses in the pipeline model, and the window
+the AXI handshake and write responses in the pipeline model, the time between
+a fill's acceptance and the read of its record (the message model takes them
+as one step, and the testbench checks the binding at acceptance), and the window
 of 256 rows and the hold-back of 8, which are scaled to 4 rows and 1. The
 reset run takes the tap beats sent before a reset as lost and the compute unit
 as abandoning its context. It checks that no message is unexpected apart from

@@ -1,0 +1,527 @@
+-- Fill pipeline F3 to F6, cycle by cycle
+
+const
+  BANK_SETS: 2;
+  SLOTS: 2;
+  WINDOW: 4;
+  ROWS: 5;
+  LANES: 2;
+  TAGS: 2;
+  FILLS: 3;
+  QUEUE: 2;
+  HOLD_BACK: 1;
+  NEAR: 1;
+  ECO: false;
+  LOOKUP_AFTER_SAVE: true;
+  EARLY_WAIT_ONLY: true;
+  BYPASS_FROM_F6: false;
+
+type
+  row_t: 0..ROWS-1;
+  pointer_t: 0..ROWS;
+  bank_t: 0..BANK_SETS-1;
+  slot_t: 0..SLOTS-1;
+  lane_t: 0..LANES-1;
+  tag_t: 0..TAGS-1;
+  fill_id_t: 1..FILLS;
+  value_t: 0..FILLS;
+  mask_t: array[lane_t] of boolean;
+  lanes_t: array[lane_t] of value_t;
+
+  fill_t: record
+    valid: boolean;
+    tag: tag_t;
+    row: row_t;
+    mask: mask_t;
+    id: fill_id_t;
+    data: lanes_t;
+  end;
+
+  staging_row_t: record
+    row: row_t;
+    data: lanes_t;
+  end;
+
+  write_t: record
+    valid: boolean;
+    row: row_t;
+    strobe: mask_t;
+    data: lanes_t;
+  end;
+
+  early_t: record
+    valid: boolean;
+    row: row_t;
+    mask: mask_t;
+  end;
+
+var
+  -- save stream and image writer
+  save_pointer: pointer_t;
+  read_pointer: pointer_t;
+  save_valid: boolean;
+  lookup_stage: 0..2;
+  lookup_mask: mask_t;
+
+  -- fill pipeline; data is the base row in F5 and the merged row in F6
+  f3: fill_t;
+  f4: fill_t;
+  f5: fill_t;
+  f6: fill_t;
+  fills_left: 0..FILLS;
+
+  -- tables
+  staging: array[bank_t] of array[slot_t] of staging_row_t;
+  early: array[tag_t] of early_t;
+
+  -- image port and memory
+  pending_row: write_t;
+  pending_patch: write_t;
+  queue: array[0..QUEUE-1] of write_t;
+  queue_length: 0..QUEUE;
+  memory: array[row_t] of lanes_t;
+  written: array[row_t] of boolean;
+
+  -- reference
+  expected: array[row_t] of lanes_t;
+  early_marked: array[row_t] of mask_t;
+  finished: boolean;
+
+function bank_of(row: row_t): bank_t;
+begin
+  return row % BANK_SETS;
+end;
+
+function slot_of(row: row_t): slot_t;
+begin
+  return (row / BANK_SETS) % SLOTS;
+end;
+
+function overlay(base: lanes_t; mask: mask_t; id: fill_id_t): lanes_t;
+var result: lanes_t;
+begin
+  result := base;
+  for lane: lane_t do
+    if mask[lane] then
+      result[lane] := id;
+    endif;
+  endfor;
+  return result;
+end;
+
+function near(row: row_t): boolean;
+begin
+  return ECO & row < read_pointer + NEAR;
+end;
+
+procedure clear_fill(var f: fill_t);
+begin
+  undefine f;
+  f.valid := false;
+end;
+
+procedure clear_write(var w: write_t);
+begin
+  undefine w;
+  w.valid := false;
+end;
+
+procedure push_queue(w: write_t);
+begin
+  assert queue_length < QUEUE "image queue overflow";
+  queue[queue_length] := w;
+  queue[queue_length].valid := true;
+  queue_length := queue_length + 1;
+end;
+
+startstate "reset"
+begin
+  save_pointer := 0;
+  read_pointer := 0;
+  save_valid := false;
+  lookup_stage := 0;
+  undefine lookup_mask;
+  clear_fill(f3);
+  clear_fill(f4);
+  clear_fill(f5);
+  clear_fill(f6);
+  fills_left := FILLS;
+  undefine staging;
+  for t: tag_t do
+    undefine early[t];
+    early[t].valid := false;
+  endfor;
+  clear_write(pending_row);
+  clear_write(pending_patch);
+  undefine queue;
+  queue_length := 0;
+  undefine memory;
+  for r: row_t do
+    written[r] := false;
+    for lane: lane_t do
+      expected[r][lane] := 0;
+      early_marked[r][lane] := false;
+    endfor;
+  endfor;
+  finished := false;
+end;
+
+-- One rule is one clock cycle. The inputs are a save row arriving, a fill
+-- arriving at F3 and the L2 taking an image write. Fill n uses tag
+-- (n - 1) mod TAGS, so fills 1 and 3 share a tag. Fills go to rows 0 to 3,
+-- and row 4 reuses the staging slot of row 0. The lanes are alike, so the
+-- first fill takes lane 0.
+
+ruleset save_in: boolean; l2_ready: boolean; fill_in: boolean; fill_row: 0..ROWS-2;
+        lane_in: lane_t do
+rule "cycle"
+  !finished & (fill_in | (fill_row = 0 & lane_in = 0))
+  & (!fill_in | fills_left > 0)
+  & (!fill_in | fills_left < FILLS | lane_in = 0)
+  & (l2_ready -> queue_length > 0)
+  & (save_in -> (!save_valid & save_pointer < ROWS))
+==>
+var
+  save_request, save_grant: boolean;
+  save_bank: bank_t;
+  f6_grant, f5_advance: boolean;
+  bypass, f6_match, f4_request, f4_grant, f4_advance: boolean;
+  permitted, interlock, read_request, read_grant: boolean;
+  reserved: 0..QUEUE+2;
+  waiting, f3_advance, f3_merge, f3_patch, f3_early: boolean;
+  save_next, read_next: pointer_t;
+  read_data: lanes_t;
+  new_f3, new_f4, new_f5, new_f6: fill_t;
+  new_row, new_patch: write_t;
+  incoming: fill_t;
+begin
+  -- save write request
+  save_request := save_valid & save_pointer < ROWS & save_pointer < read_pointer + WINDOW;
+  if save_pointer < ROWS then
+    save_bank := bank_of(save_pointer);
+  else
+    save_bank := 0;
+  endif;
+
+  -- merge write in F6: a save write on its bank wins unless the merge is near
+  f6_grant := f6.valid & !(save_request & save_bank = bank_of(f6.row) & !near(f6.row));
+  if f6.valid & !f6_grant then
+    assert save_request & save_bank = bank_of(f6.row) "merge write refused without a save write";
+  endif;
+  f5_advance := f5.valid & (!f6.valid | f6_grant);
+
+  -- merge read in F4: bypass from F5 only; a match with F6 alone waits
+  bypass := false;
+  f6_match := false;
+  f4_request := false;
+  f4_grant := false;
+  f4_advance := false;
+  if f4.valid then
+    bypass := f5.valid & f5.row = f4.row;
+    f6_match := !bypass & f6.valid & f6.row = f4.row;
+    if BYPASS_FROM_F6 & f6_match then
+      bypass := true;
+      f6_match := false;
+    endif;
+    f4_request := !bypass & !f6_match & (!f5.valid | f5_advance);
+    f4_grant := f4_request
+                & !(f6.valid & bank_of(f6.row) = bank_of(f4.row))
+                & !(save_request & save_bank = bank_of(f4.row) & !near(f4.row));
+    if bypass then
+      f4_advance := !f5.valid | f5_advance;
+    else
+      f4_advance := f4_grant;
+    endif;
+    if f4_request & !f4_grant then
+      assert (f6.valid & bank_of(f6.row) = bank_of(f4.row))
+             | (save_request & save_bank = bank_of(f4.row)) "merge read refused without a write on its bank";
+    endif;
+  endif;
+
+  -- save grant: a near merge goes first in the ECO revision, and a merge
+  -- write always goes ahead of a merge read on its bank
+  save_grant := save_request
+                & !(f6.valid & bank_of(f6.row) = save_bank & near(f6.row))
+                & !(f4_request & bank_of(f4.row) = save_bank & near(f4.row)
+                    & !(f6.valid & bank_of(f6.row) = save_bank));
+
+  -- image read of the row at the read pointer
+  permitted := read_pointer < ROWS
+               & (save_pointer >= read_pointer + HOLD_BACK | save_pointer = ROWS);
+  interlock := (f3.valid & f3.row = read_pointer)
+               | (f4.valid & f4.row = read_pointer)
+               | (f5.valid & f5.row = read_pointer)
+               | (f6.valid & f6.row = read_pointer);
+  reserved := queue_length;
+  if pending_row.valid then reserved := reserved + 1; endif;
+  if pending_patch.valid then reserved := reserved + 1; endif;
+  read_request := permitted & lookup_stage = 2 & !interlock & reserved < QUEUE;
+  read_grant := read_request;
+  if read_request then
+    if save_grant & save_bank = bank_of(read_pointer) then read_grant := false; endif;
+    if f6_grant & bank_of(f6.row) = bank_of(read_pointer) then read_grant := false; endif;
+    if f4_grant & bank_of(f4.row) = bank_of(read_pointer) then read_grant := false; endif;
+  endif;
+  if read_grant then
+    reserved := reserved + 1;
+  endif;
+
+  -- next pointer values
+  save_next := save_pointer;
+  if save_grant then save_next := save_pointer + 1; endif;
+  read_next := read_pointer;
+  if read_grant then read_next := read_pointer + 1; endif;
+
+  -- classify F3 against the next pointer values
+  waiting := false;
+  f3_advance := false;
+  f3_merge := false;
+  f3_patch := false;
+  f3_early := false;
+  -- A fill waits while its tag holds an early record from an earlier use,
+  -- and only when it would set a new one itself. A wait of every fill of the
+  -- tag can hold the read that would end it.
+  if f3.valid then
+    if f3.row < read_next then
+      f3_patch := true;
+    elsif f3.row < save_next then
+      f3_merge := true;
+    else
+      f3_patch := true;
+      f3_early := true;
+    endif;
+    waiting := early[f3.tag].valid & (f3_early | !EARLY_WAIT_ONLY);
+    if waiting then
+      f3_merge := false;
+      f3_patch := false;
+      f3_early := false;
+    else
+      if f3_merge then
+        f3_advance := !f4.valid | f4_advance;
+      else
+        f3_advance := reserved < QUEUE;
+      endif;
+    endif;
+  endif;
+
+  -- at most one access a cycle on each bank set
+  for b: bank_t do
+    assert (save_grant & save_bank = b ? 1 : 0)
+           + (f6_grant & bank_of(f6.row) = b ? 1 : 0)
+           + (f4_grant & bank_of(f4.row) = b ? 1 : 0)
+           + (read_grant & bank_of(read_pointer) = b ? 1 : 0) <= 1 "two accesses on one bank set";
+  endfor;
+
+  -- staging reads see the macro before this cycle's writes
+  if f4_grant then
+    assert staging[bank_of(f4.row)][slot_of(f4.row)].row = f4.row "merge read of a slot that holds another row";
+    read_data := staging[bank_of(f4.row)][slot_of(f4.row)].data;
+  else
+    undefine read_data;
+  endif;
+  clear_write(new_row);
+  if read_grant then
+    assert staging[bank_of(read_pointer)][slot_of(read_pointer)].row = read_pointer "image read of a slot that holds another row";
+    new_row.valid := true;
+    new_row.row := read_pointer;
+    new_row.data := staging[bank_of(read_pointer)][slot_of(read_pointer)].data;
+    for lane: lane_t do
+      new_row.strobe[lane] := !lookup_mask[lane];
+    endfor;
+  endif;
+
+  -- image queue: the L2 takes the head, then rows go in ahead of patches
+  if l2_ready & queue_length > 0 then
+    for lane: lane_t do
+      if queue[0].strobe[lane] then
+        memory[queue[0].row][lane] := queue[0].data[lane];
+      endif;
+    endfor;
+    for i := 0 to QUEUE-2 do
+      if i + 1 < queue_length then
+        queue[i] := queue[i+1];
+      endif;
+    endfor;
+    queue_length := queue_length - 1;
+    undefine queue[queue_length];
+  endif;
+  if pending_row.valid then
+    assert !written[pending_row.row] "row written twice";
+    written[pending_row.row] := true;
+    push_queue(pending_row);
+  endif;
+  if pending_patch.valid then
+    push_queue(pending_patch);
+  endif;
+
+  -- patch leaves F3 with the steered fill words
+  clear_write(new_patch);
+  if f3_advance & f3_patch then
+    new_patch.valid := true;
+    new_patch.row := f3.row;
+    new_patch.strobe := f3.mask;
+    for lane: lane_t do
+      new_patch.data[lane] := f3.id;
+    endfor;
+  endif;
+  pending_patch := new_patch;
+  pending_row := new_row;
+
+  -- staging writes
+  if save_grant then
+    if !isundefined(staging[save_bank][slot_of(save_pointer)].row) then
+      assert staging[save_bank][slot_of(save_pointer)].row + WINDOW = save_pointer
+             & staging[save_bank][slot_of(save_pointer)].row < read_pointer "save write over a row not yet read out";
+    endif;
+    staging[save_bank][slot_of(save_pointer)].row := save_pointer;
+    for lane: lane_t do
+      staging[save_bank][slot_of(save_pointer)].data[lane] := 0;
+    endfor;
+  endif;
+  if f6_grant then
+    assert staging[bank_of(f6.row)][slot_of(f6.row)].row = f6.row "merge write into a slot that holds another row";
+    staging[bank_of(f6.row)][slot_of(f6.row)].data := f6.data;
+  endif;
+
+  -- pipeline registers
+  if f5_advance then
+    new_f6 := f5;
+    new_f6.data := overlay(f5.data, f5.mask, f5.id);
+  elsif f6_grant then
+    clear_fill(new_f6);
+  else
+    new_f6 := f6;
+  endif;
+  if f4_advance then
+    new_f5 := f4;
+    if bypass & BYPASS_FROM_F6 & !(f5.valid & f5.row = f4.row) then
+      -- the merge register holds whatever moved into F6 this cycle
+      if new_f6.valid then
+        new_f5.data := new_f6.data;
+      else
+        new_f5.data := f6.data;
+      endif;
+    elsif bypass then
+      new_f5.data := overlay(f5.data, f5.mask, f5.id);
+    else
+      new_f5.data := read_data;
+    endif;
+  elsif f5_advance then
+    clear_fill(new_f5);
+  else
+    new_f5 := f5;
+  endif;
+  if f3_advance & f3_merge then
+    new_f4 := f3;
+  elsif f4_advance then
+    clear_fill(new_f4);
+  else
+    new_f4 := f4;
+  endif;
+  clear_fill(incoming);
+  if fill_in then
+    incoming.valid := true;
+    incoming.tag := (FILLS - fills_left) % TAGS;
+    incoming.row := fill_row;
+    for lane: lane_t do
+      incoming.mask[lane] := (lane = lane_in);
+    endfor;
+    incoming.id := FILLS - fills_left + 1;
+  endif;
+  if !f3.valid | f3_advance then
+    new_f3 := incoming;
+    if incoming.valid then
+      fills_left := fills_left - 1;
+    endif;
+  else
+    new_f3 := f3;
+  endif;
+
+  -- reference image: a merge leaves early-patched lanes alone
+  if f3_advance then
+    for lane: lane_t do
+      if f3.mask[lane] & !(f3_merge & early_marked[f3.row][lane]) then
+        expected[f3.row][lane] := f3.id;
+      endif;
+    endfor;
+  endif;
+
+  -- early records
+  if f3_advance & f3_early then
+    assert !early[f3.tag].valid "early record overwritten";
+    early[f3.tag].valid := true;
+    early[f3.tag].row := f3.row;
+    early[f3.tag].mask := f3.mask;
+    for lane: lane_t do
+      if f3.mask[lane] then
+        early_marked[f3.row][lane] := true;
+      endif;
+    endfor;
+  endif;
+
+  -- row lookup, two cycles ahead of the image read
+  -- Start it only once the row is in staging, because until then a fill of
+  -- the row can still become an early patch that the lookup would miss.
+  if read_grant then
+    lookup_stage := 0;
+    undefine lookup_mask;
+  elsif lookup_stage = 1 then
+    lookup_stage := 2;
+  elsif lookup_stage = 0 & read_pointer < ROWS
+        & (read_pointer < save_pointer | !LOOKUP_AFTER_SAVE) then
+    -- The lookup takes the early records of its row and clears them.
+    lookup_stage := 1;
+    for lane: lane_t do
+      lookup_mask[lane] := false;
+      for t: tag_t do
+        if early[t].valid & early[t].row = read_pointer & early[t].mask[lane] then
+          lookup_mask[lane] := true;
+        endif;
+      endfor;
+    endfor;
+    for t: tag_t do
+      if early[t].valid & early[t].row = read_pointer then
+        undefine early[t];
+        early[t].valid := false;
+      endif;
+    endfor;
+  endif;
+
+  f3 := new_f3;
+  f4 := new_f4;
+  f5 := new_f5;
+  f6 := new_f6;
+  save_pointer := save_next;
+  read_pointer := read_next;
+  if save_grant then
+    save_valid := false;
+  endif;
+  if save_in & save_pointer < ROWS then
+    save_valid := true;
+  endif;
+end;
+end;
+
+rule "image complete"
+  !finished & fills_left = 0 & !f3.valid & !f4.valid & !f5.valid & !f6.valid
+  & save_pointer = ROWS & read_pointer = ROWS
+  & !pending_row.valid & !pending_patch.valid & queue_length = 0
+==>
+begin
+  for r: row_t do
+    assert written[r] "row never written";
+    for lane: lane_t do
+      assert memory[r][lane] = expected[r][lane] "image lane does not hold the expected fill";
+    endfor;
+  endfor;
+  finished := true;
+end;
+
+rule "idle after completion"
+  finished
+==>
+begin
+end;
+
+liveness "the image always completes"
+  finished;
