@@ -524,11 +524,41 @@ pipeline         F3 to F6 cycle by cycle with the staging arbitration,
                  bypass, captured read data, image reads with hold-back,
                  interlock and lookup, early records and the image queue: 2
                  bank sets of 2 slots (a window of 4), 5 rows, 2 lanes, 3
-                 fills (fills 1 and 3 share a tag), hold-back 1, image queue
-                 of 2, save stream and L2 stalling at will
+                 fills to rows 0 to 3 (fills 1 and 3 share a tag, and the
+                 first takes lane 0 because the lanes are alike), hold-back 1,
+                 image queue of 2, save stream and L2 stalling at will
 pipeline_eco     as pipeline, in the ECO order with "near" meaning the row at
                  the read pointer
 ===============  ===========================================================
+
+Every run passes with two threads:
+
+==============  =========  ====
+Run             States     Time
+==============  =========  ====
+messages        381,233    9 s
+messages_wide   1,022,553  30 s
+messages_reset  1,317,929  23 s
+pipeline        1,074,652  65 s
+pipeline_eco    1,063,732  76 s
+==============  =========  ====
+
+Each decision below has a constant in its model. With the decision undone, the
+model fails, which shows that the check can see the fault. These failing runs
+were made by hand from a copy with the one constant changed, and are not part
+of ``make model``.
+
+===========================  =========  ===============================
+Constant set to undo it      Model      Result
+===========================  =========  ===============================
+``REUSE_AFTER_ACCEPT``       messages   a fill placed by another
+                                        request's record
+``RECORDS_BEFORE_LAST_ROW``  messages   an image lane without its fill
+``LOOKUP_AFTER_SAVE``        pipeline   an image lane without its fill
+``EARLY_WAIT_ONLY``          pipeline   liveness fails: the image never
+                                        completes
+``BYPASS_FROM_F6``           pipeline   an image lane without its fill
+===========================  =========  ===============================
 
 The models found the following, and the specification above holds each
 decision.
