@@ -139,13 +139,26 @@ module pdr_tracker #(
   assign arrival_count = arrival_in_range ? tag_count[arrival_tag] : 2'd0;
   assign arrival_stray = ~arrival_in_range | (arrival_count == 2'd0);
 
+  // Decode each tag in two halves, with the valid folded into the upper half
+  logic [15:0] rec_upper;
+  logic [15:0] rec_lower;
+  logic [15:0] arrival_upper;
+  logic [15:0] arrival_lower;
+
+  for (genvar index = 0; index < 16; index++) begin : gen_decode
+    assign rec_upper[index]     = rec_valid & (rec_tag[7:4] == 4'(index));
+    assign rec_lower[index]     = (rec_tag[3:0] == 4'(index));
+    assign arrival_upper[index] = arrival_valid & (arrival_tag[7:4] == 4'(index));
+    assign arrival_lower[index] = (arrival_tag[3:0] == 4'(index));
+  end
+
   for (genvar tag = 0; tag < TAGS; tag++) begin : gen_count
     logic [1:0] count_q;
     logic       up;
     logic       down;
 
-    assign up   = rec_valid & (rec_tag == 8'(tag)) & (count_q != 2'd2);
-    assign down = arrival_valid & (arrival_tag == 8'(tag)) & (count_q != 2'd0);
+    assign up   = rec_upper[tag / 16] & rec_lower[tag % 16] & (count_q != 2'd2);
+    assign down = arrival_upper[tag / 16] & arrival_lower[tag % 16] & (count_q != 2'd0);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -345,10 +358,33 @@ module pdr_tracker #(
   end
 
   // F3: wait on the tag's own early patch until its row is read
-  // The interlock ignores a waiting fill, so the image writer can read that
-  // row, after which the fill goes on against the new read pointer.
-  assign held_valid = early_valid[tag3_q];
-  assign held_row   = {1'b0, early_row[tag3_q]};
+  // The record is fetched as the fill enters F3. Only the F3 fill itself can
+  // set a record, so a fill of the same tag entering behind it takes the new
+  // record straight from F3. The interlock ignores a waiting fill, so the
+  // image writer can read that row, after which the fill goes on against the
+  // new read pointer.
+  logic [7:0]  next_tag3;
+  logic        held_valid_q;
+  logic [12:0] held_row_q;
+
+  assign next_tag3 = skid_valid_q ? skid_tag_q : tag2_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || save_start) begin
+      held_valid_q <= 1'b0;
+    end else if (main_free) begin
+      held_valid_q <= (early_set & (tag3_q == next_tag3)) | early_valid[next_tag3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      held_row_q <= (early_set & (tag3_q == next_tag3)) ? row3_q : early_row[next_tag3];
+    end
+  end
+
+  assign held_valid = held_valid_q;
+  assign held_row   = {1'b0, held_row_q};
   assign busy_now   = held_valid & (held_row >= read_pointer);
   assign busy3      = held_valid & (read_advance ? (held_row > read_pointer) : (held_row >= read_pointer));
 
@@ -533,6 +569,10 @@ module pdr_tracker #(
 
   a_early_row_unsaved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     early_set |-> (row3_wide >= save_pointer));
+
+  a_held_record: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (valid3_q && !discard3_q) |-> (held_valid_q == early_valid[tag3_q])
+                                 && (!held_valid_q || held_row_q == early_row[tag3_q]));
 
   a_lookup_row_saved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     lookup_valid |-> ({1'b0, lookup_row} < save_pointer) && ({1'b0, lookup_row} >= read_pointer));
