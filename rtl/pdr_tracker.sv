@@ -105,9 +105,6 @@ module pdr_tracker #(
   logic         late3;
   logic         early3;
   logic         merge3;
-  logic         held_valid;
-  logic [13:0]  held_row;
-  logic         busy_now;
   logic         busy3;
   logic         place3;
   logic         patch_go;
@@ -115,7 +112,6 @@ module pdr_tracker #(
   logic         early_set;
 
   logic [TAGS-1:0] early_valid;
-  logic [12:0]  early_row [TAGS];
   logic [TAGS-1:0] lookup_hit;
   logic [TAGS-1:0] lookup_hit_q;
   logic         lookup_stage_q;
@@ -357,37 +353,6 @@ module pdr_tracker #(
     {map3_q, mask3_q, row3_q} <= skid_valid_q ? skid_payload_q : payload2;
   end
 
-  // F3: wait on the tag's own early patch until its row is read
-  // The record is fetched as the fill enters F3. Only the F3 fill itself can
-  // set a record, so a fill of the same tag entering behind it takes the new
-  // record straight from F3. The interlock ignores a waiting fill, so the
-  // image writer can read that row, after which the fill goes on against the
-  // new read pointer.
-  logic [7:0]  next_tag3;
-  logic        held_valid_q;
-  logic [12:0] held_row_q;
-
-  assign next_tag3 = skid_valid_q ? skid_tag_q : tag2_q;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n || save_start) begin
-      held_valid_q <= 1'b0;
-    end else if (main_free) begin
-      held_valid_q <= (early_set & (tag3_q == next_tag3)) | early_valid[next_tag3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      held_row_q <= (early_set & (tag3_q == next_tag3)) ? row3_q : early_row[next_tag3];
-    end
-  end
-
-  assign held_valid = held_valid_q;
-  assign held_row   = {1'b0, held_row_q};
-  assign busy_now   = held_valid & (held_row >= read_pointer);
-  assign busy3      = held_valid & (read_advance ? (held_row > read_pointer) : (held_row >= read_pointer));
-
   // F3: classify against each pointer and its next value
   // Both outcomes of each comparison are formed from registers, and the late
   // advance signals from the arbiters only pick between them.
@@ -396,19 +361,22 @@ module pdr_tracker #(
   assign late3     = read_advance ? (row3_wide <= read_pointer) : (row3_wide < read_pointer);
   assign early3    = save_advance ? (row3_wide > save_pointer) : (row3_wide >= save_pointer);
   assign merge3    = ~late3 & ~early3;
-  assign place3    = valid3_q & ~discard3_q & ~range3 & ~busy3;
-  assign patch_go  = place3 & ~merge3 & patch_room;
+  assign place3    = valid3_q & ~discard3_q & ~range3;
+  assign patch_go  = place3 & ~merge3 & patch_room & ~(early3 & busy3);
   assign early_set = patch_go & early3;
+
+  // F3: an early patch waits while its tag still holds an older early record
+  // Merges and late patches never wait, so a waiting fill always has a row
+  // above the save pointer and cannot hold the image read that clears it.
+  assign busy3 = early_valid[tag3_q];
 
   always_comb begin
     if (discard3_q | range3) begin
       advance3 = valid3_q;
-    end else if (busy3) begin
-      advance3 = 1'b0;
     end else if (merge3) begin
       advance3 = valid3_q & f4_free;
     end else begin
-      advance3 = valid3_q & patch_room;
+      advance3 = valid3_q & patch_room & ~(early3 & busy3);
     end
   end
 
@@ -417,17 +385,15 @@ module pdr_tracker #(
   assign f3_map        = map3_q;
   assign f3_row        = row3_q;
   assign f3_mask       = mask3_q;
-  assign f3_placed     = valid3_q & ~discard3_q & ~busy_now;
+  assign f3_placed     = valid3_q & ~discard3_q;
   assign f3_merge      = place3 & merge3;
   assign patch_valid   = patch_go;
   assign patch_late    = late3;
   assign tracker_idle  = ~valid2_q & ~skid_valid_q & ~valid3_q;
 
   // Early records and the row lookup
-  // A record stays until a new save; once its row is read it no longer holds
-  // the tag back, and the lookup, which only asks for unread rows, never
-  // meets it again. The lookup compares every record in its first cycle and
-  // ORs the hit masks in its second.
+  // The lookup compares every record in its first cycle and ORs the hit
+  // masks in its second. A hit record is cleared as the mask is formed.
   for (genvar tag = 0; tag < TAGS; tag++) begin : gen_early
     logic        valid_q;
     logic [12:0] row_q;
@@ -454,11 +420,12 @@ module pdr_tracker #(
         valid_q <= 1'b0;
       end else if (set) begin
         valid_q <= 1'b1;
+      end else if (lookup_stage_q & lookup_hit_q[tag]) begin
+        valid_q <= 1'b0;
       end
     end
 
     assign early_valid[tag] = valid_q;
-    assign early_row[tag]   = row_q;
     assign lookup_hit[tag]  = valid_q & (row_q == lookup_row);
     assign hit_mask[tag]    = {16{lookup_hit_q[tag]}} & mask_q;
   end
@@ -569,10 +536,6 @@ module pdr_tracker #(
 
   a_early_row_unsaved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     early_set |-> (row3_wide >= save_pointer));
-
-  a_held_record: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    (valid3_q && !discard3_q) |-> (held_valid_q == early_valid[tag3_q])
-                                 && (!held_valid_q || held_row_q == early_row[tag3_q]));
 
   a_lookup_row_saved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     lookup_valid |-> ({1'b0, lookup_row} < save_pointer) && ({1'b0, lookup_row} >= read_pointer));
