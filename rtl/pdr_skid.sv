@@ -21,8 +21,8 @@ module pdr_skid #(
   logic             load_out;
 
   // Load the output register straight from the ready pin
-  // in_ready comes from a flop, so the sender never sees the pin; the skid
-  // entry takes the beat that arrives while the output register is stalled.
+  // The sender sees only in_ready, which comes from a flop. The skid entry
+  // takes the beat that arrives while the output register is stalled.
   assign in_ready = ~skid_valid_q;
   assign load_out = ~out_valid | out_ready;
 
