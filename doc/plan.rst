@@ -154,7 +154,7 @@ fill.
 * F5 waits while F6 is full and not granted.
 * F4 waits for its read grant, for a write of its row in F6 alone, or for F5 to
   move on. It requests the bank only when F5 will be free in the next cycle.
-* F3 waits while F4 is full for a merge, or while the image queue has no room
+* F3 waits while F4 is full for a merge, or while the patch register is full
   for a patch. An early patch also waits while its tag still holds an early
   record from an earlier use. A merge or a late patch of such a tag does not
   wait, because it sets no record.
@@ -218,11 +218,12 @@ is allowed, so the interlock never holds the read that would end such a wait.
 Image writer
 ~~~~~~~~~~~~
 
-Writes go onto the image queue in the order in which they are decided. A row
-goes on in the cycle after its read grant, when its data arrives, and a patch
-in the cycle after F3. When both go on in one cycle, the row goes first. Because
-the interlock holds off the read of a row while a fill of that row is in F3, a
-late patch is always decided after its row's read grant, so it follows its row.
+Rows and patches take separate paths to the image port. A row enters a short
+row queue in the cycle after its read grant, when its data arrives, with the
+mask from its lookup. A patch leaves F3 for a single patch register, so patches
+keep the order of their fills. The port takes the patch first, except that a
+late patch waits until its row has been sent. An early patch always goes before
+its row, because its row is not even in staging when the patch is decided.
 
 The AW and W output registers have one-entry skid buffers whose load enables
 ``img_awready`` and ``img_wready`` drive directly, and ``reissue_ready`` does the
@@ -522,11 +523,12 @@ messages_wide    as above with 3 requests and one preempt
 messages_reset   as messages, with one reset of the unit alone at any point
 pipeline         F3 to F6 cycle by cycle with the staging arbitration,
                  bypass, captured read data, image reads with hold-back,
-                 interlock and lookup, early records and the image queue: 2
+                 interlock and lookup, early records, the row queue and the
+                 patch register: 2
                  bank sets of 2 slots (a window of 4), 5 rows, 2 lanes, 3
                  fills to rows 0 to 3 (fills 1 and 3 share a tag, and the
                  first takes lane 0 because the lanes are alike), hold-back 1,
-                 image queue of 2, save stream and L2 stalling at will
+                 row queue of 2, save stream and L2 stalling at will
 pipeline_eco     as pipeline, in the ECO order with "near" meaning the row at
                  the read pointer
 ===============  ===========================================================
@@ -539,8 +541,8 @@ Run             States     Time
 messages        381,233    9 s
 messages_wide   1,022,553  30 s
 messages_reset  1,317,929  23 s
-pipeline        1,074,652  65 s
-pipeline_eco    1,063,732  76 s
+pipeline        897,159    75 s
+pipeline_eco    884,128    77 s
 ==============  =========  ====
 
 Each decision below has a constant in its model. With the decision undone, the
@@ -558,6 +560,7 @@ Constant set to undo it      Model      Result
 ``EARLY_WAIT_ONLY``          pipeline   liveness fails: the image never
                                         completes
 ``BYPASS_FROM_F6``           pipeline   an image lane without its fill
+``LATE_PATCH_WAITS``         pipeline   an image lane without its fill
 ===========================  =========  ===============================
 
 The models found the following, and the specification above holds each

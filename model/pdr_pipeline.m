@@ -15,6 +15,7 @@ const
   LOOKUP_AFTER_SAVE: true;
   EARLY_WAIT_ONLY: true;
   BYPASS_FROM_F6: false;
+  LATE_PATCH_WAITS: true;
 
 type
   row_t: 0..ROWS-1;
@@ -44,6 +45,7 @@ type
 
   write_t: record
     valid: boolean;
+    late: boolean;
     row: row_t;
     strobe: mask_t;
     data: lanes_t;
@@ -74,13 +76,13 @@ var
   staging: array[bank_t] of array[slot_t] of staging_row_t;
   early: array[tag_t] of early_t;
 
-  -- image port and memory
+  -- image writer: row queue, patch register and memory behind the port
   pending_row: write_t;
-  pending_patch: write_t;
-  queue: array[0..QUEUE-1] of write_t;
-  queue_length: 0..QUEUE;
+  rows: array[0..QUEUE-1] of write_t;
+  row_count: 0..QUEUE;
+  rows_sent: pointer_t;
+  patch: write_t;
   memory: array[row_t] of lanes_t;
-  written: array[row_t] of boolean;
 
   -- reference
   expected: array[row_t] of lanes_t;
@@ -126,12 +128,13 @@ begin
   w.valid := false;
 end;
 
-procedure push_queue(w: write_t);
+procedure write_memory(w: write_t);
 begin
-  assert queue_length < QUEUE "image queue overflow";
-  queue[queue_length] := w;
-  queue[queue_length].valid := true;
-  queue_length := queue_length + 1;
+  for lane: lane_t do
+    if w.strobe[lane] then
+      memory[w.row][lane] := w.data[lane];
+    endif;
+  endfor;
 end;
 
 startstate "reset"
@@ -152,12 +155,12 @@ begin
     early[t].valid := false;
   endfor;
   clear_write(pending_row);
-  clear_write(pending_patch);
-  undefine queue;
-  queue_length := 0;
+  undefine rows;
+  row_count := 0;
+  rows_sent := 0;
+  clear_write(patch);
   undefine memory;
   for r: row_t do
-    written[r] := false;
     for lane: lane_t do
       expected[r][lane] := 0;
       early_marked[r][lane] := false;
@@ -178,7 +181,7 @@ rule "cycle"
   !finished & (fill_in | (fill_row = 0 & lane_in = 0))
   & (!fill_in | fills_left > 0)
   & (!fill_in | fills_left < FILLS | lane_in = 0)
-  & (l2_ready -> queue_length > 0)
+  & (l2_ready -> (row_count > 0 | patch.valid))
   & (save_in -> (!save_valid & save_pointer < ROWS))
 ==>
 var
@@ -187,12 +190,12 @@ var
   f6_grant, f5_advance: boolean;
   bypass, f6_match, f4_request, f4_grant, f4_advance: boolean;
   permitted, interlock, read_request, read_grant: boolean;
-  reserved: 0..QUEUE+2;
+  patch_go, row_go, patch_free: boolean;
   waiting, f3_advance, f3_merge, f3_patch, f3_early: boolean;
   save_next, read_next: pointer_t;
   read_data: lanes_t;
   new_f3, new_f4, new_f5, new_f6: fill_t;
-  new_row, new_patch: write_t;
+  new_row: write_t;
   incoming: fill_t;
 begin
   -- save write request
@@ -252,18 +255,19 @@ begin
                | (f4.valid & f4.row = read_pointer)
                | (f5.valid & f5.row = read_pointer)
                | (f6.valid & f6.row = read_pointer);
-  reserved := queue_length;
-  if pending_row.valid then reserved := reserved + 1; endif;
-  if pending_patch.valid then reserved := reserved + 1; endif;
-  read_request := permitted & lookup_stage = 2 & !interlock & reserved < QUEUE;
+  -- the image port takes a patch first, but a late patch only after its row
+  patch_go := l2_ready & patch.valid
+              & (!patch.late | patch.row < rows_sent | !LATE_PATCH_WAITS);
+  row_go := l2_ready & !patch_go & row_count > 0;
+  patch_free := !patch.valid | patch_go;
+
+  read_request := permitted & lookup_stage = 2 & !interlock
+                  & row_count + (pending_row.valid ? 1 : 0) < QUEUE;
   read_grant := read_request;
   if read_request then
     if save_grant & save_bank = bank_of(read_pointer) then read_grant := false; endif;
     if f6_grant & bank_of(f6.row) = bank_of(read_pointer) then read_grant := false; endif;
     if f4_grant & bank_of(f4.row) = bank_of(read_pointer) then read_grant := false; endif;
-  endif;
-  if read_grant then
-    reserved := reserved + 1;
   endif;
 
   -- next pointer values
@@ -299,7 +303,7 @@ begin
       if f3_merge then
         f3_advance := !f4.valid | f4_advance;
       else
-        f3_advance := reserved < QUEUE;
+        f3_advance := patch_free;
       endif;
     endif;
   endif;
@@ -323,6 +327,7 @@ begin
   if read_grant then
     assert staging[bank_of(read_pointer)][slot_of(read_pointer)].row = read_pointer "image read of a slot that holds another row";
     new_row.valid := true;
+    new_row.late := false;
     new_row.row := read_pointer;
     new_row.data := staging[bank_of(read_pointer)][slot_of(read_pointer)].data;
     for lane: lane_t do
@@ -330,42 +335,44 @@ begin
     endfor;
   endif;
 
-  -- image queue: the L2 takes the head, then rows go in ahead of patches
-  if l2_ready & queue_length > 0 then
-    for lane: lane_t do
-      if queue[0].strobe[lane] then
-        memory[queue[0].row][lane] := queue[0].data[lane];
-      endif;
-    endfor;
+  -- image port
+  if patch_go then
+    if patch.late then
+      assert patch.row < rows_sent | !LATE_PATCH_WAITS "late patch ahead of its row";
+    else
+      assert patch.row >= rows_sent "early patch after its row";
+    endif;
+    write_memory(patch);
+    clear_write(patch);
+  endif;
+  if row_go then
+    assert rows[0].row = rows_sent "row written out of order";
+    write_memory(rows[0]);
+    rows_sent := rows_sent + 1;
     for i := 0 to QUEUE-2 do
-      if i + 1 < queue_length then
-        queue[i] := queue[i+1];
+      if i + 1 < row_count then
+        rows[i] := rows[i+1];
       endif;
     endfor;
-    queue_length := queue_length - 1;
-    undefine queue[queue_length];
+    row_count := row_count - 1;
+    undefine rows[row_count];
   endif;
   if pending_row.valid then
-    assert !written[pending_row.row] "row written twice";
-    written[pending_row.row] := true;
-    push_queue(pending_row);
+    rows[row_count] := pending_row;
+    row_count := row_count + 1;
   endif;
-  if pending_patch.valid then
-    push_queue(pending_patch);
-  endif;
+  pending_row := new_row;
 
-  -- patch leaves F3 with the steered fill words
-  clear_write(new_patch);
+  -- patch leaves F3 for the patch register with the steered fill words
   if f3_advance & f3_patch then
-    new_patch.valid := true;
-    new_patch.row := f3.row;
-    new_patch.strobe := f3.mask;
+    patch.valid := true;
+    patch.late := !f3_early;
+    patch.row := f3.row;
+    patch.strobe := f3.mask;
     for lane: lane_t do
-      new_patch.data[lane] := f3.id;
+      patch.data[lane] := f3.id;
     endfor;
   endif;
-  pending_patch := new_patch;
-  pending_row := new_row;
 
   -- staging writes
   if save_grant then
@@ -505,11 +512,11 @@ end;
 rule "image complete"
   !finished & fills_left = 0 & !f3.valid & !f4.valid & !f5.valid & !f6.valid
   & save_pointer = ROWS & read_pointer = ROWS
-  & !pending_row.valid & !pending_patch.valid & queue_length = 0
+  & !pending_row.valid & !patch.valid & row_count = 0
 ==>
 begin
+  assert rows_sent = ROWS "row never written";
   for r: row_t do
-    assert written[r] "row never written";
     for lane: lane_t do
       assert memory[r][lane] = expected[r][lane] "image lane does not hold the expected fill";
     endfor;
