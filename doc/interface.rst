@@ -173,7 +173,8 @@ The tap shows every request that the compute unit issues to memory, and it
 carries the configuration writes and commands. A beat is taken whenever
 ``tap_valid`` is high. A beat with ``tap_first`` high starts a record or a
 packet, and its kind is ``tap_data[63:60]``. After a reset the unit discards
-beats until the first one with ``tap_first`` high.
+beats until the first one with ``tap_first`` high, and reports each of them as
+error 3, like any other beat that no record waits for.
 
 Request records
 ~~~~~~~~~~~~~~~
@@ -460,14 +461,19 @@ the unit alone, while the compute unit and the L2 run on, does the following:
 
 * Every ready and valid output falls at least one cycle before the logic
   behind it enters reset and stays low until the logic has left it, so no
-  transfer is accepted while that logic is in reset.
+  transfer is accepted while that logic is in reset. Count the rising edges
+  of ``clk`` from E1, the first at which ``rst_n`` is sampled low, and from
+  E1', the first at which it is sampled high again. Every ready, valid and
+  credit output is low at E4 and at every edge up to and including E3', and
+  the unit takes its first inputs (tap beats and handshakes) at E4'.
 * The state becomes IDLE. A save in progress is abandoned, and the log is
   emptied.
 * Every tag is cleared. A fill that returns later for a tag in flight before
   the reset is accepted and discarded as a stray fill (error 1), so it never
   blocks the fill port.
 * The configuration registers return to their reset values.
-* The tap discards beats until one with ``tap_first`` high.
+* The tap discards beats until one with ``tap_first`` high (error 3 for
+  each).
 * Each credit port returns 4 credits.
 * Writes in progress on the image port are abandoned. The L2 port must be
   reset with the unit, or the unit reset only while the image port is idle. A
