@@ -29,9 +29,10 @@ flip-flops each. ``test_mode`` bypasses the reset synchronizer, so in shift
 Pins
 ----
 
-The block is a rectangle of 405 by 162 um with its long edge north. All buses
+The block is a rectangle of about 417 by 169 um (5:2) with its long edge north.
+The outline follows the scan netlist until it is frozen with the RTL. All buses
 and the clock are on the north edge, on M5 and M7 alternately, at an average
-pitch of 133 nm. Reset and scan are on the south edge. Signals use M1 to M7,
+pitch of about 137 nm. Reset and scan are on the south edge. Signals use M1 to M7,
 and M8 and M9 carry power only.
 
 The north edge holds, from west to east, 16 lane groups and then the control

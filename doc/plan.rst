@@ -101,8 +101,9 @@ applies.
 
 The tag count is the sizing parameter ``TAGS``. The specification accepts 192
 to 384, but more than 256 would need six tracker macros against the 17 that are
-fixed, so ``TAGS`` stays between 192 and 256 and is set after the first
-synthesis.
+fixed, so ``TAGS`` stays between 192 and 256. The first synthesis gave 56,631
+cells at 256 tags and 52,395 at 192, so ``TAGS`` is 192, nearest the planned
+48,000.
 
 Fill pipeline
 -------------
@@ -284,7 +285,8 @@ Sizes
 Flip-flops
 ~~~~~~~~~~
 
-The count below is taken from the specified registers with ``TAGS`` at 256.
+The count below is taken from the specified registers with ``TAGS`` at 256, the
+size of the first synthesis.
 
 =================================================================  ======
 Group                                                              Bits
@@ -306,6 +308,10 @@ sequencer, pointers, counters, status, port control (estimate)     250
 total                                                              21,644
 =================================================================  ======
 
+The first synthesis at 256 tags counted 21,943 flip-flops, 1.4% above this
+count. At 192 tags the per-tag state shrinks to 6,144 bits, and synthesis
+counted 19,831.
+
 Area and outline
 ~~~~~~~~~~~~~~~~
 
@@ -323,11 +329,13 @@ standard cells          about 48,700 cells                         10,712
 cells and macros                                                   31,307
 ======================  =========================================  ==========
 
-At 48% utilization the core needs 65,220 um2. At 5:2 that is 404 by 161.6 um,
-so the die is set at 405 by 162 um (600 rows of 0.27 um), and the core is the
-die less a 1.35 um margin on every side, 402.3 by 159.3 um. Utilization is then
-48.8% of the core. The cell area rests on estimates and is recomputed from the
-first scan netlist. The locked cell ceiling is 96,000, and the size check
+At 48% utilization this estimate needs a core of 65,220 um2, 404 by 162 um at
+5:2. The floorplan recomputes the core from each scan netlist in the same way
+(cell area after the scan swap plus the macros, over 48%, at 5:2, the height
+rounded to whole rows), and adds a margin of 2.16 um on every side for the
+die. The first scan netlist, at 256 tags, measured 12,073 um2 of cells, 13%
+above the estimate, and gave a core of 412.56 by 164.97 um. The outline is
+frozen with the RTL. The locked cell ceiling is 96,000, and the size check
 allows 1.5 times that.
 
 Floorplan
@@ -345,7 +353,8 @@ north pin band  14 um    port registers of every lane group
 upper tier      84 um    the five log macros, each under the lane groups whose
                          drain bits it holds, with the crossbar, fill pipeline
                          and image registers between them
-channel         14.5 um  merge and read data wiring from the staging row
+channel         about    merge and read data wiring from the staging row
+                20 um
 south tier      46.8 um  the eight staging macros in a row, flush with the
                          south edge
 east end        full     the four tracker macros, tag state and lookup,
@@ -360,10 +369,11 @@ The staging macros form four pairs whose pin faces look into a shared channel
 that holds the merge and read muxes of the pair. From the middle outward, the
 west half holds the low macros of bank sets 2 and 3, then 0 and 1, and the east
 half mirrors it with the high macros. The middle channel between the halves
-holds the four arbiters. With pair channels of about 10 um and a middle
-channel of about 12 um, the row is about 318 um long, and the farthest macro
-of a bank set is about 150 um from the arbiters. The east end keeps the
-remaining 84 um. Macros keep orientation R0 or MY because their pins are on M4 and a
+holds the four arbiters. The east end takes about 40 um for the tracker, and
+the pair channels share what the row leaves after the macros and the middle
+channel, about 23 um each in the first placement. The farthest macro of a
+bank set is then about 170 um from the arbiters, which the F4 and F6 budgets
+below allow for. Macros keep orientation R0 or MY because their pins are on M4 and a
 turned macro would put them across the preferred direction. The reset and scan
 pins of the south edge are placed in the middle channel and at the east end,
 where no macro lies below the edge.
@@ -374,11 +384,12 @@ Pins
 The north edge holds 3,021 pins: 16 lane groups of 176 (drain 40, reissue 40,
 fill 32, save 32, image 32, west to east), ``clk`` at the middle, and an east
 control group of 204 that starts with ``img_awready``, ``img_wready`` and
-``reissue_ready``. The south edge holds 35. Over the 402 um of usable north
-edge that is one pin every 133 nm. The pins alternate between M5 and M7, so
-each layer has one pin every 266 nm, which is 5.5 tracks of M5 (48 nm) or 4.2
-tracks of M7 (64 nm). A lane group takes about 23.4 um of edge and the control
-group about 27 um.
+``reissue_ready``. The south edge holds 35. Over about 405 um of north edge
+(the estimate's core) that is one pin every 134 nm, and over the 412.56 um of
+the first scan netlist's core one every 137 nm. The pins alternate between M5
+and M7, so each layer has one pin every 268 nm or more, which is at least 5.5
+tracks of M5 (48 nm) or 4.2 tracks of M7 (64 nm). A lane group takes about
+23.5 um of edge and the control group about 27 um.
 
 Clocking
 --------
@@ -413,17 +424,21 @@ F2 tracker read, pair select, register         340    922     565
 F3 lane map broadcast over 400 um, 16:1 mux    530    922     365
 F3 classification select by this cycle's       400    922     502
 grants
-F4 request, arbiter, grant to the farthest     490    922     407
-macro (150 um), address mux, macro setup
+F4 request, arbiter, grant to the farthest     505    922     392
+macro (170 um), address mux, macro setup
 F5 staging read, 130 um to the merge           470    922     428
 register, bank select, base select, merge
 F5 bypass from the merge register across the   280    922     628
 half array
-F6 request, arbiter, grant and write enable    490    922     407
+F6 request, arbiter, grant and write enable    505    922     392
 to the farthest macro
 =============================================  =====  ======  ======
 
-All figures are in ps.
+All figures are in ps. The first placement bears out the order but not the
+size of these margins. Its worst paths ran from the save grant to the address
+of the farthest west staging macro, 126 ps short after global placement and met
+with 66.8 ps to spare after timing repair, so the F4 and F6 paths are the ones
+to watch.
 
 ===========================================  =====  ======  =====  ======
 Port path                                    Delay  Budget  Est.   Margin
@@ -603,7 +618,8 @@ Estimates
 ---------
 
 These figures rest on estimates and are replaced by measured ones as the flow
-reaches them: the cell count and area, the outline, the wire delays in the
+reaches them: the cell count and area (the first synthesis and scan netlist
+are quoted beside them), the wire delays in the
 timing budgets, the ready-enable margin, the logic power and the split of the
 IR budget. The macro timing comes from typical views only and carries 10%
 derate, so the staging read and macro setup figures are estimates too.
