@@ -118,19 +118,24 @@ foreach inst $log_macros {
   place $inst $x $y R0
 }
 
-# Stack the tag macros on the east edge, pins facing the tag state
+# Stack the tag macros on the east edge, pins facing the tag state. The
+# column stands so that two pairs of M5 straps cross it, because one pair
+# alone left the macros' supply drop near the limit.
 puts "tag RAMs"
 set tag_order {}
 foreach inst [macros_of fakeregfile_128x64] {
   lappend tag_order [list [join [lrange [regexp -all -inline {\d+} [$inst getName]] end-1 end] ,] $inst]
 }
+set strap_x0 [expr {$core_x0 + [dict get $m5_strap offset]}]
+set strap_pitch [dict get $m5_strap pitch]
+set tag_width [um [[[lindex $tag_order 0 1] getMaster] getWidth]]
+set x [expr {$core_x1 - $tag_width + 0.8}]
+set x [snap_down [expr {$strap_x0 + floor(($x - $strap_x0) / $strap_pitch) * $strap_pitch - 0.8}] $placement_grid]
 set y $core_y0
 foreach entry [lsort -index 0 $tag_order] {
   set inst [lindex $entry 1]
-  set master [$inst getMaster]
-  set x [snap_down [expr {$core_x1 - [um [$master getWidth]]}] $placement_grid]
   place $inst $x $y R0
-  set y [expr {$y + [um [$master getHeight]]}]
+  set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
 }
 
 # Check the count and overlaps

@@ -71,6 +71,18 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 # Judge congestion by a trial global route
 set routable [check_routability -allow_congestion -report_file $layout_dir/congestion.rpt]
 
+# Estimate the static drop of each rail from the chip's bumps
+set_pdnsim_source_settings -bump_dx $bump_pitch -bump_dy $bump_pitch -bump_size $bump_size -bump_interval 2
+foreach net {VDD VSS} {
+  with_output_to_variable grid_report {
+    analyze_power_grid -net $net -source_type BUMPS
+  }
+  puts $grid_report
+  if {![regexp {Percentage drop\s*:\s*([0-9.eE+-]+)\s*%} $grid_report -> drop($net)]} {
+    error "no drop figure for $net"
+  }
+}
+
 # Write the figures for the run table
 set figures [open $layout_dir/placed_figures.txt w]
 foreach {name value} [list \
@@ -80,7 +92,7 @@ foreach {name value} [list \
     slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
     cell_area_um2 [format %.1f $cell_area] \
     utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
-    routable $routable] {
+    routable $routable ir_drop_vdd_pct $drop(VDD) ir_drop_vss_pct $drop(VSS)] {
   puts $figures "$name $value"
   puts "figure $name $value"
 }

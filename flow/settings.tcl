@@ -51,11 +51,15 @@ set rail_width       0.018
 set m5_strap         {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
 set m6_strap         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set m7_strap         {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
-set m8_strap         {width 1.6   spacing 10.9  pitch 25.0 offset 5.0}
-set m9_strap         {width 1.6   spacing 10.9  pitch 25.0 offset 5.0}
+set m8_strap         {width 1.6   spacing 4.65  pitch 12.5 offset 5.0}
+set m9_strap         {width 1.6   spacing 4.65  pitch 12.5 offset 5.0}
 set m6_m7_cut_pitch  {0.34 0.08}
 set m8_m9_cut_pitch  0.114
 set tap_distance     25
+
+# Bumps for the drop estimate, VDD and VSS alternating
+set bump_pitch       50
+set bump_size        16
 
 # Placement
 set signal_layers    M2-M7
