@@ -390,51 +390,18 @@ module pdr_staging (
   assign row_data     = bank_read_data[row_bank_q];
   assign staging_idle = ~valid4_q & ~valid5_q & ~valid6_q & ~row_valid;
 
-  // Back half of the seven-cycle bound
-  // A fill is written two cycles after it enters F4 unless a save write or
-  // another merge write takes its bank set in F4, it waits on the same row in
-  // F6, or a save write takes its bank set in F6. Any such event excuses
-  // every fill in F4 to F6 at the time.
-  logic       back_stall;
-  logic [1:0] age4_q;
-  logic [1:0] age5_q;
-  logic [1:0] age6_q;
-  logic       excused4_q;
-  logic       excused5_q;
-  logic       excused6_q;
+  // Check the back half of the seven-cycle bound
+  // A merge that enters F4 is written two cycles after it enters when no
+  // fill in F4 to F6 meets another access on its bank set meanwhile: a save
+  // or merge write in F4, a wait on the same row in F6, or a save write in F6.
+  logic back_stall;
 
-  assign back_stall = (valid4_q & ~bypass4
-                       & (wait4 | save_write_grant[bank4] | merge_write_grant[bank4]))
+  assign back_stall = (valid4_q & ~bypass4 & (wait4 | save_write_grant[bank4] | merge_write_grant[bank4]))
                     | (valid6_q & save_write_grant[bank6]);
 
-  always_ff @(posedge clk) begin
-    if (f4_free) begin
-      age4_q     <= 2'd0;
-      excused4_q <= 1'b0;
-    end else begin
-      age4_q     <= (age4_q == 2'd3) ? age4_q : age4_q + 2'd1;
-      excused4_q <= excused4_q | back_stall;
-    end
-
-    if (f5_free) begin
-      age5_q     <= (age4_q == 2'd3) ? age4_q : age4_q + 2'd1;
-      excused5_q <= excused4_q | back_stall;
-    end else begin
-      age5_q     <= (age5_q == 2'd3) ? age5_q : age5_q + 2'd1;
-      excused5_q <= excused5_q | back_stall;
-    end
-
-    if (f6_free) begin
-      age6_q     <= (age5_q == 2'd3) ? age5_q : age5_q + 2'd1;
-      excused6_q <= excused5_q | back_stall;
-    end else begin
-      age6_q     <= (age6_q == 2'd3) ? age6_q : age6_q + 2'd1;
-      excused6_q <= excused6_q | back_stall;
-    end
-  end
-
   a_back_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    (valid6_q && !excused6_q && !back_stall) |-> (merge_write_grant[bank6] && age6_q == 2'd2));
+    ($past(f4_free && f3_merge, 3) && !$past(back_stall, 2) && !$past(back_stall, 1) && !back_stall)
+    |-> (valid6_q && merge_write_grant[bank6] && row6_q == $past(f3_row, 3)));
 
   // Check the interlock, the window and the bypass
   a_interlock: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)

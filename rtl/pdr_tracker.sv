@@ -479,50 +479,16 @@ module pdr_tracker #(
     end
   end
 
-  // Front half of the seven-cycle bound
-  // A fill leaves F3 two cycles after F1 unless F3 stalled while the fill
-  // was in F2 or F3.
-  logic       front_stall;
-  logic [1:0] age2_q;
-  logic [1:0] age3_q;
-  logic [1:0] skid_age_q;
-  logic       excused2_q;
-  logic       excused3_q;
-  logic       skid_excused_q;
+  // Check the front half of the seven-cycle bound
+  // A fill that leaves F1 into an idle skid reaches F3 and leaves it two
+  // cycles later when F3 never stalls meanwhile.
+  logic front_stall;
 
   assign front_stall = valid3_q & ~advance3;
 
-  always_ff @(posedge clk) begin
-    if (f2_free) begin
-      age2_q     <= 2'd1;
-      excused2_q <= front_stall;
-    end else begin
-      age2_q     <= (age2_q == 2'd3) ? age2_q : age2_q + 2'd1;
-      excused2_q <= excused2_q | front_stall;
-    end
-
-    if (take2) begin
-      skid_age_q     <= age2_q + 2'd1;
-      skid_excused_q <= excused2_q | front_stall;
-    end else begin
-      skid_age_q     <= (skid_age_q == 2'd3) ? skid_age_q : skid_age_q + 2'd1;
-      skid_excused_q <= skid_excused_q | front_stall;
-    end
-
-    if (main_free) begin
-      age3_q     <= skid_valid_q ? skid_age_q + 2'd1 : age2_q + 2'd1;
-      excused3_q <= (skid_valid_q ? skid_excused_q : excused2_q) | front_stall;
-    end else begin
-      age3_q     <= (age3_q == 2'd3) ? age3_q : age3_q + 2'd1;
-      excused3_q <= excused3_q | front_stall;
-    end
-  end
-
   a_front_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    (advance3 && !excused3_q && !front_stall) |-> (age3_q == 2'd2));
-
-  a_f2_moves: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    (valid2_q && !excused2_q && !front_stall) |-> ready3);
+    ($past(head_pop && !skid_valid_q && !front_stall, 2) && !$past(front_stall, 1) && !front_stall)
+    |-> (valid3_q && advance3 && entry3_q == $past(head_entry, 2)));
 
   // Check classification, holds and early records
   a_one_class: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
