@@ -57,12 +57,10 @@ module pdr_tracker #(
 
   localparam int DEPTH = 4;
 
-  logic [1:0]   tag_count [TAGS];
+  logic [TAGS-1:0] count_up;
+  logic [TAGS-1:0] count_down;
   logic [TAGS-1:0] count_nonzero;
   logic         rec_in_range;
-  logic         arrival_in_range;
-  logic [1:0]   rec_count;
-  logic [1:0]   arrival_count;
   logic         rec_accept;
   logic         arrival_stray;
 
@@ -118,33 +116,33 @@ module pdr_tracker #(
   logic [15:0]  hit_mask [TAGS];
   logic [15:0]  lookup_or;
 
-  // Check tag ranges
+  // Check the record's tag range
   if (TAGS >= 256) begin : gen_all_tags
-    assign rec_in_range     = 1'b1;
-    assign arrival_in_range = 1'b1;
+    assign rec_in_range = 1'b1;
   end else begin : gen_some_tags
-    assign rec_in_range     = (rec_tag < 8'(TAGS));
-    assign arrival_in_range = (arrival_tag < 8'(TAGS));
+    assign rec_in_range = (rec_tag < 8'(TAGS));
   end
 
   // Count records and accepted fills per tag
   // A fill takes its use away when it is accepted, so a record that
   // completes later never counts for it. Each tag steps its own count from
-  // its own value, which keeps the all-tag mux off the update path.
-  assign rec_count     = rec_in_range ? tag_count[rec_tag] : 2'd0;
-  assign arrival_count = arrival_in_range ? tag_count[arrival_tag] : 2'd0;
-  assign arrival_stray = ~arrival_in_range | (arrival_count == 2'd0);
-
+  // its own value. A tag of TAGS or more matches no counter, so its record
+  // is dropped and its fill is stray.
   // Decode each tag in two halves, with the valid folded into the upper half
-  logic [15:0] rec_upper;
-  logic [15:0] rec_lower;
-  logic [15:0] arrival_upper;
-  logic [15:0] arrival_lower;
+  localparam int GROUPS = (TAGS + 15) / 16;
 
-  for (genvar index = 0; index < 16; index++) begin : gen_decode
+  logic [GROUPS-1:0] rec_upper;
+  logic [15:0]       rec_lower;
+  logic [GROUPS-1:0] arrival_upper;
+  logic [15:0]       arrival_lower;
+
+  for (genvar index = 0; index < GROUPS; index++) begin : gen_upper
     assign rec_upper[index]     = rec_valid & (rec_tag[7:4] == 4'(index));
-    assign rec_lower[index]     = (rec_tag[3:0] == 4'(index));
     assign arrival_upper[index] = arrival_valid & (arrival_tag[7:4] == 4'(index));
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : gen_lower
+    assign rec_lower[index]     = (rec_tag[3:0] == 4'(index));
     assign arrival_lower[index] = (arrival_tag[3:0] == 4'(index));
   end
 
@@ -166,11 +164,16 @@ module pdr_tracker #(
       end
     end
 
-    assign tag_count[tag]     = count_q;
+    assign count_up[tag]      = up;
+    assign count_down[tag]    = down;
     assign count_nonzero[tag] = (count_q != 2'd0);
   end
 
-  assign tags_busy = |count_nonzero;
+  // A record is taken, or a fill finds a use, exactly when its own tag steps
+  // its count, so the OR of the steps stands in for a mux over all counts.
+  assign rec_accept    = |count_up;
+  assign arrival_stray = ~|count_down;
+  assign tags_busy     = |count_nonzero;
 
   // Register the accepted record for the payload write
   // A fill of the tag is accepted no earlier than two cycles after rec_valid,
@@ -181,8 +184,6 @@ module pdr_tracker #(
   logic [15:0] rec_mask_q;
   logic [63:0] rec_map_q;
   logic        rec_clk;
-
-  assign rec_accept = rec_valid & rec_in_range & (rec_count != 2'd2);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -475,7 +476,7 @@ module pdr_tracker #(
     end else begin
       error_stray_fill   <= arrival_valid & arrival_stray;
       error_row_range    <= valid3_q & ~discard3_q & range3;
-      error_tag_overflow <= rec_valid & rec_in_range & (rec_count == 2'd2);
+      error_tag_overflow <= rec_valid & rec_in_range & ~rec_accept;
     end
   end
 
