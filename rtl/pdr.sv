@@ -1,7 +1,7 @@
 // Preemption drain and replay unit
 
 module pdr #(
-  parameter int TAGS = 256
+  parameter int TAGS = 192
 ) (
   input  logic         clk,
   input  logic         rst_n,
