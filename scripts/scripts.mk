@@ -53,5 +53,38 @@ scan-shift-swapped: $(SCAN_LAYOUT) $(CELL_MODELS)
 scan-shift-gate-held: $(SCAN_LAYOUT) $(CELL_MODELS)
 	@$(call scan_shift_fails,gate,$(SCAN_DIR)/gate_held)
 
-SIGNOFF_SCRIPTS += scan-shift scan-shift-swapped scan-shift-gate-held
+# Clock insertion delay and skew at each corner, one session a corner
+CLOCK_DIR := $(SCRIPTS_BUILD)/clock_tree
+CLOCK_CORNERS := slow fast
+
+# $(call clock_tree,LAYOUT,OUT_DIR) writes OUT_DIR/clock_tree.txt
+clock_tree = mkdir -p $(2) && rm -f $(2)/clock_tree.txt && \
+  for corner in $(CLOCK_CORNERS); do \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CLOCK_LAYOUT=$(1) CLOCK_CORNER=$$corner CLOCK_ROWS=$(2)/$$corner.txt \
+      $(PNR) -log $(2)/$$corner.log scripts/clock_tree.tcl > $(2)/$$corner.out 2>&1 \
+      || { grep -e '^clock tree' -e 'Error' $(2)/$$corner.out; exit 1; }; \
+    grep '^clock tree' $(2)/$$corner.out; \
+  done && \
+  { echo "\# clock arrival at register and macro clock pins of $(1), ps"; \
+    echo "\# corner pins count minimum mean maximum skew"; \
+    for corner in $(CLOCK_CORNERS); do cat $(2)/$$corner.txt; done; } > $(2)/clock_tree.txt && \
+  cat $(2)/clock_tree.txt
+
+.PHONY: clock-tree clock-tree-unbuilt
+clock-tree: $(CTS_STAMP)
+	$(if $(CTS_DB),,$(error flow/layout.mk sets no CTS_DB))
+	@$(call clock_tree,$(CTS_DB),$(CLOCK_DIR)/tree)
+
+# The same script must fail on the placed design, which has no clock tree yet
+clock-tree-unbuilt: $(PLACE_STAMP)
+	@mkdir -p $(CLOCK_DIR)
+	@if ( $(call clock_tree,$(PLACE_DEF),$(CLOCK_DIR)/unbuilt) ) > $(CLOCK_DIR)/unbuilt.log 2>&1; then \
+	  echo "FAIL  clock tree passed on the placed design"; false; \
+	elif ! grep -q 'no clock tree is built' $(CLOCK_DIR)/unbuilt.log; then \
+	  echo "FAIL  clock tree failed on the placed design for another reason"; tail -5 $(CLOCK_DIR)/unbuilt.log; false; \
+	else \
+	  echo "PASS  clock tree fails on the placed design: $$(grep -m1 'no clock tree is built' $(CLOCK_DIR)/unbuilt.log)"; \
+	fi
+
+SIGNOFF_SCRIPTS += scan-shift scan-shift-swapped scan-shift-gate-held clock-tree clock-tree-unbuilt
 CLEAN_DIRS += $(SCRIPTS_BUILD)
