@@ -42,6 +42,7 @@ synth: $(SYNTH_STAMP)
 -include tb/bench.mk
 -include model/model.mk
 -include flow/layout.mk
+-include scripts/scripts.mk
 
 # Equivalence of the synthesized netlist
 EQUIV_DIR := $(BUILD)/eqcheck
