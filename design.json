@@ -44,18 +44,18 @@
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=merge",
-      "+test=patch",
-      "+test=replay",
-      "+test=backpressure",
-      "+test=tap",
-      "+test=reset",
-      "+test=restore",
-      "+test=fills",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=workload +tags=192",
+      "+test=merge +tags=192",
+      "+test=patch +tags=192",
+      "+test=replay +tags=192",
+      "+test=backpressure +tags=192",
+      "+test=tap +tags=192",
+      "+test=reset +tags=192",
+      "+test=restore +tags=192",
+      "+test=fills +tags=192",
+      "+test=random +seed=1 +tags=192",
+      "+test=random +seed=2 +tags=192",
+      "+test=random +seed=3 +tags=192"
     ]
   },
   "spec": "doc/plan.rst",
