@@ -4,6 +4,7 @@ SIM_DIR     := $(BUILD)/sim
 SIM_THREADS ?= 3
 SIM_SEED    ?= 1
 SIM_PERIOD  := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_TAGS    := $(shell $(PYTHON) -c 'import json, re; runs = json.load(open("design.json"))["bench"]["plusargs"]; print(" ".join(re.findall(r"\+tags=\d+", runs[0])))')
 SIM_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_FILES   := $(RTL_FILES) $(wildcard tb/macros/*.sv) tb/pdr_model.sv tb/pdr_tb.sv
 POPPY_SIM    = poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache --timescale 1ns/1ps \
@@ -30,12 +31,12 @@ sim:
 # No control output unknown after reset
 .PHONY: xcheck
 xcheck:
-	@$(call sim_run,xcheck,+test=xcheck)
+	@$(call sim_run,xcheck,+test=xcheck $(SIM_TAGS))
 
 # The same run with reset never asserted must fail
 .PHONY: xcheck-without-reset
 xcheck-without-reset:
-	@if ( $(call sim_run,xcheck_without_reset,+test=xcheck +no_reset) ) > /dev/null; then \
+	@if ( $(call sim_run,xcheck_without_reset,+test=xcheck +no_reset $(SIM_TAGS)) ) > /dev/null; then \
 	  echo "FAIL  xcheck passed with reset never asserted"; false; \
 	elif ! grep -q 'control output unknown' $(SIM_DIR)/xcheck_without_reset.log; then \
 	  echo "FAIL  xcheck without reset failed for another reason"; false; \
