@@ -16,4 +16,7 @@ synth-first      2026-12-20 synthesis   -124       -22.5     not timed  n/a     
                                                                                                           the clock by 5 ps
 synth-first      2026-12-20 synthesis   -128       -24.2     not timed  n/a      n/a   9,416.0    52,395 TAGS=192, same commit; chosen,
                                                                                                           nearest 48,000; estimate +4 ps
+synth-192        2026-12-20 synthesis   -185       -4.1      not timed  n/a      n/a   9,556.0    53,066 TAGS=192 default, commit 92e5533;
+                                                                                                          estimate +1 ps; equal to the RTL,
+                                                                                                          also after placement with scan
 ================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
