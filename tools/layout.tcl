@@ -1,0 +1,7 @@
+# Layout tool options beyond OpenROAD's
+
+# Bound the clock tree's skew, which laypnr's tree builder would otherwise spend on timing
+set clock_tree_options [list -max_skew $clock_max_skew]
+
+# Extract despite router shorts, which the route report and sign-off count
+set extraction_options [list -allow_connection_faults]
