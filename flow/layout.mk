@@ -1,4 +1,4 @@
-# Layout stages, from the synthesized netlist to the placed design
+# Layout stages, from the synthesized netlist to GDS and the hand-off views
 
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc constraints/environment.sdc tools/tools.mk
@@ -17,7 +17,7 @@ export LAYOUT_THREADS := $(PNR_THREADS)
 layout_key = $(shell echo '$(2)' '$(call hash,$(1))' | sha256sum | cut -c1-16)
 
 define layout_stage
-LAYOUT_KEY_$(1) := $$(call layout_key,$(2) $$(LAYOUT_COMMON),$(4))
+LAYOUT_KEY_$(1) := $$(call layout_key,$(2) $(5) $$(LAYOUT_COMMON),$(4))
 LAYOUT_STAMP_$(1) := $$(LAYOUT_DIR)/$(1).done.$$(LAYOUT_KEY_$(1))
 
 $$(LAYOUT_STAMP_$(1)): $(3)
@@ -39,12 +39,18 @@ $(eval $(call layout_stage,7_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_STAMP_6_p
 $(eval $(call layout_stage,8_repair,flow/repair.tcl,$(LAYOUT_STAMP_7_scan_stitch),$(LAYOUT_KEY_7_scan_stitch)))
 $(eval $(call layout_stage,9_report,flow/report.tcl,$(LAYOUT_STAMP_8_repair),$(LAYOUT_KEY_8_repair)))
 
+ROUTE_COMMON := flow/scenes.tcl flow/route_settings.tcl tools/layout.tcl constraints/shift.sdc
+$(eval $(call layout_stage,10_cts,flow/cts.tcl,$(LAYOUT_STAMP_9_report),$(LAYOUT_KEY_9_report),$(ROUTE_COMMON)))
+$(eval $(call layout_stage,11_grt,flow/global_route.tcl,$(LAYOUT_STAMP_10_cts),$(LAYOUT_KEY_10_cts),$(ROUTE_COMMON)))
+$(eval $(call layout_stage,12_route,flow/route.tcl,$(LAYOUT_STAMP_11_grt),$(LAYOUT_KEY_11_grt),$(ROUTE_COMMON)))
+$(eval $(call layout_stage,13_final,flow/final.tcl,$(LAYOUT_STAMP_12_route),$(LAYOUT_KEY_12_route),$(ROUTE_COMMON)))
+
 # Placed design, for equivalence and early sign-off
 PLACE_STAMP := $(LAYOUT_STAMP_9_report)
 PLACE_DEF := $(LAYOUT_DIR)/placed.def
 PLACE_NETLIST := $(LAYOUT_DIR)/placed.v
 
-.PHONY: floorplan place floorplan-check layout-picture
+.PHONY: floorplan place floorplan-check layout-picture layout views bumps routed-picture
 floorplan: $(LAYOUT_STAMP_5_pins)
 place: $(PLACE_STAMP)
 
@@ -57,5 +63,49 @@ layout-picture: $(PLACE_STAMP)
 	mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/placed_full.png $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
 	$(MAGICK) $(LAYOUT_DIR)/placed_full.png -resize 800x -colors 32 -strip $(PICTURE)
+
+# Final layout: DEF, netlist and the GDS merged from the kit's cells. The
+# macros ship no layout and stay empty in the GDS.
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+FINAL_STAMP := $(LAYOUT_DIR)/final_gds.done.$(call layout_key,flow/gds.py,$(LAYOUT_KEY_13_final))
+export GDS_ALLOW_EMPTY := fake*
+
+$(FINAL_STAMP): $(LAYOUT_STAMP_13_final)
+	rm -f $(LAYOUT_DIR)/final_gds.done.*
+	$(PYTHON) flow/gds.py $(FINAL_DEF) $(FINAL_GDS)
+	touch $@
+
+layout: $(FINAL_STAMP)
+
+# Hand-off views, each corner's timing view in a session of its own
+VIEW_CORNERS := ss tt ff
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEWS_STAMP := $(VIEWS_DIR)/done.$(call layout_key,flow/views.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON),$(LAYOUT_KEY_13_final))
+
+$(VIEWS_STAMP): $(FINAL_STAMP)
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/done.*
+	for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner $(PNR) -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl > $(VIEWS_DIR)/views_$$corner.out 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.out; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/pdr.gds
+	ls -l $(VIEWS_DIR)
+	touch $@
+
+views: $(VIEWS_STAMP)
+
+# Print the bump feed points for the sign-off configuration's [power] table
+bumps: $(LAYOUT_STAMP_13_final)
+	$(PNR) flow/bumps.tcl
+
+# Draw the routed design for the README
+ROUTED_PICTURE := doc/images/pdr_routed.png
+routed-picture: $(LAYOUT_STAMP_13_final)
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/routed_full.png PICTURE_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
+	$(MAGICK) $(LAYOUT_DIR)/routed_full.png -resize 800x -colors 32 -strip $(ROUTED_PICTURE)
 
 CLEAN_DIRS += $(LAYOUT_DIR)

@@ -45,7 +45,7 @@ foreach key $staging_order {
 # channel and the east end, since their pins and hold buffers crowd most
 set staging_width 0.0
 foreach key $staging_order {
-  set staging_width [expr {$staging_width + [snap_up [um [[$staging($key) getMaster] getWidth]] $placement_grid]}]
+  set staging_width [expr {$staging_width + [snap_up [expr {[um [[$staging($key) getMaster] getWidth]] + $macro_spacing}] $placement_grid]}]
 }
 set staging_channel [snap_down [expr {($core_x1 - $core_x0 - $staging_width - $middle_channel - $east_end_width) / 4}] $placement_grid]
 puts [format "staging channels %.3f um wide" $staging_channel]
@@ -65,7 +65,7 @@ foreach {west east} $staging_order {
   set x [snap_up [expr {$x + [um [[$inst getMaster] getWidth]] + $staging_channel}] $placement_grid]
   set inst $staging($east)
   place $inst $x $core_y0 R0
-  set x [snap_up [expr {$x + [um [[$inst getMaster] getWidth]]}] $placement_grid]
+  set x [snap_up [expr {$x + [um [[$inst getMaster] getWidth]] + $macro_spacing}] $placement_grid]
   incr index
   if {$index == 2} {
     set middle_x0 $x

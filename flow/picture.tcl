@@ -1,8 +1,8 @@
-# Placed layout picture
+# Layout picture
 
 source [file join [file dirname [info script]] load.tcl]
 read_layouts
-read_def $layout_dir/placed.def
+read_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$layout_dir/placed.def"}]
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$layout_dir/placed_full.png"}]
 
 # Draw at 0.2 um a pixel, since coarser drawings leave out the cells, and hide the power grid

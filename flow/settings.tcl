@@ -33,6 +33,11 @@ set core_margin      2.16
 
 # Macros
 set macro_halo       2.0
+
+# Keep backs of macros at least 0.1 um apart. Snapped to the grid, abutting
+# staging macros were left 14 nm apart, under the spacing of their M1 to M4
+# obstructions.
+set macro_spacing    0.1
 set staging_channel_minimum 16.416
 set middle_channel   14.256
 set east_end_width   40.0

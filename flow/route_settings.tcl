@@ -1,0 +1,48 @@
+# Clock tree and routing settings
+
+# Corners and modes
+set fast_libs        [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_FF_nldm_2{11120,20122,20123}.lib*]]
+set mode_constraints [list func $sdc_file shift constraints/shift.sdc]
+
+# Clock tree
+set clock_buffer     BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew   25
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
+
+# Clock the macros 20 ps ahead of the registers, which spares hold buffers on
+# their inputs (they need about 50 ps of hold) at little cost to setup. The
+# delay terms estimate a macro's arrival from a tree net's driver, in ps and um.
+set macro_clock_lead  20
+set macro_buffer_delay 18
+set wire_delay_square 0.0017
+set wire_delay_linear 0.12
+set length_cost       0.1
+set macro_clock_tolerance 8
+
+# Timing repair, in ps. The tree's repair aims past the clock, since setup
+# fell by up to 330 ps from the placement's wire estimates to global routes.
+set tree_setup_margin 40
+set route_setup_margin 20
+set setup_margin     0
+set hold_margin      5
+set route_hold_margin 8
+
+# Keep slews a fifth under the library's limit until the wires are extracted
+set slew_margin      20
+set port_buffer      BUFx2_ASAP7_75t_R
+
+# Routing
+set pin_column_layers {M3 M5}
+set pin_column_margin 0.15
+set layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Fill each row with the flavor of its neighbours, since the implant layers
+# of two flavors may not meet
+set filler_masters   {}
+foreach flavor {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavor
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,42 @@
+# Hand-off views of one corner
+
+source [file join [file dirname [info script]] scenes.tcl]
+set corner $::env(VIEW_CORNER)
+set views_dir $layout_dir/views
+file mkdir $views_dir
+
+# Load this corner alone, since a view written with several corners loaded
+# takes the slow clock-to-output into the fast one
+set_thread_count $thread_count
+set cell_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_[string toupper $corner]_nldm_2{11120,20122,20123}.lib*]]
+foreach lib $cell_libs {
+  read_liberty $lib
+}
+foreach macro $macro_masters {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+read_db $layout_dir/13_final.odb
+set_parasitics_setup
+
+# Extract and time the functional mode. The driving cells of the constraints
+# are left out, because the view would count the clock port's driver into
+# every arc and the chip's own drivers are timed at the next level.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $views_dir/${design_name}_$corner.spef
+read_spef $views_dir/${design_name}_$corner.spef
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_constraints $sdc_file
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+write_timing_model -library_name ${design_name}_$corner $views_dir/${design_name}_$corner.lib
+puts "view $views_dir/${design_name}_$corner.lib"
+
+# Write the corner-free views with the slow corner
+if {$corner eq "ss"} {
+  write_abstract_lef $views_dir/$design_name.lef
+  write_sdc $views_dir/${design_name}_func.sdc
+  write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $views_dir/$design_name.v
+  puts "views $views_dir/$design_name.lef, ${design_name}_func.sdc, $design_name.v"
+}
