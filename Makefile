@@ -90,8 +90,8 @@ $(BUILD)/signoff_early_place/done.%: $(PLACE_STAMP) $(SIGNOFF_INPUTS)
 early: $(EARLY_SYNTH_STAMP)
 early-place: $(EARLY_PLACE_STAMP)
 
-# Function checks of sign-off: lock, design and bench, and mutants once the bench passes
-FUNCTION_CHECKS ?= lock,design,bench
+# Function checks of sign-off: lock, design description, bench and mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 FUNCTION_KEY := $(call hash,$(call files_under,rtl tb tests model signoff) $(wildcard design.json))
 FUNCTION_STAMP := $(BUILD)/signoff_function/done.$(FUNCTION_CHECKS).$(FUNCTION_KEY)
 
