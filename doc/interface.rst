@@ -373,8 +373,10 @@ pointer                   and when the row is written later, the patched
                           lanes have their strobes low.
 ========================  ====================================================
 
-A tag that holds an early patch of its older use places its next fill only
-after that row has been written, which delays the fill and nothing else.
+A fill that is itself an early patch, of a tag that still holds an early patch
+of its older use, waits until the image writer has looked up that older row.
+This delays the fill and nothing else. Merges and late patches never wait on an
+older early patch.
 
 The window holds rows ``S - 255`` to ``S`` at most, so a save row ``S`` is not
 accepted into the window until row ``S - 256`` has been read out. The image
@@ -399,7 +401,9 @@ WLAST         1, tied by integration
 ============  ===========================================================
 
 The unit issues the AW and W halves of its writes in the same order on the two
-channels. Either half of a write may go first. There are three kinds of
+channels. Either half of a write may go first. While ``img_awvalid`` or
+``img_wvalid`` is low, ``img_awaddr``, ``img_wdata`` and ``img_wstrb`` hold
+their last values, and so does ``reissue_data`` while ``reissue_valid`` is low. There are three kinds of
 write:
 
 ==============  =============================================================
