@@ -19,4 +19,14 @@ synth-first      2026-12-20 synthesis   -128       -24.2     not timed  n/a     
 synth-192        2026-12-20 synthesis   -185       -4.1      not timed  n/a      n/a   9,556.0    53,066 TAGS=192 default, commit 92e5533;
                                                                                                           estimate +1 ps; equal to the RTL,
                                                                                                           also after placement with scan
+place-first      2026-12-20 placement   +66.8      0.0       not timed  none     n/a   12,714.1   64,501 TAGS=256 netlist; setup repair at
+                                                                                                         placement (-126.4 ps before it)
+place-grid       2026-12-20 placement   +46.7      0.0       not timed  none     n/a   13,119.7   66,373 TAGS=256; M8/M9 pitch halved, tag
+                                                                                                         column under two M5 strap pairs
+route-first      2026-12-20 route       -86.6      -2.27     -4.6       none     1,762 n/a        n/a    TAGS=192; vias onto macro pin
+                                                                                                         columns shorted M4 rails; fill stopped
+route-first      2026-12-20 GDS         -73.2      -0.83     -4.2       none     8     13,365.7   76,970 pin columns kept clear on M3/M5;
+                                                                                                         abutting staging macros 14 nm apart
+route-first      2026-12-20 sign-off    -34.6      -0.28     -0.14      none     0     13,103.3   74,527 whole sign-off run: SIGNOFF FAIL,
+                                                                                                         20 checks passed; see route-first.rst
 ================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
