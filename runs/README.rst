@@ -23,6 +23,8 @@ place-first      2026-12-20 placement   +66.8      0.0       not timed  none    
                                                                                                          placement (-126.4 ps before it)
 place-grid       2026-12-20 placement   +46.7      0.0       not timed  none     n/a   13,119.7   66,373 TAGS=256; M8/M9 pitch halved, tag
                                                                                                          column under two M5 strap pairs
+place-192        2026-12-20 placement   +51.2      0.0       not timed  none     n/a   11,658.9   59,694 TAGS=192 netlist placed by make place;
+                                                                                                         the layout that route-first starts from
 route-first      2026-12-20 route       -86.6      -2.27     -4.6       none     1,762 n/a        n/a    TAGS=192; vias onto macro pin
                                                                                                          columns shorted M4 rails; fill stopped
 route-first      2026-12-20 GDS         -73.2      -0.83     -4.2       none     8     13,365.7   76,970 pin columns kept clear on M3/M5;
