@@ -45,7 +45,7 @@ synth: $(SYNTH_STAMP)
 -include scripts/scripts.mk
 
 # Equivalence of the synthesized netlist
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 EQUIV_KEY := $(call hash,$(EQUIV_SCRIPTS))
 EQUIV_SYNTH_STAMP := $(EQUIV_DIR)/synth/done.$(SYNTH_KEY).$(EQUIV_KEY)
 
@@ -55,8 +55,8 @@ $(EQUIV_SYNTH_STAMP): $(SYNTH_STAMP)
 	$(call prove_equal,$(SYNTH_NETLIST),$(@D),$(SYNTH_STAGES)) 2>&1 | tee $(@D)/run.log
 	touch $@
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_SYNTH_STAMP)
+.PHONY: equiv
+equiv: $(EQUIV_SYNTH_STAMP)
 
 # Equivalence of the placed netlist, with scan held off
 EQUIV_PLACE_STAMP = $(EQUIV_DIR)/place/done.$(notdir $(PLACE_STAMP)).$(EQUIV_KEY)
@@ -68,8 +68,8 @@ $(EQUIV_DIR)/place/done.%: $(PLACE_STAMP) $(SYNTH_STAMP)
 	$(call prove_equal,$(PLACE_NETLIST),$(@D),$(SYNTH_STAGES)) 2>&1 | tee $(@D)/run.log
 	touch $@
 
-.PHONY: eqcheck-place
-eqcheck-place: $(EQUIV_PLACE_STAMP)
+.PHONY: equiv-place
+equiv-place: $(EQUIV_PLACE_STAMP)
 
 # Early sign-off of the constraints
 SIGNOFF_INPUTS := $(call files_under,constraints signoff) $(wildcard design.json)
@@ -104,7 +104,7 @@ function-checks: $(FUNCTION_STAMP)
 
 # Continuous integration, also the test command
 .PHONY: ci test
-ci: function-checks synth place eqcheck-place early-place floorplan-check
+ci: function-checks synth place equiv-place early-place floorplan-check
 test: ci
 
 # Whole sign-off and the project's own scripts beside it
@@ -120,7 +120,7 @@ slvt-final: layout
 
 # Every result from the committed files
 .PHONY: all
-all: synth eqcheck layout views
+all: synth equiv layout views
 
 .PHONY: versions
 versions:

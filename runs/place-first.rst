@@ -77,7 +77,7 @@ The picture ``doc/images/pdr_placed.png`` was drawn from this run by
 Not run
 -------
 
-The placed netlist was not checked against the RTL (``make eqcheck-place``),
+The placed netlist was not checked against the RTL (``make equiv-place``),
 because the RTL in the working tree had moved on from the one synthesized.
 Hold is not timed at placement, since clocks are still ideal. The TAGS=192
 netlist was not placed.

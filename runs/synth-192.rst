@@ -2,7 +2,7 @@ Synthesis at 192 tags and the first CI pass
 ===========================================
 
 This run took commit 92e5533, the first with TAGS=192 as the RTL default, in
-a clean clone and ran ``make -k ci eqcheck early`` on it with four threads a
+a clean clone and ran ``make -k ci equiv early`` on it with four threads a
 step. It is the first run of every stage that CI covers, from synthesis to
 the equivalence and early sign-off of the placed netlist. The tool's own
 lines are in ``tools/logs/synth-192.txt``.
