@@ -79,6 +79,10 @@ $(FINAL_STAMP): $(LAYOUT_STAMP_13_final)
 
 layout: $(FINAL_STAMP)
 
+# Routed database for the clock tree check
+CTS_DB := $(LAYOUT_DIR)/13_final.odb
+CTS_STAMP := $(LAYOUT_STAMP_13_final)
+
 # Hand-off views, each corner's timing view in a session of its own
 VIEW_CORNERS := ss tt ff
 VIEWS_DIR := $(LAYOUT_DIR)/views
