@@ -156,5 +156,22 @@ extraction, 74,200 cells, no router violations).
 
 Not run: the timing audit to its end, ``--record``, and a whole run after the
 ``[[allow]]`` and patience changes. The hand-off views were written after the
-sign-off run and are not judged by it. The scan shift simulation and the clock
-latency script belong to other targets and are not part of this record.
+sign-off run and are not judged by it.
+
+The project's own scripts on the routed layout
+----------------------------------------------
+
+``make scan-shift`` simulated the routed netlist (``final.v``) of the same
+layout: 16 chains of 1,270 flip-flops, even parity, 3,874 bits checked on each
+chain with no mismatch (``SCAN SHIFT PASS``). ``make clock-tree`` read
+``13_final.odb``, one corner a session, with placement wire estimates and no
+derates::
+
+    corner pins     count  minimum  mean   maximum  skew (ps)
+    slow   register 20323  320.3    332.6  361.9    41.6
+    slow   macro       21  298.2    312.1  335.8    37.6
+    fast   register 20323  183.1    194.7  210.8    27.7
+    fast   macro       21  174.8    185.9  202.5    27.7
+
+The macros are clocked 20 ps ahead of the registers' mean at the slow corner,
+as the tree stage aims.
