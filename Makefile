@@ -90,8 +90,8 @@ $(BUILD)/signoff_early_place/done.%: $(PLACE_STAMP) $(SIGNOFF_INPUTS)
 early: $(EARLY_SYNTH_STAMP)
 early-place: $(EARLY_PLACE_STAMP)
 
-# Function checks of sign-off: lock, design description, bench and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Function checks of sign-off: lock, design description, bench, coverage and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_KEY := $(call hash,$(call files_under,rtl tb tests model signoff) $(wildcard design.json))
 FUNCTION_STAMP := $(BUILD)/signoff_function/done.$(FUNCTION_CHECKS).$(FUNCTION_KEY)
 
@@ -111,8 +111,10 @@ test: ci
 .PHONY: signoff signoff-run slvt-final
 signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS)
 
+# Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-run: all
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 slvt-final: layout
 	$(if $(FINAL_NETLIST),,$(error flow/layout.mk sets no FINAL_NETLIST))

@@ -5,7 +5,7 @@ Each run that decided something has a record beside this file. The table
 gives the figures of every run, newest last. Slack is in ps at the slow
 corner. A synthesis run has no hold, overflow or DRC figure, because none of
 them is timed or routed there. Cell area excludes the 17 SRAM macros
-(20,119.7 um2).
+(20,594.8 um2).
 
 ================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run              Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
