@@ -5,3 +5,7 @@ set clock_tree_options [list -max_skew $clock_max_skew]
 
 # Extract despite router shorts, which the route report and sign-off count
 set extraction_options [list -allow_connection_faults]
+
+# Keep the routed cells where they stand during repair after routing, and
+# copy no registers, so that only new and resized cells need a place
+set eco_repair_options [list -skip_cell_moves -skip_placing_again -copy_registers off]
