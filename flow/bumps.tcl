@@ -1,7 +1,7 @@
 # Bump feed points for sign-off's drop analysis
 
 source [file join [file dirname [info script]] load.tcl]
-read_db $layout_dir/[expr {[info exists ::env(BUMP_STAGE)] ? $::env(BUMP_STAGE) : "13_final"}].odb
+read_db $layout_dir/[expr {[info exists ::env(BUMP_STAGE)] ? $::env(BUMP_STAGE) : "14_final"}].odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [um [$die dx]]

@@ -1,7 +1,7 @@
 # Filler, final views and the routed report
 
 source [file join [file dirname [info script]] scenes.tcl]
-open_scenes 12_route 1
+open_scenes 13_eco 1
 set block [ord::get_db_block]
 
 # Fill every gap in the rows, keeping the taps, and join the fill to the supplies
@@ -10,15 +10,13 @@ global_connect
 check_placement
 
 # Write the database and DEF before extraction, which drops the router's patches
-save_stage 13_final
+save_stage 14_final
 write_def $layout_dir/final.def
 write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $layout_dir/final.v
 
 # Time on extracted parasitics. Router shorts, if any are left, are counted
 # by the route report and sign-off, so they only warn here.
-extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
-write_spef $layout_dir/final.spef
-read_spef $layout_dir/final.spef
+extract_routes $layout_dir/final.spef
 read_constraints_again
 report_scenes
 report_clock_skew -digits 1

@@ -43,7 +43,8 @@ ROUTE_COMMON := flow/scenes.tcl flow/route_settings.tcl tools/layout.tcl constra
 $(eval $(call layout_stage,10_cts,flow/cts.tcl,$(LAYOUT_STAMP_9_report),$(LAYOUT_KEY_9_report),$(ROUTE_COMMON)))
 $(eval $(call layout_stage,11_grt,flow/global_route.tcl,$(LAYOUT_STAMP_10_cts),$(LAYOUT_KEY_10_cts),$(ROUTE_COMMON)))
 $(eval $(call layout_stage,12_route,flow/route.tcl,$(LAYOUT_STAMP_11_grt),$(LAYOUT_KEY_11_grt),$(ROUTE_COMMON)))
-$(eval $(call layout_stage,13_final,flow/final.tcl,$(LAYOUT_STAMP_12_route),$(LAYOUT_KEY_12_route),$(ROUTE_COMMON)))
+$(eval $(call layout_stage,13_eco,flow/eco.tcl,$(LAYOUT_STAMP_12_route),$(LAYOUT_KEY_12_route),$(ROUTE_COMMON)))
+$(eval $(call layout_stage,14_final,flow/final.tcl,$(LAYOUT_STAMP_13_eco),$(LAYOUT_KEY_13_eco),$(ROUTE_COMMON)))
 
 # Placed design, for equivalence and early sign-off
 PLACE_STAMP := $(LAYOUT_STAMP_9_report)
@@ -69,10 +70,10 @@ layout-picture: $(PLACE_STAMP)
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
-FINAL_STAMP := $(LAYOUT_DIR)/final_gds.done.$(call layout_key,flow/gds.py,$(LAYOUT_KEY_13_final))
+FINAL_STAMP := $(LAYOUT_DIR)/final_gds.done.$(call layout_key,flow/gds.py,$(LAYOUT_KEY_14_final))
 export GDS_ALLOW_EMPTY := fake*
 
-$(FINAL_STAMP): $(LAYOUT_STAMP_13_final)
+$(FINAL_STAMP): $(LAYOUT_STAMP_14_final)
 	rm -f $(LAYOUT_DIR)/final_gds.done.*
 	$(PYTHON) flow/gds.py $(FINAL_DEF) $(FINAL_GDS)
 	touch $@
@@ -80,13 +81,13 @@ $(FINAL_STAMP): $(LAYOUT_STAMP_13_final)
 layout: $(FINAL_STAMP)
 
 # Routed database for the clock tree check
-CTS_DB := $(LAYOUT_DIR)/13_final.odb
-CTS_STAMP := $(LAYOUT_STAMP_13_final)
+CTS_DB := $(LAYOUT_DIR)/14_final.odb
+CTS_STAMP := $(LAYOUT_STAMP_14_final)
 
 # Hand-off views, each corner's timing view in a session of its own
 VIEW_CORNERS := ss tt ff
 VIEWS_DIR := $(LAYOUT_DIR)/views
-VIEWS_STAMP := $(VIEWS_DIR)/done.$(call layout_key,flow/views.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON),$(LAYOUT_KEY_13_final))
+VIEWS_STAMP := $(VIEWS_DIR)/done.$(call layout_key,flow/views.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON),$(LAYOUT_KEY_14_final))
 
 $(VIEWS_STAMP): $(FINAL_STAMP)
 	mkdir -p $(VIEWS_DIR)
@@ -102,12 +103,12 @@ $(VIEWS_STAMP): $(FINAL_STAMP)
 views: $(VIEWS_STAMP)
 
 # Print the bump feed points for the sign-off configuration's [power] table
-bumps: $(LAYOUT_STAMP_13_final)
+bumps: $(LAYOUT_STAMP_14_final)
 	$(PNR) flow/bumps.tcl
 
 # Draw the routed design for the README
 ROUTED_PICTURE := doc/images/pdr_routed.png
-routed-picture: $(LAYOUT_STAMP_13_final)
+routed-picture: $(LAYOUT_STAMP_14_final)
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/routed_full.png PICTURE_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
 	$(MAGICK) $(LAYOUT_DIR)/routed_full.png -resize 800x -colors 32 -strip $(ROUTED_PICTURE)

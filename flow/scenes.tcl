@@ -66,6 +66,66 @@ proc read_constraints_again {} {
   set_mode func
 }
 
+# Extract the routed wires and time every scene on them
+proc extract_routes {spef_file} {
+  global extraction_rules extraction_options cut_resistance
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
+  write_spef $spef_file
+  foreach scene {func_ss func_ff shift_ss shift_ff} {
+    read_spef -corner $scene $spef_file
+  }
+}
+
+# Keep vias off the macros' pin columns while routing, since a via dropped
+# onto a pin from M3 or M5 lands on the macro's M4 supply rail beside it
+proc block_pin_columns {} {
+  global pin_column_layers pin_column_margin
+  set block [ord::get_db_block]
+  set columns 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    foreach layer $pin_column_layers {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {$x0 - [dbu $pin_column_margin]}] $y0 [expr {$x1 + [dbu $pin_column_margin]}] $y1
+    }
+    incr columns
+  }
+  puts "$columns macro pin columns kept clear on $pin_column_layers"
+}
+
+proc clear_pin_columns {} {
+  global pin_column_layers
+  set removed 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in $pin_column_layers} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  puts "$removed pin column obstructions removed"
+}
+
 # Print setup and hold of every scene
 proc report_scenes {} {
   foreach scene {func_ss func_ff shift_ss shift_ff} {

@@ -15,7 +15,7 @@ foreach lib $cell_libs {
 foreach macro $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
-read_db $layout_dir/13_final.odb
+read_db $layout_dir/14_final.odb
 set_parasitics_setup
 
 # Extract and time the functional mode. The driving cells of the constraints
