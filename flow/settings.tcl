@@ -52,12 +52,15 @@ set pin_depth        0.432
 set strap_clearance  0.1
 
 # Power grid
+# M8 and M9 straps are 2.0 um wide, the deck's maximum for those layers. M9
+# sits 0.2 um west of M8 so that each bump pad on the die covers three straps
+# of its net.
 set rail_width       0.018
 set m5_strap         {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
 set m6_strap         {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set m7_strap         {width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
-set m8_strap         {width 1.6   spacing 4.65  pitch 12.5 offset 5.0}
-set m9_strap         {width 1.6   spacing 4.65  pitch 12.5 offset 5.0}
+set m7_strap         {width 0.544 spacing 2.156 pitch 5.4  offset 2.0}
+set m8_strap         {width 2.0   spacing 1.125 pitch 6.25 offset 4.8}
+set m9_strap         {width 2.0   spacing 1.125 pitch 6.25 offset 4.6}
 set m6_m7_cut_pitch  {0.34 0.08}
 set m8_m9_cut_pitch  0.114
 set tap_distance     25
