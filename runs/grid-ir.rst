@@ -112,8 +112,8 @@ Not run
 
 Sign-off judged only the three rows that show its figures. A run on the row
 with the tag column moved failed in extraction, because moving the macros in
-the copy left their signal wires open, and the runs on two other rows were
-stopped once the kept grid was chosen.
+the copy left their signal wires open. Its rerun and the runs on two other
+rows were stopped once the kept grid was chosen.
 
 The DRC deck was not run on the new grid. The widths and spacings stay
 inside the deck's M8 and M9 rules (2.0 um wide at most, 1.0 um apart when
