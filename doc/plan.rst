@@ -473,6 +473,22 @@ pins, and a mesh on M7, M8 and M9. M8 and M9 carry power only, and the block's
 supply pins are its M9 straps, fed from the chip's bumps on a 50 um grid of
 alternating VDD and VSS.
 
+=======  ==========  ========================  ==============================
+Layer    Width (um)  Pitch of a pair (um)      Note
+=======  ==========  ========================  ==============================
+M1, M2   0.018       every row                 rails
+M5       0.12        5.4                       also joins the macros' M4 pins
+M6       0.288       5.4
+M7       0.544       5.4
+M8       2.0         6.25                      the deck's widest
+M9       2.0         6.25                      0.2 um west of M8
+=======  ==========  ========================  ==============================
+
+M8 and M9 are as wide and dense as the deck allows because most of the drop
+lay in the sideways spread of current through them, and each bump pad then
+covers three M9 straps of its own net. The run record ``grid-ir`` gives the
+variants and their figures.
+
 =============================  =================================  ==========
 Load                           Derivation                         Power (mW)
 =============================  =================================  ==========
