@@ -5,7 +5,8 @@ Each run that decided something has a record beside this file. The table
 gives the figures of every run, newest last. Slack is in ps at the slow
 corner. A synthesis run has no hold, overflow or DRC figure, because none of
 them is timed or routed there. Cell area excludes the 17 SRAM macros
-(20,594.8 um2).
+(20,594.8 um2). Overflow counts gcell edges short of real tracks; the
+router's count against its derated capacity is in each run's record.
 
 ================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run              Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
@@ -31,4 +32,11 @@ route-first      2026-12-20 GDS         -73.2      -0.83     -4.2       none    
                                                                                                          abutting staging macros 14 nm apart
 route-first      2026-12-20 sign-off    -34.6      -0.28     -0.14      none     0     13,103.3   74,527 whole sign-off run: SIGNOFF FAIL,
                                                                                                          20 checks passed; see route-first.rst
+grid-ir          2026-12-20 placement   +52.0      0.0       not timed  none     n/a   n/a        59,466 M8/M9 2.0 um at 6.25 um, M7 at 5.4 um;
+                                                                                                         drop judged on route-first's routes
+                                                                                                         with the new grid: 1.84% / 2.15%
+route-eco        2026-12-20 GDS         +10.6      0.0       +11.9      none     0     13,237.0   75,628 new grid and the post-route repair
+                                                                                                         stage, commit 71e9468; flow figures
+route-eco        2026-12-20 sign-off    +29.2      0.0       +10.9      none     0     13,251     75,628 slack, electrical, ir, routing, drc,
+                                                                                                         lvs, equiv: all pass (PARTIAL run)
 ================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
