@@ -7,6 +7,8 @@ corner. A synthesis run has no hold, overflow or DRC figure, because none of
 them is timed or routed there. Cell area excludes the 17 SRAM macros
 (20,594.8 um2). Overflow counts gcell edges short of real tracks; the
 router's count against its derated capacity is in each run's record.
+``signoff.csv`` holds the figures that sign-off wrote with ``--record`` in the
+run ``signoff-pass``.
 
 ================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run              Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
@@ -39,4 +41,7 @@ route-eco        2026-12-20 GDS         +10.6      0.0       +11.9      none    
                                                                                                          stage, commit 71e9468; flow figures
 route-eco        2026-12-20 sign-off    +29.2      0.0       +10.9      none     0     13,251     75,628 slack, electrical, ir, routing, drc,
                                                                                                          lvs, equiv: all pass (PARTIAL run)
+signoff-pass     2026-12-21 sign-off    +29.2      0.0       +10.9      none     0     13,251.3   75,955 make signoff from a clean clone:
+                                                                                                         SIGNOFF PASS, 28 checks; see
+                                                                                                         signoff-pass.rst
 ================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
