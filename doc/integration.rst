@@ -163,3 +163,10 @@ static drop within 3% of 0.63 V on each rail, measured from those pins. The
 drop from the bumps to the pins is the chip's own and adds to it, so budget it
 at the chip level. The block is planned at about 93 mW, 53 mW of it in the
 macros (an estimate from the macros' figures and the plan's logic estimate).
+
+The M9 straps are 2.0 um wide, with VDD and VSS pairs every 6.25 um, so each
+16 um bump pad covers three straps of its net. Sign-off measured 147.0 mW at
+TT on the workload run, 115.7 mW of it in the macros, and a static drop of
+1.84% on VDD and 2.15% on VSS with the feed points on the straps under each
+pad. Both figures are estimates, because the SRAMs' power is the
+specification's estimate added to their Liberty power.
