@@ -40,6 +40,11 @@ set_dont_use {
   DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* SDF* DHL* DLL*
 }
 
+# Keep the bank arbiters' borders, so that the grant nets keep their names
+# and a later change of the arbitration can be patched into the routed
+# database by replacing the arbiters' few cells.
+set_keep_hierarchy -in_place pdr_bank_arbiter
+
 # Read the RTL in the order of its file list
 set handle [open $root/rtl/files.f]
 set sources {}
