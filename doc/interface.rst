@@ -487,6 +487,75 @@ the unit alone, while the compute unit and the L2 run on, does the following:
 A beat that a sender presents in the first cycle after reset is accepted as
 soon as the port's ready rises.
 
+ECO revision
+------------
+
+The unit ships in two revisions, the base revision and the ECO revision. They
+have the same ports, pin order, configuration and reset, and they write the
+same image. They differ only in the order in which each bank set of the
+staging window takes a merge and a save write in one cycle.
+
+A merge takes its bank set twice, once to read its row from the window and
+once to write the merged row back. In the base revision a save write goes
+ahead of both. In the ECO revision a read or write of a merge goes ahead of
+the save write when the merge is *near*, so that a fill close to the image
+writer is merged into its row at once instead of waiting behind the save
+stream.
+
+A merge of row ``r`` is near when ``0 <= r - R <= 7``, where ``R`` is the read
+pointer, the number of the next row that the image writer will read. Both are
+row numbers of the image (0 to ``IMAGE_ROWS - 1``), not slots of the window.
+The slot of a row is its number modulo 256 and wraps from 255 to 0, but the
+test uses the row numbers, so a merge of row 258 is near a read pointer of 253
+although its slot (2) lies below the pointer's slot (253). A merge is never
+below the read pointer, because the image writer never reads a row that a
+merge still holds, and never 256 or more rows above it.
+
+Each of the two accesses takes its near flag once, for the first cycle in
+which the merge stands ready for that access (stage F4 for the read and F6 for
+the write, in the plan's terms). The flag compares the row with the read
+pointer of that cycle, which already counts an image read granted in the cycle
+before, so it is computed in the cycle before from the pointer's next value.
+The flag is then held until the access is granted, even if the read pointer
+comes closer while the merge waits. Each bank set then takes one
+access a cycle in this order:
+
+=====  ==================================  =========================
+Order  ECO revision                        Base revision
+=====  ==================================  =========================
+1      merge write, near                   save write
+2      merge read, near, when no merge     merge write
+       write waits on the bank set
+3      save write                          merge read
+4      merge write, not near               image read
+5      merge read, not near
+6      image read
+=====  ==================================  =========================
+
+A merge write always goes ahead of a merge read of the same bank set, whatever
+their rows, as in the base revision.
+
+When a save write loses its bank set, the save beat stays in the save buffer.
+The save pointer does not move and no save credit is returned in that cycle,
+and ``save_ready`` falls if the buffer becomes full. Each fill delays the save
+stream by at most two cycles, one for its read and one for its write. The
+save of a 320 KB context must still complete within 5,632 cycles in the
+workload of the testbench.
+
+The image in memory is the same in both revisions. Every fill lands in its
+lanes of its row, whether it is merged or written as a patch. What differs is
+the timing of the image port: which rows leave when, how many fills are
+written as late patches and how many are merged, and the number of cycles
+that a save takes. A fill is placed as a merge or a patch against the
+pointers in the cycle in which it is placed, so one fill can be a merge in
+one revision and a late patch in the other. Where two fills meet in one lane,
+the outcome follows Collisions in each revision.
+
+A fill is written into the window within seven cycles of its acceptance in
+both revisions when no other access takes its bank set in the cycle of its
+read or of its write. A near merge is never held by a save write, so the
+bound is met more often in the ECO revision.
+
 Collisions
 ----------
 
@@ -517,8 +586,8 @@ here.
        window, so the row leaves with the merge.
    * - A save write and a merge on one bank of the window
      - The save write goes first and the merge waits. In the ECO revision a
-       merge within 8 rows of the read pointer goes first. The image is the
-       same in both revisions, and only the timing differs.
+       near merge goes first (see ECO revision). The image is the same in
+       both revisions, and only the timing differs.
    * - Drain and reissue on the log
      - They never run at once. After a preempt during a restore, drain waits
        until the replay has emptied the log.
