@@ -8,4 +8,4 @@ set extraction_options [list -allow_connection_faults]
 
 # Keep the routed cells where they stand during repair after routing, and
 # copy no registers, so that only new and resized cells need a place
-set eco_repair_options [list -skip_cell_moves -skip_placing_again -copy_registers off]
+set post_repair_options [list -skip_cell_moves -skip_placing_again -copy_registers off]
