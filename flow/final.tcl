@@ -1,7 +1,7 @@
 # Filler, final views and the routed report
 
 source [file join [file dirname [info script]] scenes.tcl]
-open_scenes 13_eco 1
+open_scenes 13_post_route 1
 set block [ord::get_db_block]
 
 # Fill every gap in the rows, keeping the taps, and join the fill to the supplies

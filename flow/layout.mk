@@ -43,8 +43,8 @@ ROUTE_COMMON := flow/scenes.tcl flow/route_settings.tcl tools/layout.tcl constra
 $(eval $(call layout_stage,10_cts,flow/cts.tcl,$(LAYOUT_STAMP_9_report),$(LAYOUT_KEY_9_report),$(ROUTE_COMMON)))
 $(eval $(call layout_stage,11_grt,flow/global_route.tcl,$(LAYOUT_STAMP_10_cts),$(LAYOUT_KEY_10_cts),$(ROUTE_COMMON)))
 $(eval $(call layout_stage,12_route,flow/route.tcl,$(LAYOUT_STAMP_11_grt),$(LAYOUT_KEY_11_grt),$(ROUTE_COMMON)))
-$(eval $(call layout_stage,13_eco,flow/eco.tcl,$(LAYOUT_STAMP_12_route),$(LAYOUT_KEY_12_route),$(ROUTE_COMMON)))
-$(eval $(call layout_stage,14_final,flow/final.tcl,$(LAYOUT_STAMP_13_eco),$(LAYOUT_KEY_13_eco),$(ROUTE_COMMON)))
+$(eval $(call layout_stage,13_post_route,flow/post_route.tcl,$(LAYOUT_STAMP_12_route),$(LAYOUT_KEY_12_route),$(ROUTE_COMMON)))
+$(eval $(call layout_stage,14_final,flow/final.tcl,$(LAYOUT_STAMP_13_post_route),$(LAYOUT_KEY_13_post_route),$(ROUTE_COMMON)))
 
 # Placed design, for equivalence and early sign-off
 PLACE_STAMP := $(LAYOUT_STAMP_9_report)

@@ -52,10 +52,10 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set cut_resistance   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # Repair on the routed wires, in ps and percent of each limit
-set eco_setup_margin 10
-set eco_hold_margin  5
-set eco_slew_margin  10
-set eco_cap_margin   10
-set eco_rounds       3
+set post_setup_margin 10
+set post_hold_margin  5
+set post_slew_margin  10
+set post_cap_margin   10
+set post_rounds       3
 set hold_buffer      BUFx2_ASAP7_75t_R
 set slew_buffer      BUFx4f_ASAP7_75t_R

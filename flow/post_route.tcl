@@ -53,7 +53,7 @@ proc net_pins {} {
 }
 
 # Time on extracted wires, as sign-off does
-extract_routes $layout_dir/eco.spef
+extract_routes $layout_dir/post_route.spef
 read_constraints_again
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -61,18 +61,18 @@ set before [timing_figures]
 report_figures before $before
 set figures $before
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {[dict get $figures setup_wns_ps] >= $eco_setup_margin && [dict get $figures hold_wns_ps] >= $eco_hold_margin
+for {set round 1} {$round <= $post_rounds} {incr round} {
+  if {[dict get $figures setup_wns_ps] >= $post_setup_margin && [dict get $figures hold_wns_ps] >= $post_hold_margin
       && [dict get $figures slew_pins] == 0 && [dict get $figures cap_pins] == 0} {
     break
   }
-  puts "eco round $round"
+  puts "post-route round $round"
   set places [cell_places]
   set pins [net_pins]
 
   # Repair slew and load
   global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
 
   # Split the nets that still break a slew limit with a buffer at the middle
   # of their routes. Repair sees the short path between their pins, but the
@@ -92,19 +92,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set box [[$net getWire] getBBox]
     insert_buffer -buffer_cell $slew_buffer -net [$net getName] \
       -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-      -buffer_name eco_split_$round -net_name eco_split_$round
+      -buffer_name post_split_$round -net_name post_split_$round
     lappend split [$net getName]
   }
   puts "[llength $split] long nets split"
 
   # Repair setup, hold, and setup where hold cost it
-  if {[dict get $figures setup_wns_ps] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_options
+  if {[dict get $figures setup_wns_ps] < $post_setup_margin} {
+    repair_timing -setup -setup_margin $post_setup_margin {*}$post_repair_options
   }
-  if {[dict get $figures hold_wns_ps] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_repair_options
+  if {[dict get $figures hold_wns_ps] < $post_hold_margin} {
+    repair_timing -hold -hold_margin $post_hold_margin {*}$post_repair_options
   }
-  repair_timing -setup -setup_margin 0 {*}$eco_repair_options
+  repair_timing -setup -setup_margin 0 {*}$post_repair_options
 
   # Pad the hold ends that repair left, each with a buffer of its own
   set padded {}
@@ -114,7 +114,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       continue
     }
     insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
-      -buffer_name eco_hold_$round -net_name eco_hold_$round
+      -buffer_name post_hold_$round -net_name post_hold_$round
     lappend padded [get_full_name $pin]
   }
   puts "[llength $padded] hold ends padded by hand"
@@ -174,14 +174,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
 
   block_pin_columns
-  detailed_route -output_drc $layout_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $layout_dir/post_route_drc.rpt -verbose 1
   clear_pin_columns
-  set antennas [check_antennas -report_file $layout_dir/antenna_eco.rpt]
+  set antennas [check_antennas -report_file $layout_dir/antenna_post_route.rpt]
   puts "antenna violations after round $round: $antennas"
 
   # Save before extraction, which drops the router's patches
-  save_stage 13_eco
-  extract_routes $layout_dir/eco.spef
+  save_stage 13_post_route
+  extract_routes $layout_dir/post_route.spef
   read_constraints_again
   report_scenes
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -190,9 +190,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 if {$round == 1} {
-  save_stage 13_eco
+  save_stage 13_post_route
 }
 report_design_area
 report_figures before $before
 report_figures after $figures
-puts "figure eco_seconds [expr {[clock seconds] - $started}]"
+puts "figure post_route_seconds [expr {[clock seconds] - $started}]"
