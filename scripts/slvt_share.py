@@ -24,32 +24,52 @@ def statements(text):
 
 
 def count(path):
-    counts = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
-    macros = 0
-    physical = 0
-    modules = 0
+    modules = {}
+    current = None
     for statement in statements(open(path).read()):
         first = statement.split(None, 1)[0]
         if first == "module":
-            modules += 1
+            name = re.match(r"module\s+(" + IDENTIFIER + r")", statement).group(1)
+            current = modules.setdefault(name, {"cells": [], "instances": []})
             continue
+        if current is None:
+            raise ValueError(f"statement outside a module: {statement[:120]!r}")
         if first in DECLARATION or first == "assign":
             continue
         match = INSTANCE.match(statement)
         if not match:
             raise ValueError(f"unparsed statement: {statement[:120]!r}")
-        cell = match.group(1)
-        if cell in MACROS:
-            macros += 1
-        elif cell.startswith(PHYSICAL):
-            physical += 1
-        elif CELL.match(cell):
-            counts[CELL.match(cell).group(1)] += 1
-        else:
-            raise ValueError(f"unknown cell {cell}")
-    if modules != 1:
-        raise ValueError(f"expected one flat module, found {modules}")
-    return counts, macros, physical
+        current["cells"].append(match.group(1))
+    if not modules:
+        raise ValueError("no module found")
+
+    # Take the top as the one module that no other instantiates
+    used = {cell for module in modules.values() for cell in module["cells"] if cell in modules}
+    tops = [name for name in modules if name not in used]
+    if len(tops) != 1:
+        raise ValueError(f"expected one top module, found {len(tops)}")
+
+    # Count each leaf cell once for every place of its module
+    counts = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
+    totals = {"macros": 0, "physical": 0}
+
+    def walk(name, depth):
+        if depth > 16:
+            raise ValueError(f"module {name} nests too deep")
+        for cell in modules[name]["cells"]:
+            if cell in modules:
+                walk(cell, depth + 1)
+            elif cell in MACROS:
+                totals["macros"] += 1
+            elif cell.startswith(PHYSICAL):
+                totals["physical"] += 1
+            elif CELL.match(cell):
+                counts[CELL.match(cell).group(1)] += 1
+            else:
+                raise ValueError(f"unknown cell {cell}")
+
+    walk(tops[0], 0)
+    return counts, totals["macros"], totals["physical"]
 
 
 def main():
