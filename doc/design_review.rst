@@ -219,3 +219,105 @@ Protocol models
      - A merge write goes ahead of a merge read on its bank set in both
        revisions.
      - model ``pipeline_eco``, ECO bench run
+
+ECO revision
+------------
+
+The change order was reviewed in the same way before its RTL was written, by
+a reviewer who had no part in it and worked each case cycle by cycle against
+the statement of work, the plan and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A near merge read, a merge write that is not near and a save write meet
+       on one bank set. The plan ranked the near read over the save, the save
+       over the other write and the write over the read, so an arbiter that
+       masks each grant by the higher requests grants nothing, every cycle.
+     - serious
+     - The near read goes ahead of the save write only when no merge write
+       waits on the bank set, as the interface already said. The plan's table
+       now says so too.
+     - model ``pipeline_eco_one_bank``, ECO bench run of the three-way case
+   * - E2
+     - The ECO model has two bank sets, a window of four and only the row at
+       the read pointer near, so the case of E1 cannot occur in it. It also
+       recomputed the near test every cycle, where the flags are held.
+     - minor
+     - A run with one bank set of four slots reaches the case, and the model
+       takes each flag as the merge enters F4 or F6 and holds it.
+     - model ``pipeline_eco_one_bank``
+   * - E3
+     - With the save grant formed from the merge read request, the F4 request
+       chain (bypass compare, F5 and the F6 grant of another bank set) stands
+       in front of the save grant and its 512-bit write data select, which
+       were among the base's longest paths.
+     - serious
+     - The save grant is formed from registers: it yields to a near merge in
+       F4 of its bank set also in a cycle in which that merge takes the
+       bypass, which idles the bank set for that cycle.
+     - change order trial (``runs/eco-trial.rst``), ECO sign-off timing
+   * - E4
+     - The flags need the F3 and F5 rows, the read pointer and the image read,
+       none of which crosses the arbiters' border, so the change is not
+       confined to the four arbiters.
+     - minor
+     - The plan names the added logic in ``pdr_staging``. The distance is
+       eight bits wide, which is exact because a merge row lies less than
+       256 rows above the read pointer.
+     - ECO record (``runs/eco-arbiters.rst``), equivalence of the ECO netlist
+   * - E5
+     - The synthesis script was changed to keep the arbiters' borders after
+       the base was signed off, so the base at the head of the repository was
+       never signed off.
+     - serious
+     - The base is laid out again from the new synthesis and signed off
+       before the ECO is applied to it.
+     - base sign-off run
+   * - E6
+     - A near merge delays the save by one cycle, so a later fill of a row
+       becomes an early patch in the ECO revision where it merged in the
+       base. With two fills in one lane, the two images then differ.
+     - minor
+     - The documents state that the images are the same when no two placed
+       fills meet in one lane, and that Collisions applies to each
+       revision's own placement otherwise.
+     - bench image check in each revision
+   * - E7
+     - A fill held behind an older fill in F5 and F6 is written a cycle late
+       although no other access took its own bank set, so the seven-cycle
+       bound as worded failed in both revisions.
+     - minor
+     - The bound is worded as the RTL assertion checks it: no other access
+       on the bank set of the fill or of any fill ahead of it in F4 to F6.
+     - RTL assertion on the seven-cycle bound, bench runs
+   * - E8
+     - The interface said that a near merge is never held by a save write.
+       The case of E1 and a fill held behind an older one both contradict it.
+     - minor
+     - The interface names the one case in which a near merge loses to a
+       save write.
+     - ECO bench run of the three-way case
+   * - E9
+     - The save credit pulses two cycles after its beat leaves the buffer, so
+       a credit can appear in a cycle in which the save write loses its bank
+       set.
+     - minor
+     - The interface ties each credit to its beat's leaving the buffer, with
+       a latency that is not specified.
+     - bench credit check
+   * - E10
+     - "The first cycle in which the merge stands ready" could mean the entry
+       into F4 or the first read request, which differ when F5 is held and
+       the pointer moves.
+     - minor
+     - The flag is taken as the merge enters F4 or F6, from the read pointer
+       of its first cycle there.
+     - ECO bench run with the pointer moving as the flag is taken

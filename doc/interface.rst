@@ -491,9 +491,9 @@ ECO revision
 ------------
 
 The unit ships in two revisions, the base revision and the ECO revision. They
-have the same ports, pin order, configuration and reset, and they write the
-same image. They differ only in the order in which each bank set of the
-staging window takes a merge and a save write in one cycle.
+have the same ports, pin order, configuration and reset. They differ only in
+the order in which each bank set of the staging window takes a merge and a
+save write in one cycle.
 
 A merge takes its bank set twice, once to read its row from the window and
 once to write the merged row back. In the base revision a save write goes
@@ -511,14 +511,13 @@ although its slot (2) lies below the pointer's slot (253). A merge is never
 below the read pointer, because the image writer never reads a row that a
 merge still holds, and never 256 or more rows above it.
 
-Each of the two accesses takes its near flag once, for the first cycle in
-which the merge stands ready for that access (stage F4 for the read and F6 for
-the write, in the plan's terms). The flag compares the row with the read
-pointer of that cycle, which already counts an image read granted in the cycle
-before, so it is computed in the cycle before from the pointer's next value.
-The flag is then held until the access is granted, even if the read pointer
-comes closer while the merge waits. Each bank set then takes one
-access a cycle in this order:
+Each of the two accesses takes its near flag once, in the cycle in which the
+merge enters the stage that makes the access (F4 for the read and F6 for the
+write, in the plan's terms), from the read pointer of that cycle. That pointer
+already counts an image read granted in the cycle before, so the flag is
+computed in the cycle before from the pointer's next value. The flag is then
+held until the merge leaves the stage, even if the read pointer comes closer
+while the merge waits. Each bank set takes one access a cycle in this order:
 
 =====  ==================================  =========================
 Order  ECO revision                        Base revision
@@ -533,28 +532,36 @@ Order  ECO revision                        Base revision
 =====  ==================================  =========================
 
 A merge write always goes ahead of a merge read of the same bank set, whatever
-their rows, as in the base revision.
+their rows, as in the base revision. A save write therefore goes ahead of a
+near merge read when a merge write that is not near waits on the same bank
+set. A near merge in F4 holds the save write of its bank set also in a cycle
+in which it makes no read because it takes its base from the fill ahead of it
+(the bypass). The bank set is then idle for that cycle.
 
-When a save write loses its bank set, the save beat stays in the save buffer.
-The save pointer does not move and no save credit is returned in that cycle,
-and ``save_ready`` falls if the buffer becomes full. Each fill delays the save
-stream by at most two cycles, one for its read and one for its write. The
+When a save write loses its bank set, the save beat stays in the save buffer
+and the save pointer does not move. The credit for the beat is returned when
+the beat leaves the buffer, one pulse a cycle, with a latency that is not
+specified, and ``save_ready`` falls if the buffer becomes full. Each fill
+delays the save stream by at most two cycles, one in F4 and one in F6. The
 save of a 320 KB context must still complete within 5,632 cycles in the
 workload of the testbench.
 
-The image in memory is the same in both revisions. Every fill lands in its
-lanes of its row, whether it is merged or written as a patch. What differs is
-the timing of the image port: which rows leave when, how many fills are
-written as late patches and how many are merged, and the number of cycles
-that a save takes. A fill is placed as a merge or a patch against the
-pointers in the cycle in which it is placed, so one fill can be a merge in
-one revision and a late patch in the other. Where two fills meet in one lane,
-the outcome follows Collisions in each revision.
+Every fill lands in its lanes of its row in both revisions, whether it is
+merged or written as a patch, so the image in memory is the same in both
+revisions when no two placed fills meet in one lane. What differs is the
+timing of the image port: which rows leave when, how many fills are written
+as patches and how many are merged, and the number of cycles that a save
+takes. A fill is placed as a merge or a patch against the pointers in the
+cycle in which it is placed, so one fill can be a merge in one revision and a
+patch in the other. Where two fills meet in one lane, Collisions applies to
+each revision's own placement, and the two images can differ in that lane.
 
 A fill is written into the window within seven cycles of its acceptance in
-both revisions when no other access takes its bank set in the cycle of its
-read or of its write. A near merge is never held by a save write, so the
-bound is met more often in the ECO revision.
+both revisions when, in the cycles from its entry into F4 to its write, no
+access other than its own takes its bank set or the bank set of any fill
+ahead of it in F4 to F6. In the ECO revision a near merge loses its bank set
+to a save write only when a merge write that is not near waits there, so the
+bound is met at least as often as in the base revision.
 
 Collisions
 ----------
@@ -586,8 +593,7 @@ here.
        window, so the row leaves with the merge.
    * - A save write and a merge on one bank of the window
      - The save write goes first and the merge waits. In the ECO revision a
-       near merge goes first (see ECO revision). The image is the same in
-       both revisions, and only the timing differs.
+       near merge goes first (see ECO revision).
    * - Drain and reissue on the log
      - They never run at once. After a preempt during a restore, drain waits
        until the replay has emptied the log.

@@ -108,9 +108,11 @@ cells at 256 tags and 52,395 at 192, so ``TAGS`` is 192, nearest the planned
 Fill pipeline
 -------------
 
-A fill is written into staging within seven cycles of its acceptance when no
-other access takes its bank set in its F4 or F6 cycle. The neighbor sizes its
-hold-back window on this bound, and an RTL assertion checks it.
+A fill is written into staging within seven cycles of its acceptance when, in
+the cycles from its entry into F4 to its write, no access other than its own
+takes its bank set or the bank set of any fill ahead of it in F4 to F6. The
+neighbor sizes its hold-back window on this bound, and an RTL assertion
+checks it.
 
 =====  ===============================================================  ======
 Stage  Work                                                             Budget
@@ -184,12 +186,22 @@ Order  Base revision               ECO revision
 1      save write                  merge write within 8 rows of the read
                                    pointer
 2      merge write (F6)            merge read within 8 rows of the read
-                                   pointer
+                                   pointer, when no merge write waits on
+                                   the bank set
 3      merge read (F4)             save write
 4      image read                  merge write, other rows
 5                                  merge read, other rows
 6                                  image read
 =====  ==========================  =========================================
+
+In the ECO revision a save write goes ahead of a near merge read when a merge
+write that is not near waits on the same bank set. Without that condition the
+three would rank in a circle (near read over save, save over the other write,
+write over read) and no access would be granted. The save grant is formed from
+registers alone: it yields to a near merge in F4 of its bank set also in a
+cycle in which that merge takes the bypass and makes no read, which idles the
+bank set for that cycle but keeps the F4 request chain off the save grant and
+its 512-bit data select.
 
 In both revisions a merge write goes ahead of a merge read on its bank set,
 whatever their rows. The F4 read request depends on F5 moving on, which
@@ -525,13 +537,20 @@ The ECO revision changes only the order in the four bank arbiters: a merge read
 or write whose row is less than 8 rows above the read pointer goes ahead of the
 save write. Would-be patches near the read pointer then merge in place. The
 change is about 80 gates and two flip-flops, which hold the near flags of the
-fills in F4 and F6. They are computed a cycle ahead against the read pointer's
-next value so that the compare stays off the arbitration path. It is made on
+merges in F4 and F6. Each flag is loaded with its stage's row, from the
+distance between that row and the read pointer's next value, and is held while
+the merge waits, so that the compare stays off the arbitration path. Eight bits
+of distance suffice, because a merge row is never below the read pointer and
+always less than 256 rows above it. It is made on
 the routed database, with the clock tree and the placement outside the arbiters
-frozen, at most 150 cells added and 400 moved. The base RTL needs nothing more
-for it, because the save path already waits for its grant. The image in memory
-is the same in both revisions. Only the timing and the number of patches
-differ.
+frozen, at most 150 cells added and 400 moved. Besides the two flags, the
+change adds a bank parameter and two inputs to each arbiter (the two near
+flags, the F4 flag qualified by ``valid4_q``), and a small subtraction of the
+F3 and F5 rows from the read pointer in ``pdr_staging``. The base RTL needs
+nothing more for it, because the save path already waits for its grant. The
+image in memory is the same in both revisions when no two placed fills meet in
+one lane; otherwise Collisions in the interface applies to each revision's own
+placement. The timing, the number of patches and the save's length differ.
 
 Protocol models
 ---------------
@@ -543,56 +562,63 @@ staging slot holds the row that is read or written), data (every lane of the
 image holds the value that the rules above give it), order (reissue in drain
 order, rows once each) and deadlock.
 
-===============  ===========================================================
-Run              Contents and size
-===============  ===========================================================
-messages         save rows, fills with ``fill_taken``, tap records, preempt
-                 and restore, patches, drain and reissue, as messages on
-                 unordered channels: 2 rows, 2 lanes, 2 tags, 2 requests, 2
-                 preempts (so a preempt during a restore), hold-back 1
-messages_wide    as above with 3 requests and one preempt
-messages_reset   as messages, with one reset of the unit alone at any point
-pipeline         F3 to F6 cycle by cycle with the staging arbitration,
-                 bypass, captured read data, image reads with hold-back,
-                 interlock and lookup, early records, the row queue and the
-                 patch register: 2
-                 bank sets of 2 slots (a window of 4), 5 rows, 2 lanes, 3
-                 fills to rows 0 to 3 (fills 1 and 3 share a tag, and the
-                 first takes lane 0 because the lanes are alike), hold-back 1,
-                 row queue of 2, save stream and L2 stalling at will
-pipeline_eco     as pipeline, in the ECO order with "near" meaning the row at
-                 the read pointer
-===============  ===========================================================
+======================  ===========================================================
+Run                     Contents and size
+======================  ===========================================================
+messages                save rows, fills with ``fill_taken``, tap records, preempt
+                        and restore, patches, drain and reissue, as messages on
+                        unordered channels: 2 rows, 2 lanes, 2 tags, 2 requests, 2
+                        preempts (so a preempt during a restore), hold-back 1
+messages_wide           as above with 3 requests and one preempt
+messages_reset          as messages, with one reset of the unit alone at any point
+pipeline                F3 to F6 cycle by cycle with the staging arbitration,
+                        bypass, captured read data, image reads with hold-back,
+                        interlock and lookup, early records, the row queue and the
+                        patch register: 2
+                        bank sets of 2 slots (a window of 4), 5 rows, 2 lanes, 3
+                        fills to rows 0 to 3 (fills 1 and 3 share a tag, and the
+                        first takes lane 0 because the lanes are alike), hold-back 1,
+                        row queue of 2, save stream and L2 stalling at will
+pipeline_eco            as pipeline, in the ECO order with "near" meaning the row at
+                        the read pointer, each flag taken as its merge enters F4 or
+                        F6 and held while it waits
+pipeline_eco_one_bank   as pipeline_eco with one bank set of 4 slots, so that a near
+                        merge read, a far merge write and a save write can meet
+======================  ===========================================================
 
 Every run passes with two threads:
 
-==============  =========  ====
-Run             States     Time
-==============  =========  ====
-messages        381,233    9 s
-messages_wide   1,022,553  30 s
-messages_reset  1,317,929  23 s
-pipeline        897,159    75 s
-pipeline_eco    884,128    77 s
-==============  =========  ====
+======================  =========  =====
+Run                     States     Time
+======================  =========  =====
+messages                381,233    9 s
+messages_wide           1,022,553  30 s
+messages_reset          1,317,929  23 s
+pipeline                897,159    75 s
+pipeline_eco            885,846    113 s
+pipeline_eco_one_bank   908,599    77 s
+======================  =========  =====
 
 Each decision below has a constant in its model. With the decision undone, the
 model fails, which shows that the check can see the fault. These failing runs
 were made by hand from a copy with the one constant changed, and are not part
 of ``make model``.
 
-===========================  =========  ===============================
-Constant set to undo it      Model      Result
-===========================  =========  ===============================
-``REUSE_AFTER_ACCEPT``       messages   a fill placed by another
-                                        request's record
-``RECORDS_BEFORE_LAST_ROW``  messages   an image lane without its fill
-``LOOKUP_AFTER_SAVE``        pipeline   an image lane without its fill
-``EARLY_WAIT_ONLY``          pipeline   liveness fails: the image never
-                                        completes
-``BYPASS_FROM_F6``           pipeline   an image lane without its fill
-``LATE_PATCH_WAITS``         pipeline   an image lane without its fill
-===========================  =========  ===============================
+===========================  =====================  ===============================
+Constant set to undo it      Model                  Result
+===========================  =====================  ===============================
+``REUSE_AFTER_ACCEPT``       messages               a fill placed by another
+                                                    request's record
+``RECORDS_BEFORE_LAST_ROW``  messages               an image lane without its fill
+``LOOKUP_AFTER_SAVE``        pipeline               an image lane without its fill
+``EARLY_WAIT_ONLY``          pipeline               liveness fails: the image never
+                                                    completes
+``BYPASS_FROM_F6``           pipeline               an image lane without its fill
+``LATE_PATCH_WAITS``         pipeline               an image lane without its fill
+``WRITE_BEFORE_READ``        pipeline_eco_one_bank  liveness fails: a near read, a
+                                                    far write and a save wait on
+                                                    one bank set, none is granted
+===========================  =====================  ===============================
 
 The models found the following, and the specification above holds each
 decision.

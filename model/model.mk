@@ -3,7 +3,7 @@
 MODEL_DIR := build/model
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
-MODEL_RUNS := messages messages_wide messages_reset pipeline pipeline_eco
+MODEL_RUNS := messages messages_wide messages_reset pipeline pipeline_eco pipeline_eco_one_bank
 
 .PHONY: model
 model: $(foreach run,$(MODEL_RUNS),$(MODEL_DIR)/$(run).pass)
@@ -34,11 +34,19 @@ $(MODEL_DIR)/pipeline_eco.m: model/pdr_pipeline.m
 	sed -e 's/^  ECO: false;/  ECO: true;/' $< > $@
 	grep -q '^  ECO: true;' $@
 
+# One bank set of four slots, so that a near merge read, a merge write that is
+# not near and a save write can meet on one bank set
+$(MODEL_DIR)/pipeline_eco_one_bank.m: model/pdr_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  ECO: false;/  ECO: true;/' -e 's/^  BANK_SETS: 2;/  BANK_SETS: 1;/' -e 's/^  SLOTS: 2;/  SLOTS: 4;/' $< > $@
+	grep -q '^  BANK_SETS: 1;' $@
+	grep -q '^  SLOTS: 4;' $@
+
 # The message model ends in a state with one idle rule, so a state with no
 # rule at all is a deadlock. In the pipeline model time always moves on, so
 # the liveness property finds a pipeline that can never finish.
 $(MODEL_DIR)/messages.pass $(MODEL_DIR)/messages_wide.pass $(MODEL_DIR)/messages_reset.pass: MODEL_DEADLOCK := stuck
-$(MODEL_DIR)/pipeline.pass $(MODEL_DIR)/pipeline_eco.pass: MODEL_DEADLOCK := off
+$(MODEL_DIR)/pipeline.pass $(MODEL_DIR)/pipeline_eco.pass $(MODEL_DIR)/pipeline_eco_one_bank.pass: MODEL_DEADLOCK := off
 
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.m
 	@rm -f $@

@@ -16,6 +16,7 @@ const
   EARLY_WAIT_ONLY: true;
   BYPASS_FROM_F6: false;
   LATE_PATCH_WAITS: true;
+  WRITE_BEFORE_READ: true;
 
 type
   row_t: 0..ROWS-1;
@@ -36,6 +37,7 @@ type
     mask: mask_t;
     id: fill_id_t;
     data: lanes_t;
+    near: boolean;
   end;
 
   staging_row_t: record
@@ -111,9 +113,11 @@ begin
   return result;
 end;
 
-function near(row: row_t): boolean;
+-- The near flag of a merge is taken as it enters F4 or F6, against the read
+-- pointer of its first cycle there, and held while it waits.
+function near_next(row: row_t; pointer: row_t): boolean;
 begin
-  return ECO & row < read_pointer + NEAR;
+  return ECO & row < pointer + NEAR;
 end;
 
 procedure clear_fill(var f: fill_t);
@@ -207,7 +211,7 @@ begin
   endif;
 
   -- merge write in F6: a save write on its bank wins unless the merge is near
-  f6_grant := f6.valid & !(save_request & save_bank = bank_of(f6.row) & !near(f6.row));
+  f6_grant := f6.valid & !(save_request & save_bank = bank_of(f6.row) & !f6.near);
   if f6.valid & !f6_grant then
     assert save_request & save_bank = bank_of(f6.row) "merge write refused without a save write";
   endif;
@@ -229,7 +233,7 @@ begin
     f4_request := !bypass & !f6_match & (!f5.valid | f5_advance);
     f4_grant := f4_request
                 & !(f6.valid & bank_of(f6.row) = bank_of(f4.row))
-                & !(save_request & save_bank = bank_of(f4.row) & !near(f4.row));
+                & !(save_request & save_bank = bank_of(f4.row) & !f4.near);
     if bypass then
       f4_advance := !f5.valid | f5_advance;
     else
@@ -242,11 +246,13 @@ begin
   endif;
 
   -- save grant: a near merge goes first in the ECO revision, and a merge
-  -- write always goes ahead of a merge read on its bank
+  -- write always goes ahead of a merge read on its bank. The save yields to a
+  -- near merge in F4 whether or not it requests its read this cycle, as the
+  -- RTL forms the save grant from registers.
   save_grant := save_request
-                & !(f6.valid & bank_of(f6.row) = save_bank & near(f6.row))
-                & !(f4_request & bank_of(f4.row) = save_bank & near(f4.row)
-                    & !(f6.valid & bank_of(f6.row) = save_bank));
+                & !(f6.valid & bank_of(f6.row) = save_bank & f6.near)
+                & !(f4.valid & bank_of(f4.row) = save_bank & f4.near
+                    & !(WRITE_BEFORE_READ & f6.valid & bank_of(f6.row) = save_bank));
 
   -- image read of the row at the read pointer
   permitted := read_pointer < ROWS
@@ -394,6 +400,7 @@ begin
   if f5_advance then
     new_f6 := f5;
     new_f6.data := overlay(f5.data, f5.mask, f5.id);
+    new_f6.near := near_next(f5.row, read_next);
   elsif f6_grant then
     clear_fill(new_f6);
   else
@@ -401,6 +408,7 @@ begin
   endif;
   if f4_advance then
     new_f5 := f4;
+    undefine new_f5.near;
     if bypass & BYPASS_FROM_F6 & !(f5.valid & f5.row = f4.row) then
       -- the merge register holds whatever moved into F6 this cycle
       if new_f6.valid then
@@ -420,6 +428,7 @@ begin
   endif;
   if f3_advance & f3_merge then
     new_f4 := f3;
+    new_f4.near := near_next(f3.row, read_next);
   elsif f4_advance then
     clear_fill(new_f4);
   else
