@@ -84,15 +84,16 @@ layout: $(FINAL_STAMP)
 CTS_DB := $(LAYOUT_DIR)/14_final.odb
 CTS_STAMP := $(LAYOUT_STAMP_14_final)
 
-# Hand-off views, each corner's timing view in a session of its own
-VIEW_CORNERS := ss tt ff
+# Hand-off views: each corner's timing view, and the shift constraints, in a
+# session of its own
+VIEW_SESSIONS := ss tt ff shift
 VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEWS_STAMP := $(VIEWS_DIR)/done.$(call layout_key,flow/views.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON),$(LAYOUT_KEY_14_final))
 
 $(VIEWS_STAMP): $(FINAL_STAMP)
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/done.*
-	for corner in $(VIEW_CORNERS); do \
+	for corner in $(VIEW_SESSIONS); do \
 	  echo "views: $$corner"; \
 	  VIEW_CORNER=$$corner $(PNR) -log $(VIEWS_DIR)/views_$$corner.log flow/views.tcl > $(VIEWS_DIR)/views_$$corner.out 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.out; exit 1; }; \
 	done

@@ -2,21 +2,32 @@
 
 source [file join [file dirname [info script]] scenes.tcl]
 set corner $::env(VIEW_CORNER)
-set views_dir $layout_dir/views
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$layout_dir/views"}]
+set view_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$layout_dir/14_final.odb"}]
 file mkdir $views_dir
 
 # Load this corner alone, since a view written with several corners loaded
 # takes the slow clock-to-output into the fast one
 set_thread_count $thread_count
-set cell_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_[string toupper $corner]_nldm_2{11120,20122,20123}.lib*]]
+set lib_corner [expr {$corner eq "shift" ? "SS" : [string toupper $corner]}]
+set cell_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${lib_corner}_nldm_2{11120,20122,20123}.lib*]]
 foreach lib $cell_libs {
   read_liberty $lib
 }
 foreach macro $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
-read_db $layout_dir/14_final.odb
+read_db $view_db
 set_parasitics_setup
+
+# Write the shift mode's constraints alone in a session of their own
+if {$corner eq "shift"} {
+  set ::clock_tree_built 1
+  read_constraints [dict get $mode_constraints shift]
+  write_sdc $views_dir/${design_name}_shift.sdc
+  puts "view $views_dir/${design_name}_shift.sdc"
+  exit
+}
 
 # Extract and time the functional mode. The driving cells of the constraints
 # are left out, because the view would count the clock port's driver into
