@@ -31,7 +31,6 @@ set route_hold_margin 8
 
 # Keep slews a fifth under the library's limit until the wires are extracted
 set slew_margin      20
-set port_buffer      BUFx2_ASAP7_75t_R
 
 # Routing
 set pin_column_layers {M3 M5}

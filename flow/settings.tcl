@@ -80,3 +80,7 @@ set scan_chains      16
 set scan_flops       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude     {*u_reset_sync*}
 set scan_out_buffer  BUFx2_ASAP7_75t_R
+set case_ports      {scan_en test_mode}
+
+# Inputs
+set port_buffer      BUFx2_ASAP7_75t_R
