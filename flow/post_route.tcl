@@ -179,7 +179,7 @@ for {set round 1} {$round <= $post_rounds} {incr round} {
   set antennas [check_antennas -report_file $layout_dir/antenna_post_route.rpt]
   puts "antenna violations after round $round: $antennas"
 
-  # Save before extraction, which drops the router's patches
+  # Save the round and time it
   save_stage 13_post_route
   extract_routes $layout_dir/post_route.spef
   read_constraints_again

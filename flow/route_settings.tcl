@@ -51,6 +51,11 @@ foreach flavor {R L SL} {
 set extraction_rules $platform_dir/rcx_patterns.rules
 set cut_resistance   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
+# Extract the routed wires with OpenROAD, the extractor that sign-off runs.
+# The router's own extraction read 7.8% more capacitance on the same rules,
+# and up to a fifth more on short nets.
+set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+
 # Repair on the routed wires, in ps and percent of each limit
 set post_setup_margin 10
 set post_hold_margin  5

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 source [file join [file dirname [info script]] .. tools layout.tcl]
+set flow_dir [file normalize [file dirname [info script]]]
 
 # Stop on any constraint that matches nothing
 proc read_constraints {file} {
@@ -66,19 +67,28 @@ proc read_constraints_again {} {
   set_mode func
 }
 
-# Extract the routed wires and time every scene on them
+# Extract the routed wires as sign-off does and time every scene on them.
+# The design goes to the extractor as DEF, since it can't read this database.
 proc extract_routes {spef_file} {
-  global extraction_rules extraction_options cut_resistance
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} $cut_resistance {
-    [$tech findLayer $layer] setResistance $ohms
+  global flow_dir extractor thread_count
+  set def_file $spef_file.def
+  set log_file [file rootname $spef_file]_extract.log
+  write_def $def_file
+  set ::env(EXTRACT_DEF) $def_file
+  set ::env(EXTRACT_SPEF) $spef_file
+  file delete -force $spef_file
+  set started [clock seconds]
+  if {[catch {exec $extractor -no_init -no_splash -threads $thread_count -exit $flow_dir/extract.tcl >& $log_file}]
+      || ![file exists $spef_file]} {
+    puts [exec tail -20 $log_file]
+    error "extraction failed, see $log_file"
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
-  write_spef $spef_file
+  file delete $def_file
+  puts "extracted $spef_file in [expr {[clock seconds] - $started}] s"
   foreach scene {func_ss func_ff shift_ss shift_ff} {
     read_spef -corner $scene $spef_file
   }
+  time_inputs_alone
 }
 
 # Keep vias off the macros' pin columns while routing, since a via dropped
