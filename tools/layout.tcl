@@ -3,9 +3,6 @@
 # Bound the clock tree's skew, which laypnr's tree builder would otherwise spend on timing
 set clock_tree_options [list -max_skew $clock_max_skew]
 
-# Extract despite router shorts, which the route report and sign-off count
-set extraction_options [list -allow_connection_faults]
-
 # Time each input of a gate on its own, as sign-off's timer does. laypnr
 # otherwise adds a delay where several inputs of a gate carry one signal, up
 # to 9 ps at SS on an OA332x1.
