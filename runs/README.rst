@@ -10,38 +10,43 @@ router's count against its derated capacity is in each run's record.
 ``signoff.csv`` holds the figures that sign-off wrote with ``--record`` in the
 run ``signoff-pass``.
 
-================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
-Run              Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
-                                                                                        (um2)
-================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
-synth-first      2026-12-20 synthesis   -124       -22.5     not timed  n/a      n/a   10,370.6   56,631 TAGS=256, commit ce48b9a; the
-                                                                                                          estimate with placed wires meets
-                                                                                                          the clock by 5 ps
-synth-first      2026-12-20 synthesis   -128       -24.2     not timed  n/a      n/a   9,416.0    52,395 TAGS=192, same commit; chosen,
-                                                                                                          nearest 48,000; estimate +4 ps
-synth-192        2026-12-20 synthesis   -185       -4.1      not timed  n/a      n/a   9,556.0    53,066 TAGS=192 default, commit 92e5533;
-                                                                                                          estimate +1 ps; equal to the RTL,
-                                                                                                          also after placement with scan
-place-first      2026-12-20 placement   +66.8      0.0       not timed  none     n/a   12,714.1   64,501 TAGS=256 netlist; setup repair at
-                                                                                                         placement (-126.4 ps before it)
-place-grid       2026-12-20 placement   +46.7      0.0       not timed  none     n/a   13,119.7   66,373 TAGS=256; M8/M9 pitch halved, tag
-                                                                                                         column under two M5 strap pairs
-place-192        2026-12-20 placement   +51.2      0.0       not timed  none     n/a   11,658.9   59,694 TAGS=192 netlist placed by make place;
-                                                                                                         the layout that route-first starts from
-route-first      2026-12-20 route       -86.6      -2.27     -4.6       none     1,762 n/a        n/a    TAGS=192; vias onto macro pin
-                                                                                                         columns shorted M4 rails; fill stopped
-route-first      2026-12-20 GDS         -73.2      -0.83     -4.2       none     8     13,365.7   76,970 pin columns kept clear on M3/M5;
-                                                                                                         abutting staging macros 14 nm apart
-route-first      2026-12-20 sign-off    -34.6      -0.28     -0.14      none     0     13,103.3   74,527 whole sign-off run: SIGNOFF FAIL,
-                                                                                                         20 checks passed; see route-first.rst
-grid-ir          2026-12-20 placement   +52.0      0.0       not timed  none     n/a   n/a        59,466 M8/M9 2.0 um at 6.25 um, M7 at 5.4 um;
-                                                                                                         drop judged on route-first's routes
-                                                                                                         with the new grid: 1.84% / 2.15%
-route-eco        2026-12-20 GDS         +10.6      0.0       +11.9      none     0     13,237.0   75,628 new grid and the post-route repair
-                                                                                                         stage, commit 71e9468; flow figures
-route-eco        2026-12-20 sign-off    +29.2      0.0       +10.9      none     0     13,251     75,628 slack, electrical, ir, routing, drc,
-                                                                                                         lvs, equiv: all pass (PARTIAL run)
-signoff-pass     2026-12-21 sign-off    +29.2      0.0       +10.9      none     0     13,251.3   75,955 make signoff from a clean clone:
-                                                                                                         SIGNOFF PASS, 28 checks; see
-                                                                                                         signoff-pass.rst
-================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
+================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
+Run                Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
+                                                                                          (um2)
+================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
+synth-first        2026-12-20 synthesis   -124       -22.5     not timed  n/a      n/a   10,370.6   56,631 TAGS=256, commit ce48b9a; the
+                                                                                                            estimate with placed wires meets
+                                                                                                            the clock by 5 ps
+synth-first        2026-12-20 synthesis   -128       -24.2     not timed  n/a      n/a   9,416.0    52,395 TAGS=192, same commit; chosen,
+                                                                                                            nearest 48,000; estimate +4 ps
+synth-192          2026-12-20 synthesis   -185       -4.1      not timed  n/a      n/a   9,556.0    53,066 TAGS=192 default, commit 92e5533;
+                                                                                                            estimate +1 ps; equal to the RTL,
+                                                                                                            also after placement with scan
+place-first        2026-12-20 placement   +66.8      0.0       not timed  none     n/a   12,714.1   64,501 TAGS=256 netlist; setup repair at
+                                                                                                           placement (-126.4 ps before it)
+place-grid         2026-12-20 placement   +46.7      0.0       not timed  none     n/a   13,119.7   66,373 TAGS=256; M8/M9 pitch halved, tag
+                                                                                                           column under two M5 strap pairs
+place-192          2026-12-20 placement   +51.2      0.0       not timed  none     n/a   11,658.9   59,694 TAGS=192 netlist placed by make place;
+                                                                                                           the layout that route-first starts from
+route-first        2026-12-20 route       -86.6      -2.27     -4.6       none     1,762 n/a        n/a    TAGS=192; vias onto macro pin
+                                                                                                           columns shorted M4 rails; fill stopped
+route-first        2026-12-20 GDS         -73.2      -0.83     -4.2       none     8     13,365.7   76,970 pin columns kept clear on M3/M5;
+                                                                                                           abutting staging macros 14 nm apart
+route-first        2026-12-20 sign-off    -34.6      -0.28     -0.14      none     0     13,103.3   74,527 whole sign-off run: SIGNOFF FAIL,
+                                                                                                           20 checks passed; see route-first.rst
+grid-ir            2026-12-20 placement   +52.0      0.0       not timed  none     n/a   n/a        59,466 M8/M9 2.0 um at 6.25 um, M7 at 5.4 um;
+                                                                                                           drop judged on route-first's routes
+                                                                                                           with the new grid: 1.84% / 2.15%
+route-eco          2026-12-20 GDS         +10.6      0.0       +11.9      none     0     13,237.0   75,628 new grid and the post-route repair
+                                                                                                           stage, commit 71e9468; flow figures
+route-eco          2026-12-20 sign-off    +29.2      0.0       +10.9      none     0     13,251     75,628 slack, electrical, ir, routing, drc,
+                                                                                                           lvs, equiv: all pass (PARTIAL run)
+signoff-pass       2026-12-21 sign-off    +29.2      0.0       +10.9      none     0     13,251.3   75,955 make signoff from a clean clone:
+                                                                                                           SIGNOFF PASS, 28 checks; see
+                                                                                                           signoff-pass.rst
+timing-correlation 2026-12-21 final       +18.2      0.0       +11.6      not read 0     13,232.8   75,553 route-eco's 12_route, post-route and
+                                                                                                           final stages with sign-off's
+                                                                                                           extraction and timing; flow figures
+timing-correlation 2026-12-21 sign-off    +18.7      0.0       +11.5      n/a      n/a   n/a        75,553 the same layout, --only slack: pass
+                                                                                                           (PARTIAL run)
+================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
