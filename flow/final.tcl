@@ -9,7 +9,7 @@ filler_placement $filler_masters
 global_connect
 check_placement
 
-# Write the database and DEF before extraction, which drops the router's patches
+# Write the database, DEF and netlist
 save_stage 14_final
 write_def $layout_dir/final.def
 write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $layout_dir/final.v

@@ -39,7 +39,7 @@ $(eval $(call layout_stage,7_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_STAMP_6_p
 $(eval $(call layout_stage,8_repair,flow/repair.tcl,$(LAYOUT_STAMP_7_scan_stitch),$(LAYOUT_KEY_7_scan_stitch)))
 $(eval $(call layout_stage,9_report,flow/report.tcl,$(LAYOUT_STAMP_8_repair),$(LAYOUT_KEY_8_repair)))
 
-ROUTE_COMMON := flow/scenes.tcl flow/route_settings.tcl tools/layout.tcl constraints/shift.sdc
+ROUTE_COMMON := flow/scenes.tcl flow/route_settings.tcl flow/extract.tcl tools/layout.tcl constraints/shift.sdc
 $(eval $(call layout_stage,10_cts,flow/cts.tcl,$(LAYOUT_STAMP_9_report),$(LAYOUT_KEY_9_report),$(ROUTE_COMMON)))
 $(eval $(call layout_stage,11_grt,flow/global_route.tcl,$(LAYOUT_STAMP_10_cts),$(LAYOUT_KEY_10_cts),$(ROUTE_COMMON)))
 $(eval $(call layout_stage,12_route,flow/route.tcl,$(LAYOUT_STAMP_11_grt),$(LAYOUT_KEY_11_grt),$(ROUTE_COMMON)))

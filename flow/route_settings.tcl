@@ -55,8 +55,10 @@ set cut_resistance   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 # and up to a fifth more on short nets.
 set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 
-# Repair on the routed wires, in ps and percent of each limit
-set post_setup_margin 10
+# Repair on the routed wires, in ps and percent of each limit. These wires
+# time as sign-off times them, so the setup margin is kept for the change
+# order, which adds about 10 ps to the write data select.
+set post_setup_margin 20
 set post_hold_margin  5
 set post_slew_margin  10
 set post_cap_margin   10

@@ -69,7 +69,7 @@ proc read_constraints_again {} {
 
 # Extract the routed wires as sign-off does and time every scene on them.
 # The design goes to the extractor as DEF, since it can't read this database.
-proc extract_routes {spef_file} {
+proc extract_to_spef {spef_file} {
   global flow_dir extractor thread_count
   set def_file $spef_file.def
   set log_file [file rootname $spef_file]_extract.log
@@ -85,6 +85,10 @@ proc extract_routes {spef_file} {
   }
   file delete $def_file
   puts "extracted $spef_file in [expr {[clock seconds] - $started}] s"
+}
+
+proc extract_routes {spef_file} {
+  extract_to_spef $spef_file
   foreach scene {func_ss func_ff shift_ss shift_ff} {
     read_spef -corner $scene $spef_file
   }

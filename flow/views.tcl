@@ -32,9 +32,9 @@ if {$corner eq "shift"} {
 # Extract and time the functional mode. The driving cells of the constraints
 # are left out, because the view would count the clock port's driver into
 # every arc and the chip's own drivers are timed at the next level.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $views_dir/${design_name}_$corner.spef
+extract_to_spef $views_dir/${design_name}_$corner.spef
 read_spef $views_dir/${design_name}_$corner.spef
+time_inputs_alone
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
