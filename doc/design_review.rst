@@ -58,7 +58,8 @@ First review
      - serious
      - The save buffer, save pointer and save credit advance only on the save
        grant, also in the base revision.
-     - bench ``backpressure``, models ``pipeline`` and ``pipeline_eco``
+     - bench ``backpressure``, ECO bench ``eco_save``, models ``pipeline``
+       and ``pipeline_eco``
    * - R5
      - A preempt arrives during a restore, or while the log holds an
        unrestored context. The log mixes two contexts and replays stores out
@@ -245,7 +246,7 @@ the statement of work, the plan and the interface document.
      - The near read goes ahead of the save write only when no merge write
        waits on the bank set, as the interface already said. The plan's table
        now says so too.
-     - model ``pipeline_eco_one_bank``, ECO bench run of the three-way case
+     - model ``pipeline_eco_one_bank``, ECO bench ``eco_near``
    * - E2
      - The ECO model has two bank sets, a window of four and only the row at
        the read pointer near, so the case of E1 cannot occur in it. It also
@@ -289,7 +290,8 @@ the statement of work, the plan and the interface document.
      - The documents state that the images are the same when no two placed
        fills meet in one lane, and that Collisions applies to each
        revision's own placement otherwise.
-     - bench image check in each revision
+     - bench image check in each revision (``eco_save`` compares the ECO
+       revision's image)
    * - E7
      - A fill held behind an older fill in F5 and F6 is written a cycle late
        although no other access took its own bank set, so the seven-cycle
@@ -297,14 +299,14 @@ the statement of work, the plan and the interface document.
      - minor
      - The bound is worded as the RTL assertion checks it: no other access
        on the bank set of the fill or of any fill ahead of it in F4 to F6.
-     - RTL assertion on the seven-cycle bound, bench runs
+     - RTL assertion on the seven-cycle bound, ECO bench ``eco_bound``
    * - E8
      - The interface said that a near merge is never held by a save write.
        The case of E1 and a fill held behind an older one both contradict it.
      - minor
      - The interface names the one case in which a near merge loses to a
        save write.
-     - ECO bench run of the three-way case
+     - ECO bench ``eco_near`` and ``eco_bound``
    * - E9
      - The save credit pulses two cycles after its beat leaves the buffer, so
        a credit can appear in a cycle in which the save write loses its bank
@@ -312,7 +314,7 @@ the statement of work, the plan and the interface document.
      - minor
      - The interface ties each credit to its beat's leaving the buffer, with
        a latency that is not specified.
-     - bench credit check
+     - bench credit check, ECO bench ``eco_save``
    * - E10
      - "The first cycle in which the merge stands ready" could mean the entry
        into F4 or the first read request, which differ when F5 is held and
@@ -320,4 +322,4 @@ the statement of work, the plan and the interface document.
      - minor
      - The flag is taken as the merge enters F4 or F6, from the read pointer
        of its first cycle there.
-     - ECO bench run with the pointer moving as the flag is taken
+     - ECO bench ``eco_pointer``
