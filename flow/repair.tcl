@@ -3,31 +3,50 @@
 source [file join [file dirname [info script]] load.tcl]
 open_stage 7_scan_stitch
 
-# Put a buffer between each input and the logic behind it. The ready inputs
-# drive load enables directly, and repair would otherwise leave them on the
-# logic's pins. The inputs that the modes hold by case analysis are left out.
+# Put a kept buffer between each input and the logic behind it. The ready
+# inputs drive load enables directly, and repair after routing would
+# otherwise take their buffers out again. An input whose one load is already
+# a buffer keeps that buffer. The inputs that the modes hold by case analysis
+# are left out.
 set block [ord::get_db_block]
 set buffered 0
+set kept 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $case_ports} {
     continue
   }
   set net [$bterm getNet]
+  set loads [$net getITerms]
   set meets_logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]]} {
+  set is_clock 0
+  foreach iterm $loads {
+    if {![[[$iterm getInst] getMaster] isSequential]} {
       set meets_logic 1
     }
+    if {[$iterm isClocked]} {
+      set is_clock 1
+    }
   }
-  if {$meets_logic} {
-    set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name -net_name ${name}_out
-    set_dont_touch [get_cells $name]
-    incr buffered
+  if {!$meets_logic || $is_clock} {
+    continue
   }
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match "BUF*" [[$first getMaster] getName]]} {
+    foreach iterm [[[$first findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+        $first setDoNotTouch 1
+        incr kept
+        break
+      }
+    }
+    continue
+  }
+  set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name -net_name ${name}_out
+  set_dont_touch [get_cells $name]
+  incr buffered
 }
-puts "$buffered inputs buffered ahead of their logic"
+puts "$buffered inputs buffered ahead of their logic, $kept buffers kept"
 
 # Buffer long and heavy nets. The functional constraints hold scan_en at 0,
 # so its tree is only built with the held ports included.
