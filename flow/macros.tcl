@@ -91,6 +91,55 @@ for {set y $core_y0} {$y < $staging_top - 1e-6} {set y [expr {$y + 10 * $row_hei
   }
 }
 
+# Collect the bank control logic: the arbiters, and the gates between them or
+# the pointer registers and the staging macros' address, write and enable pins
+set control {}
+foreach inst [$block getInsts] {
+  if {[string match {u_staging.u_arb[0-3]/*} [$inst getName]]} {
+    lappend control $inst
+    set member([$inst getName]) 1
+  }
+}
+if {[llength $control] == 0} {
+  error "no cells of the bank arbiters u_staging.u_arb0 to u_arb3"
+}
+set arbiter_cells [llength $control]
+set pending {}
+foreach key $staging_order {
+  foreach pin {addr_in[0] addr_in[1] addr_in[2] addr_in[3] addr_in[4] addr_in[5] we_in ce_in} {
+    lappend pending [[$staging($key) findITerm $pin] getNet]
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [info exists member([$inst getName])] || [[$inst getMaster] isSequential]
+        || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set member([$inst getName]) 1
+    lappend control $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+
+# Fence the bank control logic into the middle channel, so that each grant
+# and address leaves from between the halves and reaches both macros of its
+# bank set equally far
+set region [odb::dbRegion_create $block bank_control]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [dbu [expr {$middle_x0 + $macro_halo}]] [dbu $core_y0] [dbu [expr {$middle_x1 - $macro_halo}]] [dbu $staging_top]
+foreach inst $control {
+  $region addInst $inst
+}
+puts [format "bank control: %d cells, %d of them in the arbiters, fenced into x %.3f to %.3f um" \
+  [llength $control] $arbiter_cells [expr {$middle_x0 + $macro_halo}] [expr {$middle_x1 - $macro_halo}]]
+
 # Count the north pins to find where each lane group will stand
 set north_pins 0
 foreach bterm [$block getBTerms] {
