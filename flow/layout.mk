@@ -114,3 +114,10 @@ routed-picture: $(LAYOUT_STAMP_14_final)
 	$(MAGICK) $(LAYOUT_DIR)/routed_full.png -resize 800x -colors 32 -strip $(ROUTED_PICTURE)
 
 CLEAN_DIRS += $(LAYOUT_DIR)
+
+# Measure the staging control wires, the grant paths and the free sites near
+# the arbiters on one stage's database (11_grt or later)
+WIRES_STAGE ?= 14_final
+.PHONY: staging-wires
+staging-wires:
+	STAGE=$(WIRES_STAGE) $(PNR) scripts/staging_wires.tcl
