@@ -44,4 +44,17 @@ route-eco        2026-12-20 sign-off    +29.2      0.0       +10.9      none    
 signoff-pass     2026-12-21 sign-off    +29.2      0.0       +10.9      none     0     13,251.3   75,955 make signoff from a clean clone:
                                                                                                          SIGNOFF PASS, 28 checks; see
                                                                                                          signoff-pass.rst
+staging-base     2026-12-21 global rt.  -6.9       -0.01     +8.1       none     n/a   n/a        n/a    netlist of c4d1acd, flow of 4c5ccc2;
+                                                                                                         arbiters at x 300 um; see
+                                                                                                         staging-wires.rst
+staging-base     2026-12-21 GDS         -6.0       -0.01     +8.7       none     0     13,405.8   77,039 flow figures; post-route repair ends
+                                                                                                         with 34 pins over the slew limit
+staging-fence    2026-12-21 global rt.  -23.1      -0.10     +8.2       none     n/a   n/a        n/a    bank control fenced into the middle
+                                                                                                         channel
+staging-m6       2026-12-21 global rt.  -57.9      -1.07     +9.2       none     n/a   n/a        n/a    fence, and every other M6 pair over
+                                                                                                         the staging macros; not kept
+staging-fence    2026-12-21 GDS         +12.6      0.0       +11.0      none     0     13,603.1   79,496 flow figures
+staging-fence    2026-12-21 sign-off    +25.7      0.0       +10.5      none     n/a   n/a        79,496 slack, electrical, ir: electrical
+                                                                                                         fails (reissue_ready has no port
+                                                                                                         buffer); drop 1.84% / 2.15%
 ================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
