@@ -43,6 +43,7 @@ synth: $(SYNTH_STAMP)
 -include model/model.mk
 -include flow/layout.mk
 -include scripts/scripts.mk
+-include eco/eco.mk
 
 # Equivalence of the synthesized netlist
 EQUIV_DIR := $(BUILD)/equiv

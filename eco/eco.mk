@@ -1,0 +1,115 @@
+# ECO revision
+
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH ?= eco/tb.patch
+ECO_PATCHES := $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
+
+# Patch a copy of the sources, with design.json pointed at the copy
+ECO_SRC_INPUTS := $(call files_under,rtl tb constraints) design.json $(SYNTH_SCRIPTS) eco/design.py
+ECO_SRC_KEY := $(call hash,$(ECO_SRC_INPUTS) $(ECO_PATCHES))
+ECO_SRC_STAMP := $(ECO_SRC)/done.$(ECO_SRC_KEY)
+ECO_DESIGN := $(ECO_SRC)/design.json
+
+$(ECO_SRC_STAMP): $(ECO_SRC_INPUTS) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tools
+	cp -r rtl tb constraints design.json $(ECO_SRC)/
+	cp $(SYNTH_SCRIPTS) $(ECO_SRC)/tools/
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_TB_PATCH)
+	$(PYTHON) eco/design.py $(ECO_DESIGN) $(ECO_SRC) > $(ECO_SRC)/design.moved.json
+	mv $(ECO_SRC)/design.moved.json $(ECO_DESIGN)
+	touch $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC_STAMP)
+
+# Synthesize the copy with the project's script
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/pdr.synth.v
+ECO_SYNTH_STAMP := $(ECO_SYNTH_DIR)/done.$(ECO_SRC_KEY)
+
+$(ECO_SYNTH_STAMP): $(ECO_SRC_STAMP)
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_SRC) && $(call synthesize,$(abspath $(ECO_SYNTH_DIR))) 2>&1 | tee $(abspath $(ECO_SYNTH_DIR))/synth.log
+	touch $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_STAMP)
+
+# Functional patch: which routed cells go, which come and which loads move
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_BASE_DB := $(LAYOUT_DIR)/14_final.odb
+ECO_LIBRARIES = $(wildcard $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+ECO_PATCH_KEY := $(call layout_key,eco/patch.py,$(ECO_SRC_KEY) $(SYNTH_KEY) $(LAYOUT_KEY_14_final))
+ECO_PATCH_STAMP := $(ECO_LAYOUT)/patch.done.$(ECO_PATCH_KEY)
+
+$(ECO_PATCH_STAMP): $(ECO_SYNTH_STAMP) $(LAYOUT_STAMP_14_final)
+	mkdir -p $(ECO_LAYOUT)
+	rm -f $(ECO_LAYOUT)/patch.done.*
+	$(PYTHON) eco/patch.py --patched-synth $(ECO_SYNTH_NETLIST) \
+	  --routed $(LAYOUT_DIR)/final.v --routed-def $(LAYOUT_DIR)/final.def \
+	  --libraries $(ECO_LIBRARIES) --out $(ECO_LAYOUT)/patch.tcl 2>&1 | tee $(ECO_LAYOUT)/patch.log
+	touch $@
+
+# Stages on the base's routed database, each keyed like the layout's
+ECO_COMMON := eco/common.tcl tools/eco.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON)
+
+define eco_stage
+ECO_KEY_$(1) := $$(call layout_key,$(2) $$(ECO_COMMON),$(4))
+ECO_STAMP_$(1) := $$(ECO_LAYOUT)/$(1).done.$$(ECO_KEY_$(1))
+
+$$(ECO_STAMP_$(1)): $(3)
+	mkdir -p $$(ECO_LAYOUT)
+	rm -f $$(ECO_LAYOUT)/$(1).done.*
+	@echo "eco: $(1)"
+	LAYOUT_DIR=$$(ECO_LAYOUT) ECO_BASE_DB=$$(ECO_BASE_DB) /usr/bin/time -f "eco: $(1) took %e s" \
+	  $$(PNR) -log $$(ECO_LAYOUT)/$(1).log $(2) > $$(ECO_LAYOUT)/$(1).out 2>&1 || { tail -20 $$(ECO_LAYOUT)/$(1).out; exit 1; }
+	grep -e '^eco ' -e '^figure ' $$(ECO_LAYOUT)/$(1).out || true
+	tail -1 $$(ECO_LAYOUT)/$(1).out
+	touch $$@
+endef
+
+$(eval $(call eco_stage,1_edit,eco/edit.tcl,$(ECO_PATCH_STAMP),$(ECO_PATCH_KEY)))
+$(eval $(call eco_stage,2_place,eco/place.tcl,$(ECO_STAMP_1_edit),$(ECO_KEY_1_edit)))
+$(eval $(call eco_stage,3_clock_scan,eco/clock_scan.tcl,$(ECO_STAMP_2_place),$(ECO_KEY_2_place)))
+$(eval $(call eco_stage,4_route,eco/route.tcl,$(ECO_STAMP_3_clock_scan),$(ECO_KEY_3_clock_scan)))
+$(eval $(call eco_stage,5_repair,eco/repair.tcl,$(ECO_STAMP_4_route),$(ECO_KEY_4_route)))
+$(eval $(call eco_stage,6_final,eco/final.tcl,$(ECO_STAMP_5_repair),$(ECO_KEY_5_repair)))
+
+# GDS of the ECO layout
+ECO_FINAL_DEF := $(ECO_LAYOUT)/final.def
+ECO_FINAL_NETLIST := $(ECO_LAYOUT)/final.v
+ECO_FINAL_GDS := $(ECO_LAYOUT)/final.gds
+ECO_GDS_STAMP := $(ECO_LAYOUT)/final_gds.done.$(call layout_key,flow/gds.py,$(ECO_KEY_6_final))
+
+$(ECO_GDS_STAMP): $(ECO_STAMP_6_final)
+	rm -f $(ECO_LAYOUT)/final_gds.done.*
+	$(PYTHON) flow/gds.py $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	touch $@
+
+.PHONY: eco eco-paths eco-check eco-scan-shift
+eco: $(ECO_GDS_STAMP)
+
+# Slack of the arbiters' paths in the base layout, for the record
+eco-paths: $(LAYOUT_STAMP_14_final)
+	mkdir -p $(ECO_LAYOUT)
+	LAYOUT_DIR=$(ECO_LAYOUT) ECO_BASE_DB=$(ECO_BASE_DB) $(PNR) -log $(ECO_LAYOUT)/base_paths.log eco/paths.tcl \
+	  > $(ECO_LAYOUT)/base_paths.out 2>&1 || { tail -20 $(ECO_LAYOUT)/base_paths.out; exit 1; }
+	grep '^figure ' $(ECO_LAYOUT)/base_paths.out
+
+# Equivalence with the patched synthesis and the frozen comparison with the base
+ECO_CONFIG := signoff/pdr_eco.toml
+eco-check: eco
+	signoff run $(ECO_CONFIG) -j $(PNR_THREADS) --only equiv,frozen --out $(ECO_BUILD)/signoff_check
+
+# Scan shift through every chain of the ECO netlist
+eco-scan-shift: eco $(CELL_MODELS)
+	@echo "scan shift: $(ECO_FINAL_NETLIST)"
+	@$(call scan_shift,$(ECO_FINAL_NETLIST),$(ECO_BUILD)/scan_shift)
+
+CLEAN_DIRS += $(ECO_BUILD)

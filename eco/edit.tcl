@@ -1,0 +1,115 @@
+# Arbiter change on the routed database
+
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $thread_count
+read_libraries
+read_db $base_db
+puts "stage input $base_db"
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $layout_dir/patch.tcl
+
+# Start the record of touched nets afresh
+file delete {*}[glob -nocomplain $layout_dir/*.nets]
+
+# Record every net that loses or gains a pin
+array set touched {}
+proc touch {net} {
+  if {$net ne "NULL"} {
+    set ::touched([$net getName]) 1
+  }
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name is not in the routed database"
+  }
+  return $net
+}
+
+# Remove the old arbiter cells and the cells left without loads
+foreach name [concat $eco_removed $eco_swept] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cell $name is not in the routed database"
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+}
+puts "eco edit: [llength $eco_removed] arbiter cells and [llength $eco_swept] other cells without loads removed"
+
+# Create the new nets and cells
+foreach name $eco_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    error "net $name already exists"
+  }
+  odb::dbNet_create $block $name
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set centers [dict create {*}$eco_centers]
+foreach entry $eco_cells {
+  lassign $entry name master_name pins
+  set twin [scan_twin $master_name]
+  if {$twin ne ""} {
+    set master_name $twin
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name for $name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$master_name has no pin $pin"
+    }
+    set net [find_net $net_name]
+    $iterm connect $net
+    touch $net
+  }
+  if {$twin ne ""} {
+    [$inst findITerm SE] connect $scan_enable
+  }
+
+  # Start each cell at the middle of its arbiter's old cells
+  set arbiter [lindex [split $name /] 0]
+  set center [expr {[dict exists $centers $arbiter] ? [dict get $centers $arbiter] : $eco_center}]
+  $inst setLocation {*}$center
+  $inst setPlacementStatus PLACED
+}
+puts "eco edit: [llength $eco_cells] cells added"
+
+# Move the loads that take the changed functions onto the new logic
+foreach move $eco_moves {
+  lassign $move cell pin net_name
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    error "load cell $cell is not in the routed database"
+  }
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [find_net $net_name]
+  $iterm connect $net
+  touch $net
+}
+puts "eco edit: [llength $eco_moves] loads moved onto the new logic"
+
+# Drop the nets that nothing is left on
+set emptied 0
+foreach name [array names touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    unset touched($name)
+    incr emptied
+  }
+}
+puts "eco edit: $emptied empty nets removed"
+global_connect
+
+write_touched_nets 1_edit [array names touched]
+save_stage 1_edit

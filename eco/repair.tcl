@@ -1,0 +1,230 @@
+# Repair of the changed nets on their routed wires
+
+source [file join [file dirname [info script]] common.tcl]
+open_scenes 4_route 1
+set block [ord::get_db_block]
+set started [clock seconds]
+set added [new_cells]
+
+# Leave repair only the new cells and the nets that the change touched.
+# Every other cell and net is held, so that the base's timing stays as it was.
+array set free {}
+foreach name [touched_nets] {
+  set free($name) 1
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      set free([[$iterm getNet] getName]) 1
+    }
+  }
+}
+
+# Nets that now carry a changed function are free too, with their drivers,
+# because the paths through the new logic run on over them
+source $layout_dir/patch.tcl
+set free_cells $added
+array set free_driver {}
+foreach name $eco_changed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set free($name) 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![info exists free_driver([$inst getName])]} {
+      set free_driver([$inst getName]) 1
+      lappend free_cells $inst
+    }
+  }
+}
+
+proc hold_base {free_cells} {
+  array set open {}
+  foreach inst $free_cells {
+    set open([$inst getName]) 1
+  }
+  set cells 0
+  set nets 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![info exists open([$inst getName])] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      incr cells
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![info exists ::free([$net getName])]} {
+      $net setDoNotTouch 1
+      incr nets
+    }
+  }
+  return [list $cells $nets]
+}
+
+# Release the hold before each save, so that later stages see no flags
+proc release_base {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    $net setDoNotTouch 0
+  }
+}
+
+lassign [hold_base $free_cells] held_cells held_nets
+puts "eco repair: [llength $free_cells] cells and [array size free] nets free, $held_cells cells and $held_nets nets held"
+
+# Each cell's master and place, and each net's pins
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Time on extracted wires, as sign-off does
+extract_routes $layout_dir/repair.spef
+read_constraints_again
+report_scenes
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Count the slew and load misses on the free nets alone, since the base's
+# own misses are not this stage's to mend
+proc free_violations {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set nets [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {[llength $nets] && [info exists ::free([get_full_name $nets])]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set before [changed_path_figures $added]
+dict set before free_violations [free_violations]
+report_figures before $before
+set figures $before
+
+for {set round 1} {$round <= $post_rounds} {incr round} {
+  if {[dict get $figures changed_setup_ps] >= $post_setup_margin && [dict get $figures changed_hold_ps] >= $post_hold_margin
+      && [dict get $figures free_violations] == 0} {
+    break
+  }
+  puts "eco repair round $round"
+  set places [cell_places]
+  set pins [net_pins]
+
+  # Repair slew, load, setup and hold on the free cells and nets
+  global_route -start_incremental
+  repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
+  if {[dict get $figures changed_setup_ps] < $post_setup_margin} {
+    repair_timing -setup -setup_margin $post_setup_margin {*}$eco_setup_options
+  }
+  if {[dict get $figures changed_hold_ps] < $post_hold_margin} {
+    repair_timing -hold -hold_margin $post_hold_margin {*}$post_repair_options
+  }
+  repair_timing -setup -setup_margin 0 {*}$eco_setup_options
+
+  # Place new and resized cells, with every other cell held where it is
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+        && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+
+  # Route again every net whose pins changed or moved
+  array unset moved
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]
+        || [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      set moved($name) 1
+    }
+  }
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins $name]}]
+    if {!$touched} {
+      set names {}
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        lappend names "$inst_name/[[$iterm getMTerm] getName]"
+        if {[info exists moved($inst_name)]} {
+          set touched 1
+        }
+      }
+      if {[lsort $names] ne [dict get $pins $name]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed $name
+    }
+  }
+  puts "eco repair: [array size moved] cells new, resized or moved, [llength $changed] nets routed again"
+  global_route -end_incremental
+  write_touched_nets 5_repair_$round $changed
+
+  block_pin_columns
+  detailed_route -output_drc $layout_dir/repair_drc.rpt -verbose 1
+  clear_pin_columns
+  set antennas [check_antennas -report_file $layout_dir/antenna_repair.rpt]
+  puts "eco repair: $antennas antenna violations after round $round"
+
+  # Save before extraction, which drops the router's patches
+  release_base
+  save_stage 5_repair
+  hold_base $free_cells
+  extract_routes $layout_dir/repair.spef
+  read_constraints_again
+  report_scenes
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set figures [changed_path_figures $added]
+  dict set figures free_violations [free_violations]
+  report_figures round_$round $figures
+}
+
+release_base
+if {$round == 1} {
+  save_stage 5_repair
+}
+report_figures before $before
+report_figures after $figures
+puts "figure eco_repair_seconds [expr {[clock seconds] - $started}]"
