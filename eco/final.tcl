@@ -25,13 +25,17 @@ report_design_area
 # Figures of the changed paths and the whole layout
 set figures [changed_path_figures [new_cells]]
 set cells 0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && [$master getType] eq "CORE" && [$master getName] ni $filler_masters} {
     incr cells
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
+dict set figures setup_tns_ps [format %.1f [sta::total_negative_slack -max]]
 dict set figures cells $cells
+dict set figures cell_area_um2 [format %.1f $cell_area]
 set handle [open $layout_dir/final_figures.txt w]
 dict for {key value} $figures {
   puts $handle "$key $value"
