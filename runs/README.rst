@@ -62,4 +62,7 @@ staging-fence      2026-12-21 GDS         +12.6      0.0       +11.0      none  
 staging-fence      2026-12-21 sign-off    +25.7      0.0       +10.5      none     n/a   n/a        79,496 slack, electrical, ir: electrical
                                                                                                            fails (reissue_ready has no port
                                                                                                            buffer); drop 1.84% / 2.15%
+eco-arbiters       2026-12-21 GDS         -107.3     -8.27     +5.5       none     0     13,410.7   77,070 ECO revision on staging-base's layout
+                                                                                                           (commit 89ce73a); equivalence and
+                                                                                                           frozen pass; see eco-arbiters.rst
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
