@@ -126,6 +126,10 @@ mean of 357.4 ps over the 541 flops of ``u_f4_gate``) and
 its polarity unchanged. ``make eco-scan-shift`` traced all 16 chains of the
 ECO netlist and shifted them without a mismatch (``SCAN SHIFT PASS``).
 
+``signoff run signoff/pdr_eco.toml --only design,bench`` passed on the patched
+copy of the sources (15 of 15 bench items, the five ECO runs among them), with
+``bench_save_cycles`` at 5,370 against the limit of 5,632.
+
 Open points
 -----------
 
@@ -140,8 +144,8 @@ netlist's cones for the stall chain, or placing the new grant logic nearer its
 loads, is the next step, within the 73 cells still free under the limit.
 
 Not run on the ECO layout: the rest of sign-off (timing at sign-off's own
-extraction, electrical, DRC, LVS, drop, the bench and gate simulation of the
-patched RTL), which waits on the setup miss and on ``eco/tb.patch``. The
+extraction, electrical, DRC, LVS, drop, gate simulation, coverage and
+mutants), which waits on the setup miss. The
 patch's random simulation passed a wrong first patch, so it proves nothing
 alone. The ``except`` list of ``frozen`` names cells of this base layout, so a
 new base layout needs it written again from the check's report.
