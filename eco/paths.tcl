@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 foreach scene {func_ss func_ff shift_ss shift_ff} {
   read_spef -corner $scene $layout_dir/final.spef
 }
+time_inputs_alone
 read_constraints_again
 
 set arbiter_cells {}
