@@ -48,6 +48,24 @@ proc new_cells {} {
   return $cells
 }
 
+# Put the cells that stand inside a placement fence into that fence, so that
+# legalizing does not push them out of the bank control's region
+proc join_fences {cells} {
+  set joined 0
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      foreach inst $cells {
+        lassign [center $inst] x y
+        if {[$inst getRegion] eq "NULL" && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          $region addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "eco: $joined cells joined a placement fence"
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco place: [llength $added] new cells, [llength $held] cells held"
+join_fences $added
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

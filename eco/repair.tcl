@@ -155,6 +155,13 @@ for {set round 1} {$round <= $post_rounds} {incr round} {
       lappend held $inst
     }
   }
+  set unheld {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend unheld $inst
+    }
+  }
+  join_fences $unheld
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
