@@ -381,7 +381,11 @@ The staging macros form four pairs whose pin faces look into a shared channel
 that holds the merge and read muxes of the pair. From the middle outward, the
 west half holds the low macros of bank sets 2 and 3, then 0 and 1, and the east
 half mirrors it with the high macros. The middle channel between the halves
-holds the four arbiters. The east end takes about 40 um for the tracker, and
+holds the four arbiters, together with every gate between them, the pointer
+registers and the macros' address, enable and write enable pins (about 135
+cells). Placement keeps that logic in an exclusive region over the channel
+(``bank_control``), since without it the placer drew the arbiters to the
+pointer registers above the east half, 120 um from the middle. The east end takes about 40 um for the tracker, and
 the pair channels share what the row leaves after the macros and the middle
 channel, about 23 um each in the first placement. The farthest macro of a
 bank set is then about 170 um from the arbiters, which the F4 and F6 budgets
