@@ -50,6 +50,143 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$clock_t
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Scan inputs and scan output buffers that a net reaches through buffers
+# and inverter pairs
+proc scan_sinks {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || [string match scan_out_buffer_* [$inst getName]]} {
+        lappend found $iterm
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend ::scan_buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while 1 {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      error "chain $chain has [llength $sinks] scan sinks after [llength $flops] flops"
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {[$inst getName] eq "scan_out_buffer_$chain"} {
+      return $flops
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+# Leaf driver and clock gate of a flop, from its clock net up to the root
+proc clock_leaf {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return root
+}
+
+proc clock_gate {leaf} {
+  global gate_of
+  if {[info exists gate_of($leaf)]} {
+    return $gate_of($leaf)
+  }
+  set block [ord::get_db_block]
+  set gate ungated
+  set inst [$block findInst $leaf]
+  while {$inst ne "NULL"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+      break
+    }
+    set above NULL
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set above [$iterm getInst]
+      }
+    }
+    set inst $above
+  }
+  set gate_of($leaf) $gate
+  return $gate
+}
+
+proc link_figures {chains} {
+  set figures [dict create length 0.0 same_leaf 0 same_gate 0 different_gates 0]
+  foreach flops $chains {
+    set previous ""
+    foreach inst $flops {
+      if {$previous ne ""} {
+        lassign [center $previous] x0 y0
+        lassign [center $inst] x1 y1
+        dict set figures length [expr {[dict get $figures length] + abs($x1 - $x0) + abs($y1 - $y0)}]
+        set leaf0 [clock_leaf $previous]
+        set leaf1 [clock_leaf $inst]
+        if {$leaf0 eq $leaf1} {
+          dict incr figures same_leaf
+        } elseif {[clock_gate $leaf0] eq [clock_gate $leaf1]} {
+          dict incr figures same_gate
+        } else {
+          dict incr figures different_gates
+        }
+      }
+      set previous $inst
+    }
+  }
+  return [format "%d links on one leaf, %d on one gate, %d across gates, %.0f um" \
+    [dict get $figures same_leaf] [dict get $figures same_gate] [dict get $figures different_gates] [dict get $figures length]]
+}
+
+proc route_key {insts} {
+  global middle die_top
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [center $inst] u v
+    set x [expr {$x + $u}]
+    set y [expr {$y + $v}]
+  }
+  set x [expr {$x / [llength $insts]}]
+  set y [expr {$y / [llength $insts]}]
+  return [expr {$x < $middle ? $y : 2 * $die_top - $y}]
+}
+
+# Count the ends short of a hold margin, at scan inputs and elsewhere
+proc hold_ends {margin} {
+  set scan 0
+  set other 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[string match */SI [get_full_name [get_property $path_end endpoint]]]} {
+      incr scan
+    } else {
+      incr other
+    }
+  }
+  return "[expr {$scan + $other}] hold ends under $margin ps, $scan of them scan inputs"
+}
+
 proc pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -167,6 +304,136 @@ foreach hookup $hookups {
 read_constraints_again
 report_clock_skew -digits 1
 report_clock_latency -digits 1
+
+# Restitch every chain so that neighbouring flops hang on one clock leaf.
+# Stitched by location before the tree, neighbours fell on different gates
+# and leaves, and in shift mode the skew between them had to be padded with
+# hold buffers on half of all links. Each chain keeps its flops and length.
+# Gates and their leaves are visited along the chain's own route, north in
+# the west half of its strip and south in the east half.
+set scan_buffers {}
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chains [chain_flops $chain]
+}
+puts "scan links before restitching: [link_figures $chains]"
+puts "before restitching: [hold_ends $hold_margin]"
+
+set die_top [um [[$block getDieArea] yMax]]
+set restitched {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flops [lindex $chains $chain]
+  set xs [lsort -real [lmap inst $flops {lindex [center $inst] 0}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+
+  # Group the flops by gate and leaf
+  array unset members
+  array unset leaves
+  foreach inst $flops {
+    set leaf [clock_leaf $inst]
+    set gate [clock_gate $leaf]
+    if {![info exists members($leaf)]} {
+      lappend leaves($gate) $leaf
+    }
+    lappend members($leaf) $inst
+  }
+
+  # Order gates and the leaves of each gate by where their centroid falls on the route
+  set gate_keys {}
+  foreach gate [array names leaves] {
+    set insts {}
+    foreach leaf $leaves($gate) {
+      lappend insts {*}$members($leaf)
+    }
+    lappend gate_keys [list $gate [route_key $insts]]
+  }
+
+  # Within a leaf, take the nearest flop next
+  lassign [center [lindex $flops 0]] cursor_x cursor_y
+  set order {}
+  foreach entry [lsort -real -index 1 $gate_keys] {
+    set gate [lindex $entry 0]
+    set leaf_keys [lmap leaf $leaves($gate) {list $leaf [route_key $members($leaf)]}]
+    foreach leaf_entry [lsort -real -index 1 $leaf_keys] {
+      set remaining [lmap inst $members([lindex $leaf_entry 0]) {list $inst {*}[center $inst]}]
+      while {[llength $remaining]} {
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach item $remaining {
+          set distance [expr {abs([lindex $item 1] - $cursor_x) + abs([lindex $item 2] - $cursor_y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        lassign [lindex $remaining $best] inst cursor_x cursor_y
+        lappend order $inst
+        set remaining [lreplace $remaining $best $best]
+      }
+    }
+  }
+
+  # Connect the scan input's net, then each flop's QN to the next flop's SI
+  set net [[[lindex $flops 0] findITerm SI] getNet]
+  set output [[$block findInst scan_out_buffer_$chain] findITerm A]
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  $output disconnect
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  $output connect $net
+  lappend restitched $order
+}
+
+# Remove the buffers that fed scan inputs alone and now drive nothing
+set removed 0
+set candidates [lsort -unique $scan_buffers]
+set changed 1
+while {$changed} {
+  set changed 0
+  set kept {}
+  foreach inst $candidates {
+    set output [[$inst findITerm Y] getNet]
+    set loads [llength [$output getBTerms]]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} {
+      lappend kept $inst
+      continue
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set changed 1
+  }
+  set candidates $kept
+}
+puts "scan links after restitching: [link_figures $restitched], $removed idle buffers removed"
+
+# Check the chains again and write their table
+set report [open $layout_dir/scan_chains.txt w]
+puts $report "# chain length inverting first last"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lindex $restitched $chain]
+  set traced [chain_flops $chain]
+  if {$traced ne $order} {
+    error "chain $chain traces to [llength $traced] flops after restitching, not its [llength $order]"
+  }
+  set length [llength $order]
+  puts $report [format "%d %d %d %s %s" $chain $length [expr {$length % 2}] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+estimate_parasitics -placement
+puts "after restitching: [hold_ends $hold_margin]"
 
 # Repair slews the tree and macros added, then setup at SS and hold at both corners
 repair_design -slew_margin $slew_margin
