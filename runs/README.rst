@@ -44,4 +44,15 @@ route-eco        2026-12-20 sign-off    +29.2      0.0       +10.9      none    
 signoff-pass     2026-12-21 sign-off    +29.2      0.0       +10.9      none     0     13,251.3   75,955 make signoff from a clean clone:
                                                                                                          SIGNOFF PASS, 28 checks; see
                                                                                                          signoff-pass.rst
+hold-base        2026-12-21 sign-off    +15.3      0.0       +7.7       none     0     13,405.8   77,039 netlist of commit c4d1acd, scripts as
+                                                                                                         they were; 15,084 hold buffers; slack
+                                                                                                         and electrical only, 34 slew misses
+hold-restitch    2026-12-21 sign-off    -5.6       -0.01     +7.2       none     0     12,849.5   70,056 chains restitched after the tree;
+                                                                                                         6,080 hold buffers; 11 slew misses;
+                                                                                                         see hold-padding.rst
+hold-leaf        2026-12-21 global      -91.0      -4.38     +12.3      none     n/a   n/a        n/a    leaves alone along the route; not
+                            route                                                                        routed further
+hold-margin      2026-12-21 sign-off    -87.9      -0.36     +13.2      none     0     12,827.5   69,988 hold-restitch with hold margins 15
+                                                                                                         and 11 ps; 6,549 hold buffers; 2 slew
+                                                                                                         misses
 ================ ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
