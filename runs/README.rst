@@ -65,4 +65,15 @@ staging-fence      2026-12-21 sign-off    +25.7      0.0       +10.5      none  
 eco-arbiters       2026-12-21 GDS         -107.3     -8.27     +5.5       none     0     13,410.7   77,070 ECO revision on staging-base's layout
                                                                                                            (commit 89ce73a); equivalence and
                                                                                                            frozen pass; see eco-arbiters.rst
+hold-base          2026-12-21 sign-off    +15.3      0.0       +7.7       none     0     13,405.8   77,039 netlist of commit c4d1acd, scripts as
+                                                                                                           they were; 15,084 hold buffers; slack
+                                                                                                           and electrical only, 34 slew misses
+hold-restitch      2026-12-21 sign-off    -5.6       -0.01     +7.2       none     0     12,849.5   70,056 chains restitched after the tree;
+                                                                                                           6,080 hold buffers; 11 slew misses;
+                                                                                                           see hold-padding.rst
+hold-leaf          2026-12-21 global      -91.0      -4.38     +12.3      none     n/a   n/a        n/a    leaves alone along the route; not
+                              route                                                                        routed further
+hold-margin        2026-12-21 sign-off    -87.9      -0.36     +13.2      none     0     12,827.5   69,988 hold-restitch with hold margins 15
+                                                                                                           and 11 ps; 6,549 hold buffers; 2 slew
+                                                                                                           misses
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
