@@ -22,15 +22,15 @@ func     952 ps       0             0
 shift    10 ns        1             1
 =======  ===========  ============  ===========
 
-Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of about 1,350
-flip-flops each. ``test_mode`` bypasses the reset synchronizer, so in shift
+Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,270 or 1,271
+flip-flops each in the base revision. ``test_mode`` bypasses the reset synchronizer, so in shift
 ``rst_n`` acts on the flip-flops directly.
 
 Pins
 ----
 
-The block is a rectangle of about 417 by 169 um (5:2) with its long edge north.
-The outline follows the scan netlist until it is frozen with the RTL. All buses
+The block is a rectangle of 410.40 by 166.59 um with a core of 406.08 by 162.27
+um (5:2) and its long edge north. Both revisions have this outline. All buses
 and the clock are on the north edge, on M5 and M7 alternately, at an average
 pitch of about 137 nm. Reset and scan are on the south edge. Signals use M1 to M7,
 and M8 and M9 carry power only.

@@ -280,8 +280,11 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop except the three of the synchronizer is scanned, in 16 chains
-of about 1,350 flip-flops, stitched by placement after the first global
-placement. One load at 100 MHz takes about 13.5 us. Mode ``func`` holds
+of 1,270 or 1,271 flip-flops. The chains are first stitched by placement after
+the first global placement, and once the clock tree is built each chain is
+stitched again with its flip-flops grouped by clock gate and then by leaf
+buffer, so that a shift link rarely crosses between gates. Links across gates
+had needed two thirds of the block's hold buffers. One load at 100 MHz takes about 13.5 us. Mode ``func`` holds
 ``scan_en`` and ``test_mode`` at 0, and mode ``shift`` holds both at 1.
 ``test_mode`` bypasses the reset synchronizer so that shift reaches every
 flip-flop.

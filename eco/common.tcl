@@ -4,6 +4,20 @@ source [file join [file dirname [info script]] .. flow scenes.tcl]
 source [file join [file dirname [info script]] .. tools eco.tcl]
 set base_db $::env(ECO_BASE_DB)
 
+# Read each mode's constraints as the flow does, but pass over the timer's
+# note on the nets that the change has not routed yet (STA-3192), which the
+# lazy reading of parasitics prints while the constraints are read
+proc read_constraints {file} {
+  with_output_to_variable messages {
+    read_sdc $file
+  }
+  puts -nonewline $messages
+  set checked [lsearch -all -inline -not -regexp [split $messages "\n"] {STA-3192}]
+  if {[regexp {WARNING STA|ERROR} [join $checked "\n"]]} {
+    error "$file does not apply cleanly"
+  }
+}
+
 # Each stage lists the nets whose pins it changed, for the incremental route
 proc write_touched_nets {stage names} {
   global layout_dir
