@@ -59,7 +59,7 @@ set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroa
 # time as sign-off times them, so the setup margin is kept for the change
 # order, which adds about 10 ps to the write data select.
 set post_setup_margin 20
-set post_hold_margin  10
+set post_hold_margin  5
 set post_slew_margin  10
 set post_cap_margin   10
 set post_rounds       3
