@@ -76,4 +76,20 @@ hold-leaf          2026-12-21 global      -91.0      -4.38     +12.3      none  
 hold-margin        2026-12-21 sign-off    -87.9      -0.36     +13.2      none     0     12,827.5   69,988 hold-restitch with hold margins 15
                                                                                                            and 11 ps; 6,549 hold buffers; 2 slew
                                                                                                            misses
+eco-trial          2026-12-21 global rt.  +33.3      n/a       not timed  n/a      n/a   n/a        n/a    patched RTL to global route on the same
+                                                                                                           floorplan, placement estimates; base
+                                                                                                           +7.5; see eco-trial.rst
+base-kept          2026-12-21 sign-off    +15.3      0.0       +7.7       none     0     13,405.8   77,039 arbiters' borders kept, commit 4c5ccc2;
+                                                                                                           --only slack,electrical: 34 slew
+                                                                                                           misses, img_wready unbuffered
+base-correlated    2026-12-21 sign-off    +21.4      0.0       +8.3       none     0     13,460.7   77,920 sign-off's extraction in the flow,
+                                                                                                           20 ps setup margin, commit 25c41b9;
+                                                                                                           slack and electrical pass
+base-fenced        2026-12-21 sign-off    +21.8      0.0       +4.7       none     0     13,545.2   78,027 bank control fenced, commit 3c79f89;
+                                                                                                           slack and electrical pass
+base-final         2026-12-21 sign-off    +23.2      0.0       +7.4       none     0     12,828.8   69,658 chains restitched after the tree,
+                                                                                                           commit 3274376; slack and electrical
+                                                                                                           pass; see base-closure.rst
+base-margin10      2026-12-21 post-route  -188.2     -1.20     +14.1      n/a      n/a   n/a        71,758 post-route hold margin 10 ps, commit
+                                                                                                           1a5a2f8; stopped after round 1
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
