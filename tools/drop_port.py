@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Port removal from a flat netlist
+# Port removal from a netlist
 
 import re
 import sys
@@ -11,25 +11,38 @@ def main():
     port, source, target = sys.argv[1:]
     text = open(source).read()
 
+    # Find the one module whose header holds the port
+    holders = []
+    for header in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\);", text, re.S):
+        names = [name.strip() for name in header.group(2).split(",")]
+        if port in names:
+            holders.append((header, names))
+    if not holders:
+        sys.exit(f"drop_port: {port} is not a port of any module in {source}")
+    if len(holders) > 1:
+        sys.exit(f"drop_port: {port} is a port of {len(holders)} modules in {source}")
+    header, names = holders[0]
+    end = text.find("endmodule", header.end())
+    if end < 0:
+        sys.exit(f"drop_port: module {header.group(1)} has no end in {source}")
+    head, body, tail = text[:header.start()], text[header.start():end], text[end:]
+
     # Take the port out of the module header
-    header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
-    if not header:
-        sys.exit(f"drop_port: no module header in {source}")
-    names = [name.strip() for name in header.group(1).split(",")]
-    if port not in names:
-        sys.exit(f"drop_port: {port} is not a port of {source}")
     names.remove(port)
-    text = text[:header.start(1)] + ", ".join(names) + text[header.end(1):]
+    start = header.start(2) - header.start()
+    stop = header.end(2) - header.start()
+    body = body[:start] + ", ".join(names) + body[stop:]
 
     # Declare it as a wire, so that its drivers stay connected
     declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;\n", re.M)
     wire = re.compile(r"^\s*wire\s+(?:\[[^\]]+\]\s*)?" + re.escape(port) + r"\s*;", re.M)
-    if wire.search(text):
-        text, count = declaration.subn("", text)
+    if wire.search(body):
+        body, count = declaration.subn("", body)
     else:
-        text, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(2)}{port};\n", text)
+        body, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(2)}{port};\n", body)
     if count != 1:
         sys.exit(f"drop_port: found {count} output declarations of {port} in {source}")
+    text = head + body + tail
 
     open(target, "w").write(text)
     print(f"drop_port: {port} removed, {len(names)} ports left")
