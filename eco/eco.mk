@@ -92,8 +92,28 @@ $(ECO_GDS_STAMP): $(ECO_STAMP_6_final)
 	$(PYTHON) flow/gds.py $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	touch $@
 
-.PHONY: eco eco-paths eco-check eco-scan-shift
+.PHONY: eco eco-paths eco-check eco-scan-shift eco-views
 eco: $(ECO_GDS_STAMP)
+
+# Hand-off views of the ECO revision, made as the base's are
+ECO_VIEWS_DIR := $(ECO_LAYOUT)/views
+ECO_VIEWS_STAMP := $(ECO_VIEWS_DIR)/done.$(call layout_key,flow/views.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON),$(ECO_KEY_6_final))
+
+$(ECO_VIEWS_STAMP): $(ECO_GDS_STAMP)
+	mkdir -p $(ECO_VIEWS_DIR)
+	rm -f $(ECO_VIEWS_DIR)/done.*
+	for corner in $(VIEW_SESSIONS); do \
+	  echo "eco views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DB=$(ECO_LAYOUT)/6_final.odb VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	    $(PNR) -log $(ECO_VIEWS_DIR)/views_$$corner.log flow/views.tcl > $(ECO_VIEWS_DIR)/views_$$corner.out 2>&1 \
+	    || { tail -20 $(ECO_VIEWS_DIR)/views_$$corner.out; exit 1; }; \
+	done
+	cp $(ECO_FINAL_GDS) $(ECO_VIEWS_DIR)/pdr.gds
+	ls -l $(ECO_VIEWS_DIR)
+	touch $@
+
+eco-views: $(ECO_VIEWS_STAMP)
+views: eco-views
 
 # Slack of the arbiters' paths in the base layout, for the record
 eco-paths: $(LAYOUT_STAMP_14_final)
