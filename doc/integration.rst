@@ -8,6 +8,37 @@ port, and plays the drained requests back on restore. These notes give what
 you must do around the block. The port list and the behaviour at the ports are
 in the Intrados-PDR interface document.
 
+Revisions
+---------
+
+The block ships in two revisions with the same ports, pin order, outline,
+supply pins and constraints. The ECO revision differs only in how the staging
+window's bank sets order a merge against a save write (see the Intrados-PDR
+interface document, section ECO revision), so a chip can take either without
+a change around it. Its layout is the base's routed layout with about 80
+cells changed between the staging macros, so the two revisions' timing views
+differ only on the paths through the bank arbiters.
+
+``make views`` writes each revision's hand-off views into a folder of its own,
+``build/layout/views`` for the base revision and ``build/eco/layout/views``
+for the ECO revision:
+
+=========================  ====================================================
+File                       Contents
+=========================  ====================================================
+``pdr.gds``                layout, with the SRAM macros as empty cells
+``pdr.lef``                abstract, with pins and obstructions
+``pdr_ss.lib``,            timing models at SS, TT and FF, each written with
+``pdr_tt.lib``,            that corner alone loaded
+``pdr_ff.lib``
+``pdr_ss.spef``,           parasitics of the routed wires, extracted as the
+``pdr_tt.spef``,           sign-off extracts them
+``pdr_ff.spef``
+``pdr.v``                  netlist, without fill and tap cells
+``pdr_func.sdc``,          constraints of modes ``func`` and ``shift``
+``pdr_shift.sdc``
+=========================  ====================================================
+
 Clocks and modes
 ----------------
 
@@ -21,6 +52,15 @@ Mode     ``clk``      ``scan_en``   ``test_mode``
 func     952 ps       0             0
 shift    10 ns        1             1
 =======  ===========  ============  ===========
+
+The chip's clock tree drives ``clk`` at the pin, and the block's own tree
+adds its insertion delay behind it. On the final base layout the registers
+are clocked 347.0 to 403.8 ps after the pin at SS (202.2 to 234.8 ps at FF)
+and the SRAM macros 302.1 to 375.1 ps (182.9 to 236.0 ps), from the project's
+clock tree script (``scripts/clock_tree.tcl``) on the run ``base-final``.
+Balance the chip's tree to a block latency of about 364 ps at SS and 215 ps
+at FF, the mean over the registers. The port budgets assume that the
+registers behind the ports see the mean.
 
 Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,270 or 1,271
 flip-flops each in the base revision. ``test_mode`` bypasses the reset synchronizer, so in shift
@@ -56,6 +96,11 @@ The control group holds, from west to east: ``img_awready``, ``img_wready``,
 channel, ``img_wvalid``, ``img_wstrb``, the B channel, the tap and the status
 outputs. Route the compute unit's and the L2's buses to the lane groups in the
 same lane order, so that no bus crosses another above the block.
+
+``doc/pin_order.txt`` lists every signal pin with its edge, position, layer
+and x coordinate. The pin stage of the layout (``flow/pins.tcl``) writes it,
+and the floorplan check holds the layout to it. Both revisions have these
+pins.
 
 Port timing
 -----------
