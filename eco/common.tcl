@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] .. flow scenes.tcl]
 source [file join [file dirname [info script]] .. tools eco.tcl]
 set base_db $::env(ECO_BASE_DB)
 
+# Cells that the change may add, from the change order, less a few kept for
+# the slew repair of later rounds
+set added_cell_limit 150
+set added_cell_reserve 10
+
 # Read each mode's constraints as the flow does, but pass over the timer's
 # note on the nets that the change has not routed yet (STA-3192), which the
 # lazy reading of parasitics prints while the constraints are read

@@ -50,6 +50,7 @@ foreach name $eco_nets {
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 set centers [dict create {*}$eco_centers]
+set starts [dict create {*}$eco_starts]
 foreach entry $eco_cells {
   lassign $entry name master_name pins
   set twin [scan_twin $master_name]
@@ -74,9 +75,13 @@ foreach entry $eco_cells {
     [$inst findITerm SE] connect $scan_enable
   }
 
-  # Start each cell at the middle of its arbiter's old cells
+  # Start each cell at the middle of its arbiter's old cells, or a
+  # complement inverter at the middle of the loads that it takes over
   set arbiter [lindex [split $name /] 0]
   set center [expr {[dict exists $centers $arbiter] ? [dict get $centers $arbiter] : $eco_center}]
+  if {[dict exists $starts $name]} {
+    set center [dict get $starts $name]
+  }
   $inst setLocation {*}$center
   $inst setPlacementStatus PLACED
 }

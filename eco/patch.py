@@ -21,6 +21,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-F
 KEYWORDS = ("cell", "pin", "bus", "direction", "function", "ff", "latch", "statetable",
             "clock_gating_integrated_cell")
 CONSTANT = re.compile(r"^\d*'[bB]([01])$")
+SIZE = re.compile(r"^(.+?)x(p?\d+(?:p\d+)?)f?_(ASAP7_75t_\w+)$")
 
 
 class PatchError(Exception):
@@ -321,6 +322,12 @@ def leaf(leaves, key):
     return leaves[key]
 
 
+def strength(text):
+    """Drive strength from a cell name's size, such as 2, 1p5 or p33"""
+    whole, _, fraction = text.partition("p")
+    return float(whole or 0) + (float(f"0.{fraction}") if fraction else 0.0)
+
+
 def plain(word):
     return word[1:] if word.startswith("\\") else word
 
@@ -596,22 +603,23 @@ def main():
     region_center = (sum(x for x, _ in region_points) // len(region_points),
                      sum(y for _, y in region_points) // len(region_points))
 
+    def depth(bit):
+        count = 0
+        driver = routed.driver.get(bit)
+        while driver and count < 16 and re.match(r"^(BUF|HB|INV)", routed.cells[driver[0]][0]):
+            count += 1
+            driver = routed.driver.get(routed.cells[driver[0]][1].get("A"))
+        return count
+
+    def far(bit):
+        driver = routed.driver.get(bit)
+        if driver is None or driver[0] not in places:
+            return 1e18
+        x, y = places[driver[0]]
+        return abs(x - region_center[0]) + abs(y - region_center[1])
+
     def nearest(candidates):
         """The copy of a value with the fewest buffers before it, then the nearest"""
-        def depth(bit):
-            count = 0
-            driver = routed.driver.get(bit)
-            while driver and count < 16 and re.match(r"^(BUF|HB|INV)", routed.cells[driver[0]][0]):
-                count += 1
-                driver = routed.driver.get(routed.cells[driver[0]][1].get("A"))
-            return count
-
-        def far(bit):
-            driver = routed.driver.get(bit)
-            if driver is None or driver[0] not in places:
-                return 1e18
-            x, y = places[driver[0]]
-            return abs(x - region_center[0]) + abs(y - region_center[1])
         return min(sorted(candidates), key=lambda bit: (depth(bit), far(bit)))
 
     def resolve(bit, banned):
@@ -628,13 +636,20 @@ def main():
             return resolved[bit]
         value = patched_values[bit]
         usable = [net for net in lookup.get(value, ()) if net not in banned]
+        inverse = [net for net in lookup.get(~value & MASK, ()) if net not in banned]
+        # Take the complement through a new inverter where the value itself
+        # is only found further down a tree, or as deep but farther away. The
+        # near flags' borrow-in otherwise ran to a far leaf and back.
+        if usable and inverse:
+            same, other = nearest(usable), nearest(inverse)
+            if (depth(other) + 1, far(other)) < (depth(same), far(same)):
+                usable = []
         if usable:
             resolved[bit] = nearest(usable)
             used.add(resolved[bit])
             return resolved[bit]
-        usable = [net for net in lookup.get(~value & MASK, ()) if net not in banned]
-        if usable:
-            source = nearest(usable)
+        if inverse:
+            source = nearest(inverse)
             used.add(source)
             net = new_net()
             new_cells.append((f"eco_inverter_{next(serial)}", "INVx1_ASAP7_75t_R", {"A": source, "Y": net}))
@@ -717,13 +732,14 @@ def main():
                 continue
         for load in routed.loads.get(bit, []):
             if load[0] not in region:
-                grant_loads.append((load, target, polarity))
-    for load, target, polarity in grant_loads:
+                grant_loads.append((load, target, polarity, bit))
+    for load, target, polarity, _ in grant_loads:
         value = patched_values[target] ^ (MASK if polarity else 0)
         delta, ends = propagate(*load, value)
         pin_values[load] = value
         commit(delta, ends)
-    for load, target, polarity in grant_loads:
+    taken_over = {}
+    for load, target, polarity, bit in grant_loads:
         net = resolve(target, set())
         if polarity:
             key = ("inverted", target)
@@ -733,6 +749,9 @@ def main():
                                   {"A": net, "Y": resolved[key]}))
             net = resolved[key]
         moves.append((*load, net))
+        taken_over.setdefault(net, {"roots": set(), "loads": []})
+        taken_over[net]["roots"].add(bit)
+        taken_over[net]["loads"].append(load)
     left = [key for key in expected if key in current_ends and expected[key] != current_ends[key]]
     say(f"{len(grant_loads)} loads of the old grants moved to the new ones, {len(left)} endpoints still differ")
 
@@ -839,6 +858,49 @@ def main():
     if edited.conflicts:
         raise PatchError(f"nets with two drivers after the change: {edited.conflicts[:4]}")
 
+    # Size each new cell that takes over routed loads at least like the old
+    # drivers of those loads, which the base's repair sized for them. The
+    # patched synthesis gives its own small cells, sized for its own loads.
+    sizes = {}
+    for name, (master, _) in routed.cells.items():
+        match = SIZE.match(master)
+        if match:
+            sizes.setdefault((match.group(1), match.group(3)), set()).add((strength(match.group(2)), master))
+    resized = []
+    for index, (name, master, connections) in enumerate(new_cells):
+        outputs = [net for pin, net in connections.items() if patched.output(master, pin)]
+        old = [routed.cells[routed.driver[bit][0]][0] for net in outputs if net in taken_over
+               for bit in sorted(taken_over[net]["roots"]) if bit in routed.driver]
+        match = SIZE.match(master)
+        if not old or not match:
+            continue
+        family, vt = match.group(1), match.group(3)
+        same = [other for other in old if SIZE.match(other) and SIZE.match(other).group(1) == family]
+        if len(old) == 1 and same:
+            chosen = same[0]
+        else:
+            need = sum(strength(SIZE.match(other).group(2)) for other in old if SIZE.match(other))
+            choices = sorted(sizes.get((family, vt), ()))
+            if not choices:
+                continue
+            fits = [choice for choice in choices if choice[0] >= need]
+            chosen = (fits[0] if fits else choices[-1])[1]
+        if strength(SIZE.match(chosen).group(2)) > strength(match.group(2)):
+            new_cells[index] = (name, chosen, connections)
+            resized.append(f"{name} {master} to {chosen} (old drivers {', '.join(sorted(set(old)))})")
+    say(f"{len(resized)} new cells sized like the old drivers whose loads they take")
+    for line in resized:
+        say(f"  {line}")
+
+    # Start each complement inverter at the middle of the tree roots it drives
+    starts = {}
+    for name, master, connections in new_cells:
+        if not name.startswith("eco_inverter_") or connections.get("Y") not in taken_over:
+            continue
+        points = [places[load] for load, _ in taken_over[connections["Y"]]["loads"] if load in places]
+        if points:
+            starts[name] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+
     # Check the change: every register, macro input and output takes the patched value
     edited_values = edited.simulate(leaves)
     found = edited.endpoints(edited_values)
@@ -891,6 +953,8 @@ def main():
         handle.write("set eco_centers {\n" + "".join(f"  {tcl(arbiter)} {{{x} {y}}}\n"
                                                    for arbiter, (x, y) in sorted(centers.items())) + "}\n")
         handle.write(f"set eco_center {{{region_center[0]} {region_center[1]}}}\n")
+        handle.write("set eco_starts {\n" + "".join(f"  {tcl(name)} {{{x} {y}}}\n"
+                                                  for name, (x, y) in sorted(starts.items())) + "}\n")
     say(f"wrote {arguments.out} ({time.time() - started:.0f} s)")
     return 0
 

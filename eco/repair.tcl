@@ -5,6 +5,7 @@ open_scenes 4_route 1
 set block [ord::get_db_block]
 set started [clock seconds]
 set added [new_cells]
+open_repair_settings
 
 # Leave repair only the new cells and the nets that the change touched.
 # Every other cell and net is held, so that the base's timing stays as it was.
@@ -21,13 +22,18 @@ foreach inst $added {
 }
 
 # Nets that now carry a changed function are free too, with their drivers,
-# because the paths through the new logic run on over them
+# because the paths through the new logic run on over them. So are the
+# drivers of the nets that the edit gave new loads, but not those of the
+# clock and scan nets, which belong to the frozen tree and chains.
 source $layout_dir/patch.tcl
 set free_cells $added
 array set free_driver {}
-foreach name $eco_changed_nets {
+set handle [open $layout_dir/1_edit.nets]
+set edited_nets [split [string trim [read $handle]] "\n"]
+close $handle
+foreach name [concat $eco_changed_nets $edited_nets] {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set free($name) 1
@@ -73,6 +79,22 @@ proc release_base {} {
 }
 
 lassign [hold_base $free_cells] held_cells held_nets
+
+# Count the cells that the change has added so far, for the buffer budget
+set start_names [dict create]
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
+proc added_cells {} {
+  global start_names added
+  set count [llength $added]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $start_names [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
 puts "eco repair: [llength $free_cells] cells and [array size free] nets free, $held_cells cells and $held_nets nets held"
 
 # Each cell's master and place, and each net's pins
@@ -139,6 +161,11 @@ for {set round 1} {$round <= $post_rounds} {incr round} {
   repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
   if {[dict get $figures changed_setup_ps] < $post_setup_margin} {
     repair_timing -setup -setup_margin $post_setup_margin {*}$eco_setup_options
+    set budget [expr {$added_cell_limit - $added_cell_reserve - [added_cells]}]
+    if {$budget > 0} {
+      set buffers [repair_setup_within $post_setup_margin $budget added_cells]
+      puts "eco repair: $buffers cells added by buffering, [added_cells] added in all"
+    }
   }
   if {[dict get $figures changed_hold_ps] < $post_hold_margin} {
     repair_timing -hold -hold_margin $post_hold_margin {*}$post_repair_options

@@ -92,4 +92,13 @@ base-final         2026-12-21 sign-off    +23.2      0.0       +7.4       none  
                                                                                                            pass; see base-closure.rst
 base-margin10      2026-12-21 post-route  -188.2     -1.20     +14.1      n/a      n/a   n/a        71,758 post-route hold margin 10 ps, commit
                                                                                                            1a5a2f8; stopped after round 1
+eco-final-1        2026-12-21 GDS         -221.4     -21.93    +4.9       n/a      0     12,833.7   69,692 ECO on base-final, new cells sized
+                                                                                                           like the old drivers; flow figures;
+                                                                                                           see eco-arbiters.rst
+eco-final-2        2026-12-21 GDS         -125.6     -5.45     +5.5       n/a      0     12,834.9   69,702 nearer borrow-in, freed drivers,
+                                                                                                           repair past the near flags; flow
+                                                                                                           figures; 97 cells added
+eco-final-2        2026-12-21 sign-off    -125.3     -5.43     +7.1       n/a      n/a   n/a        69,702 equiv, frozen, electrical pass; slack
+                                                                                                           fails, worst at the near flags;
+                                                                                                           goals: cells_added 97, moved 1
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================

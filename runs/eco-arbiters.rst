@@ -149,3 +149,187 @@ mutants), which waits on the setup miss. The
 patch's random simulation passed a wrong first patch, so it proves nothing
 alone. The ``except`` list of ``frozen`` names cells of this base layout, so a
 new base layout needs it written again from the check's report.
+
+Timing on the final base
+------------------------
+
+The change was made again on the final base layout (run ``base-final``, flow
+of commit 3274376: bank control fenced into the middle channel, scan chains
+restitched after the tree, post-route stage timed as sign-off times). The
+runs below are ``make eco`` with six threads from the scripts of this
+section, and ``eco-fenced`` is ``make eco`` at commit 1a5a2f8 on the earlier
+fenced base, before the scripts changed.
+
+Cause
+-----
+
+On the earlier fenced base the changed paths missed setup by 648 ps before
+repair and 320 ps after it. The new arbiter cells and the complement
+inverters that take over the old grant nets' loads were the patched
+synthesis's small cells, where the old drivers had been sized and buffered by
+the base's repair for those loads. In ``eco-fenced`` before repair::
+
+    u_staging.u_arb0/eco__10_   INVx2   12 loads  45.5 fF  slew 292 ps
+    eco_inverter_88             INVx1             27.0 fF  slew 340 ps  250 ps
+
+The grant chain crosses the arbiters several times (the F6 write grant of
+bank 6, F5 free, the F4 read request, the read grant of bank 4, ``advance4``,
+the F4 and F5 clock gate enables, the fill port and the tracker), as in the
+base, and each crossing now met an undersized new cell. The near flags' cones
+also took the image read grant, at the borrow-in of their 8-bit distances,
+from the far end of a base buffer tree: ``rebuffer19709`` (INVx1 behind a
+BUFx3) at x 259.6 um, 75 um east of the cone, 172 ps of slew.
+
+Fix
+---
+
+``eco/patch.py`` now sizes each new cell that takes over routed loads at
+least like the old drivers of those loads. Where one old driver had the new
+cell's function, its cell is used; otherwise the new cell gets the smallest
+size of its own kind in the base netlist whose drive strength is at least
+the sum of the old drivers'. It sized 13 of the 87 new cells, for example
+``u_staging.u_arb0/eco__10_`` from INVx2 to INVx6 (old drivers AND2x2 and
+AND2x4) and ``eco_inverter_105`` from INVx1 to INVx4 (old driver INVx4). Each
+complement inverter now starts at the middle of the tree roots that it
+drives, and a value that the copied cones find only further down a buffer
+tree, or as deep but farther from the arbiters, is taken from its complement
+through a new inverter near the arbiters. The near flags' borrow-in now comes
+from the image read grant's own AND2 at x 235.0 um.
+
+``eco/repair.tcl`` also frees the drivers of the nets that the edit gave new
+loads (``valid4_q`` among them), but not those of the clock and scan nets. It
+prices area low and lets setup repair go on to the ends within reach when
+the worst end cannot meet, because the near flags' paths are beyond sizing
+and the repair otherwise stopped after one round of sizing with every other
+changed path still short. A pass that may buffer follows each round of
+sizing, and it is taken back whole if it would bring the added cells past
+140, which keeps 10 of the 150 for the slew and hold repair of later rounds.
+It added no buffer in any run: the repair found no buffering that gained
+setup on these paths. A pass that could also rebuild logic cones was tried
+by hand on ``eco-final-1``'s routed database and changed nothing.
+
+Results
+-------
+
+Setup and hold of the paths through the new cells (through the old arbiter
+cells in the base) are from each stage's own extraction at SS (setup) and FF
+(hold) in both modes, and the base's from ``make eco-paths``.
+``eco-fenced-sized`` is the first version of these changes on the earlier
+fenced base, run by hand with the stage scripts and stopped after the first
+repair round. ``eco-final-1`` has the sizing and placement of the new cells
+without the nearer borrow-in, the freed drivers and the repair settings.
+
+========================  ===========  ===========  ===========  ===========  ===========
+Figure                    eco-fenced   eco-fenced-  base-final   eco-final-1  eco-final-2
+                                       sized        (base)
+========================  ===========  ===========  ===========  ===========  ===========
+Setup, changed paths,     -648.4       -239.9       +30.8        -239.6       -183.8
+before repair (ps)
+Setup, changed paths,     -320.2       -172.9 (1)                -221.4       -125.6
+after repair (ps)
+Hold, changed paths,      +10.0        +15.8 (1)    +51.8        +15.0        +12.2
+after repair (ps)
+Setup of the layout (ps)  -320.2       -172.9 (1)   +23.2        -221.4       -125.6
+Hold of the layout (ps)   +5.6         +5.6 (1)     +5.5         +4.9         +5.5
+Setup TNS of the layout                             0.0          -21.93       -5.45
+(ns)
+Cells added by the patch  77           79                        82           87
+Cells added after repair                                         87           97
+Cells (taps and fill                                69,658       69,692       69,702
+excluded)
+Cell area (um2)                                     12,828.8     12,833.7     12,834.9
+========================  ===========  ===========  ===========  ===========  ===========
+
+(1) after the first repair round, where the run was stopped.
+
+In ``eco-final-2`` the repair resized 13 cells in three rounds and added 10
+hold buffers, and the router routed 69 nets again around 24 new, resized or
+moved cells, with no violation and no antenna violation. Against the base,
+53 cells were removed (40 old arbiter cells and 13 base cells that fed only
+old grants), and 4 base cells were resized: ``_055979_`` (the image read grant's AND2,
+now AND2x6), ``u_staging.valid4_q``, ``rebuffer24658`` (now CKINVDCx16,
+moved when legalized) and ``_083187_``. The frozen comparison's ``except``
+list in ``signoff/pdr_eco.toml`` was written again for this base.
+
+The worst paths at SS on the final parasitics of ``eco-final-2``:
+
+=========================================  =========  ==================================
+Endpoint                                   Setup      Path
+                                           (ps)
+=========================================  =========  ==================================
+``u_staging.near4_q/D``                    -125.6     tracker row lookup, image read
+                                                      grant, near compare
+``u_staging.near6_q/D``                    -117.5     the same, for F6
+``u_tracker.u_main_gate`` enable           -96.2      ``valid4_q``, read grant of bank
+                                                      3, F4 and F5 stall chain
+``gen_bank[1].u_low`` address              -93.4      grant chain into the macro
+``u_staging.window_full_q/D``              -90.1      grant chain, save pointer
+``u_staging.u_f4_gate`` enable             -81.6      grant chain
+``u_fill_port.used_q[0]/D``                -70.8      grant chain, fill credit
+=========================================  =========  ==================================
+
+The near flags' paths cannot be mended by sizing. The image read grant leaves
+its AND2 (``_055979_``) at 1,032.4 ps, after the tracker's row lookup and
+the four grants, and enters each flag's 8-bit distance as its borrow-in. The
+copied compare then takes 316 ps (AO332, three full adders, MAJ, XOR, AND5)
+to the flag's D pin, which is required at 1,223.1 ps::
+
+    _055979_/Y (AND2x6)         1032.4  image read grant
+    eco__066033_/Y (AO332x2)    1103.9  borrow-in of distance3
+    eco__066036_/CON (FAx1)     1240.0
+    eco__085043_/Y (AND5x2)     1348.6
+    u_staging.near4_q/D         1348.7  required 1223.1, slack -125.6
+
+The plan loads each flag from the distance to the read pointer's next value,
+and that value follows this cycle's image read grant, so the compare sits
+behind the arbitration after all. Computing the compare against both the
+read pointer and the read pointer less one, and choosing between them by the
+grant, would put one gate after the grant. That is a change of the RTL and
+of the plan's ECO revision, which needs the specification's agreement, and
+it was not made.
+
+Sign-off
+--------
+
+``signoff run signoff/pdr_eco.toml --only
+equiv,frozen,goals,slack,electrical -j 4`` on ``eco-final-2``::
+
+    PASS  frozen       7 of 7 items passed, 295 s
+            note: clock_tree: frozen.except allows 2 changes
+            note: placement: frozen.except allows 54 changes
+    PASS  equiv        6 of 6 items passed, 535 s
+    PASS  electrical   13 of 13 items passed, 913 s
+    FAIL  slack        35 of 36 items passed, 918 s
+            fail setup/func/SS: -0.12534 ns (at least 0), u_tracker.row3_q[6]$_DFF_P_/QN
+                 to u_staging.near4_q$_DFF_P_/D; 243 of 44020 endpoints miss, by 5.427 ns in all
+    ERROR goals        2 of 4 items passed, 0 s
+            error bench_save_cycles: this run measured no figure bench_save_cycles; ...
+            error die_area_um2: this run measured no figure die_area_um2; ...
+
+Sign-off's setup slack equals the flow's (-125.3 ps against -125.6 ps), and
+its hold is +7.1 ps at FF. The two goal errors are figures that only the
+bench and placement checks measure, which this partial run left out. The
+change's own goals pass:
+
+====================  ======  =====
+Sign-off figure       Value   Limit
+====================  ======  =====
+cells_added           97      150
+cells_removed         53
+cells_resized         4
+cells_moved           1       400
+nets_rerouted         861
+====================  ======  =====
+
+Not checked
+-----------
+
+Paths into the staging macros (the address and write data rows above) are
+timed with the macros' typical-only views, so their slack is an estimate.
+The changed layout misses setup, so the rest of sign-off was not run on it
+(DRC, LVS, drop, routing, antennas at sign-off, gate simulation, coverage and
+mutants). ``make eco-scan-shift`` and the ECO bench were not run on this
+layout. The comparison on the earlier fenced base (``eco-fenced-sized``)
+stopped after one repair round, and its figures are the stage's own. The
+buffering pass never reached its budget, so its taking back was not seen on
+this design, only in a scratch session with stand-in commands.
