@@ -210,8 +210,8 @@ at the chip level. The block is planned at about 93 mW, 53 mW of it in the
 macros (an estimate from the macros' figures and the plan's logic estimate).
 
 The M9 straps are 2.0 um wide, with VDD and VSS pairs every 6.25 um, so each
-16 um bump pad covers three straps of its net. Sign-off measured 147.0 mW at
-TT on the workload run, 115.7 mW of it in the macros, and a static drop of
-1.84% on VDD and 2.15% on VSS with the feed points on the straps under each
-pad. Both figures are estimates, because the SRAMs' power comes only from
+16 um bump pad covers three straps of its net. Sign-off measured 148.4 mW at
+TT on the workload run of the base revision, 115.8 mW of it in the macros,
+and a static drop of 1.85% on VDD and 2.15% on VSS with the feed points on the
+straps under each pad (run ``signoff-base``). Both figures are estimates, because the SRAMs' power comes only from
 their Liberty views and the specification's estimates.

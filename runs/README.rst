@@ -8,7 +8,7 @@ them is timed or routed there. Cell area excludes the 17 SRAM macros
 (20,594.8 um2). Overflow counts gcell edges short of real tracks; the
 router's count against its derated capacity is in each run's record.
 ``signoff.csv`` holds the figures that sign-off wrote with ``--record`` in the
-run ``signoff-pass``.
+run ``signoff-base``.
 
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run                Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
@@ -101,4 +101,7 @@ eco-final-2        2026-12-21 GDS         -125.6     -5.45     +5.5       n/a   
 eco-final-2        2026-12-21 sign-off    -125.3     -5.43     +7.1       n/a      n/a   n/a        69,702 equiv, frozen, electrical pass; slack
                                                                                                            fails, worst at the near flags;
                                                                                                            goals: cells_added 97, moved 1
+signoff-base       2026-12-21 sign-off    +23.2      0.0       +7.4       none     0     12,843.1   69,985 make signoff from a clean clone of
+                                                                                                           3274376 with 8e6a5e7: SIGNOFF PASS,
+                                                                                                           28 checks; see signoff-base.rst
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
