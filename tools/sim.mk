@@ -7,15 +7,31 @@ SIM_PERIOD  := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.j
 SIM_TAGS    := $(shell $(PYTHON) -c 'import json, re; runs = json.load(open("design.json"))["bench"]["plusargs"]; print(" ".join(re.findall(r"\+tags=\d+", runs[0])))')
 SIM_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_FILES   := $(RTL_FILES) $(wildcard tb/macros/*.sv) tb/pdr_model.sv tb/pdr_tb.sv
-POPPY_SIM    = poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache --timescale 1ns/1ps \
-               --top pdr_tb -Itb -v $(SIM_CELLS) $(SIM_FILES) --seed $(SIM_SEED)
+# $(call poppy_sim,SOURCE_ROOT,CACHE) simulates the sources under SOURCE_ROOT,
+# the project's own or the ECO revision's patched copy
+poppy_sim    = poppy sim --threads $(SIM_THREADS) --cache $(2) --timescale 1ns/1ps \
+               --top pdr_tb -I$(1)/tb -v $(SIM_CELLS) $(addprefix $(1)/,$(SIM_FILES)) --seed $(SIM_SEED)
+POPPY_SIM    = $(call poppy_sim,.,$(SIM_DIR)/cache)
 
-# $(call sim_run,NAME,PLUSARGS) passes when Poppy exits 0 and the log ends in BENCH PASS
-sim_run = mkdir -p $(SIM_DIR); \
-  timeout 300 $(POPPY_SIM) $(2) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$(1).log 2>&1; status=$$?; \
-  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/$(1).log | tail -1); \
+# $(call sim_run_in,NAME,PLUSARGS,SOURCE_ROOT,LOG_DIR) passes when Poppy exits 0
+# and the log ends in BENCH PASS
+sim_run_in = mkdir -p $(4); \
+  timeout 300 $(call poppy_sim,$(3),$(4)/cache) $(2) +period_ns=$(SIM_PERIOD) > $(4)/$(1).log 2>&1; status=$$?; \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(4)/$(1).log | tail -1); \
   if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then echo "PASS  $(1)"; \
-  else echo "FAIL  $(1) (exit $$status, $${verdict:-no BENCH line}): $$(grep -m1 'ERROR' $(SIM_DIR)/$(1).log)"; false; fi
+  else echo "FAIL  $(1) (exit $$status, $${verdict:-no BENCH line}): $$(grep -m1 'ERROR' $(4)/$(1).log)"; false; fi
+sim_run = $(call sim_run_in,$(1),$(2),.,$(SIM_DIR))
+
+# $(call xcheck_without_reset,SOURCE_ROOT,LOG_DIR) passes only when the reset
+# check fails for an unknown control output with reset never asserted
+xcheck_without_reset = \
+  if ( $(call sim_run_in,xcheck_without_reset,+test=xcheck +no_reset $(SIM_TAGS),$(1),$(2)) ) > /dev/null; then \
+    echo "FAIL  xcheck passed with reset never asserted"; false; \
+  elif ! grep -q 'control output unknown' $(2)/xcheck_without_reset.log; then \
+    echo "FAIL  xcheck without reset failed for another reason"; false; \
+  else \
+    echo "PASS  xcheck fails with reset never asserted: $$(grep -m1 'control output unknown' $(2)/xcheck_without_reset.log)"; \
+  fi
 
 # Every run of design.json
 .PHONY: sim
@@ -36,13 +52,7 @@ xcheck:
 # The same run with reset never asserted must fail
 .PHONY: xcheck-without-reset
 xcheck-without-reset:
-	@if ( $(call sim_run,xcheck_without_reset,+test=xcheck +no_reset $(SIM_TAGS)) ) > /dev/null; then \
-	  echo "FAIL  xcheck passed with reset never asserted"; false; \
-	elif ! grep -q 'control output unknown' $(SIM_DIR)/xcheck_without_reset.log; then \
-	  echo "FAIL  xcheck without reset failed for another reason"; false; \
-	else \
-	  echo "PASS  xcheck fails with reset never asserted: $$(grep -m1 'control output unknown' $(SIM_DIR)/xcheck_without_reset.log)"; \
-	fi
+	@$(call xcheck_without_reset,.,$(SIM_DIR))
 
 SIGNOFF_SCRIPTS += xcheck xcheck-without-reset
 CLEAN_DIRS += $(SIM_DIR)
