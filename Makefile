@@ -108,9 +108,10 @@ function-checks: $(FUNCTION_STAMP)
 ci: function-checks synth place equiv-place early-place floorplan-check
 test: ci
 
-# Whole sign-off and the project's own scripts beside it
+# Whole sign-off of both revisions, the base first, and the project's own
+# scripts beside each
 .PHONY: signoff signoff-run slvt-final
-signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS)
+signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS) eco-signoff
 
 # Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -132,4 +132,37 @@ eco-scan-shift: eco $(CELL_MODELS)
 	@echo "scan shift: $(ECO_FINAL_NETLIST)"
 	@$(call scan_shift,$(ECO_FINAL_NETLIST),$(ECO_BUILD)/scan_shift)
 
+# The project's own scripts on the ECO revision: the reset check on the
+# patched sources, and on the ECO layout the clock tree with the near flags'
+# arrivals, the SLVT share and scan shift (above)
+ECO_SIM_DIR := $(ECO_BUILD)/sim
+ECO_NEW_REGISTERS := u_staging.near4_q* u_staging.near6_q*
+
+.PHONY: eco-bench eco-xcheck eco-xcheck-without-reset eco-clock-tree eco-slvt
+# Every bench run of the patched copy with the arbitration check bound, which
+# sign-off's own bench leaves out
+eco-bench: $(ECO_SRC_STAMP)
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BUILD=$(abspath $(ECO_BUILD)) \
+	  RTL_FILES="$(RTL_FILES)" PYTHON="$(PYTHON)" FLOW_HOME="$(FLOW_HOME)" SHELL="$(SHELL)"
+
+eco-xcheck: $(ECO_SRC_STAMP)
+	@$(call sim_run_in,xcheck,+test=xcheck $(SIM_TAGS),$(ECO_SRC),$(ECO_SIM_DIR))
+
+eco-xcheck-without-reset: $(ECO_SRC_STAMP)
+	@$(call xcheck_without_reset,$(ECO_SRC),$(ECO_SIM_DIR))
+
+eco-clock-tree: eco
+	@export CLOCK_NAMED='$(ECO_NEW_REGISTERS)'; $(call clock_tree,$(ECO_LAYOUT)/6_final.odb,$(CLOCK_DIR)/eco)
+
+eco-slvt: eco
+	$(PYTHON) scripts/slvt_share.py $(ECO_FINAL_NETLIST)
+
+# Whole sign-off of the ECO revision and the project's own scripts beside it
+.PHONY: eco-signoff eco-signoff-run
+ECO_SIGNOFF_SCRIPTS := eco-bench eco-scan-shift eco-xcheck eco-xcheck-without-reset eco-clock-tree eco-slvt
+eco-signoff-run: all
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+
+eco-signoff: eco-signoff-run $(ECO_SIGNOFF_SCRIPTS)
+
 CLEAN_DIRS += $(ECO_BUILD)

@@ -618,8 +618,18 @@ def main():
         x, y = places[driver[0]]
         return abs(x - region_center[0]) + abs(y - region_center[1])
 
+    # Cones copied for the new registers alone take each value from its
+    # copy nearest the arbiters, however deep in its tree, so that their wires
+    # load no root of a tree that the grant paths share. A near flag's row
+    # bits otherwise hung on the tracker's row register, whose tree is on the
+    # grant chain.
+    flag_cone = [False]
+
     def nearest(candidates):
-        """The copy of a value with the fewest buffers before it, then the nearest"""
+        """The copy of a value with the fewest buffers before it, then the
+        nearest; in a new register's cone, the nearest"""
+        if flag_cone[0]:
+            return min(sorted(candidates), key=lambda bit: (far(bit), depth(bit)))
         return min(sorted(candidates), key=lambda bit: (depth(bit), far(bit)))
 
     def resolve(bit, banned):
@@ -629,7 +639,12 @@ def main():
             return resolved[bit]
         driver = patched.driver.get(bit)
         if driver and driver[0] in new_registers:
-            copy(driver[0], set())
+            outer = flag_cone[0]
+            flag_cone[0] = True
+            try:
+                copy(driver[0], set())
+            finally:
+                flag_cone[0] = outer
             return resolved[bit]
         if driver and driver[0].split("/")[0] in arbiters:
             copy(driver[0], banned)
@@ -809,8 +824,10 @@ def main():
         bit = patched.cells[cell][1][pin]
         net = resolve(bit, set())
         moves.append((cell, pin, net))
+    flag_cone[0] = True
     for name in new_registers:
         copy(name, set())
+    flag_cone[0] = False
 
     # Sweep the cells that the change leaves without loads
     edited = Netlist.__new__(Netlist)

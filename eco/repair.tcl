@@ -7,6 +7,15 @@ set started [clock seconds]
 set added [new_cells]
 open_repair_settings
 
+# Let the repair of the changed paths swap cells to SLVT, which the base's
+# repair leaves out to save leakage. The change cannot rebuild the base's
+# logic around the new grants, and the specification allows SLVT in up to 32%
+# of the cells, of which the base uses none.
+set eco_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $eco_dont_use
+puts "eco repair: SLVT cells open to the repair, barred cells: $eco_dont_use"
+
 # Leave repair only the new cells and the nets that the change touched.
 # Every other cell and net is held, so that the base's timing stays as it was.
 array set free {}

@@ -58,12 +58,14 @@
  
 --- a/rtl/pdr_staging.sv
 +++ b/rtl/pdr_staging.sv
-@@ -80,6 +80,13 @@
+@@ -80,6 +80,15 @@
    logic         f6_free;
  
    logic [1:0]   row_bank_q;
-+  logic [7:0]   distance3;
-+  logic [7:0]   distance5;
++  (* keep *) logic near3_stay;
++  (* keep *) logic near3_read;
++  (* keep *) logic near5_stay;
++  (* keep *) logic near5_read;
 +  logic         near3;
 +  logic         near5;
 +  logic         near4_q;
@@ -72,7 +74,7 @@
  
    // Save write request
    // The window is full when the save stream is 256 rows ahead of the image
-@@ -119,13 +126,17 @@
+@@ -119,13 +128,17 @@
      assign image_read_request[bank]  = image_request & (read_bank == 2'(bank));
    end
  
@@ -91,7 +93,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -135,13 +146,17 @@
+@@ -135,13 +148,17 @@
      .image_read_grant    (image_read_grant[0])
    );
  
@@ -110,7 +112,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -151,13 +166,17 @@
+@@ -151,13 +168,17 @@
      .image_read_grant    (image_read_grant[1])
    );
  
@@ -129,7 +131,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -167,13 +186,17 @@
+@@ -167,13 +188,17 @@
      .image_read_grant    (image_read_grant[2])
    );
  
@@ -148,26 +150,61 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -255,6 +278,18 @@
+@@ -255,6 +280,53 @@
      end
    end
  
 +  // Near flags of the merges entering F4 and F6
 +  // Each flag compares its row with the read pointer of the merge's first
-+  // cycle in the stage, so this cycle's image read is taken off. A merge row
-+  // is never below that pointer and less than 256 rows above it, so eight
-+  // bits of the distance suffice.
-+  assign distance3 = f3_row[7:0] - read_row[7:0] - {7'd0, image_read};
-+  assign distance5 = row5_q[7:0] - read_row[7:0] - {7'd0, image_read};
-+  assign near3     = distance3 < 8'd8;
-+  assign near5     = distance5 < 8'd8;
++  // cycle in the stage, which is this cycle's pointer plus this cycle's image
++  // read. A merge row is never below that pointer and less than 256 rows
++  // above it, so eight bits of the distance suffice. Both outcomes are
++  // compared from registers, the distance 0 to 7 when no row is read and
++  // 1 to 8 when one is, and the image read grant only selects between them,
++  // so that the compare does not wait for the arbitration. The kept nets
++  // hold that order through synthesis. The compares are written as plain
++  // logic, since a subtraction became a chain of full adders.
++
++  // The five high bits of a row number plus one
++  function automatic logic [4:0] high_plus_one(input logic [4:0] high);
++    logic carry;
++    carry = 1'b1;
++    for (int i = 0; i < 5; i++) begin
++      high_plus_one[i] = high[i] ^ carry;
++      carry            = carry & high[i];
++    end
++  endfunction
++
++  // (row - base) modulo 256 is below 8: the high bits differ by the borrow
++  // out of the three low bits
++  function automatic logic ahead_0_to_7(input logic [7:0] row, input logic [7:0] base);
++    logic borrow;
++    borrow = 1'b0;
++    for (int i = 0; i < 3; i++) begin
++      borrow = (~row[i] & base[i]) | (~(row[i] ^ base[i]) & borrow);
++    end
++    return borrow ? (row[7:3] == high_plus_one(base[7:3])) : (row[7:3] == base[7:3]);
++  endfunction
++
++  // (row - base) modulo 256 is 1 to 8
++  function automatic logic ahead_1_to_8(input logic [7:0] row, input logic [7:0] base);
++    return (ahead_0_to_7(row, base) & (row != base))
++         | ((row[2:0] == base[2:0]) & (row[7:3] == high_plus_one(base[7:3])));
++  endfunction
++
++  assign near3_stay = ahead_0_to_7(f3_row[7:0], read_row[7:0]);
++  assign near3_read = ahead_1_to_8(f3_row[7:0], read_row[7:0]);
++  assign near5_stay = ahead_0_to_7(row5_q[7:0], read_row[7:0]);
++  assign near5_read = ahead_1_to_8(row5_q[7:0], read_row[7:0]);
++  assign near3      = image_read ? near3_read : near3_stay;
++  assign near5      = image_read ? near5_read : near5_stay;
 +
 +  assign near4_valid = valid4_q & near4_q;
 +
    // F4 stage
    assign advance4 = valid4_q & f5_free & (bypass4 | (~wait4 & merge_read_grant[bank4]));
    assign f4_free  = ~valid4_q | advance4;
-@@ -278,6 +313,7 @@
+@@ -278,6 +350,7 @@
  
    always_ff @(posedge f4_clk) begin
      row4_q  <= f3_row;
@@ -175,7 +212,7 @@
      mask4_q <= f3_mask;
      data4_q <= f3_lanes;
    end
-@@ -369,6 +405,7 @@
+@@ -369,6 +442,7 @@
  
    always_ff @(posedge f6_clk) begin
      row6_q  <= row5_q;

@@ -135,6 +135,27 @@ if {$missing > 0} {
   lappend failures "$missing clock pins have no propagated arrival"
 }
 
+# Give the arrival of named registers, such as flip-flops that a change hung
+# on existing leaves; each pattern in CLOCK_NAMED must match a clock pin
+if {[info exists ::env(CLOCK_NAMED)]} {
+  foreach pattern $::env(CLOCK_NAMED) {
+    set matched 0
+    foreach sink $sinks {
+      lassign $sink kind name depth
+      if {[string match $pattern $name]} {
+        incr matched
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        set driver [[[$inst findITerm CLK] getNet] getName]
+        puts [format "clock tree: %s %s arrival %.1f ps at depth %d on %s" $corner $name $arrival $depth $driver]
+      }
+    }
+    if {$matched == 0} {
+      lappend failures "no clock pin matches $pattern"
+    }
+  }
+}
+
 # Write one row for registers, macros and both, in ps
 proc statistics {values} {
   set sorted [lsort -real $values]
