@@ -272,8 +272,12 @@ the statement of work, the plan and the interface document.
      - minor
      - The plan names the added logic in ``pdr_staging``. The distance is
        eight bits wide, which is exact because a merge row lies less than
-       256 rows above the read pointer.
-     - ECO record (``runs/eco-arbiters.rst``), equivalence of the ECO netlist
+       256 rows above the read pointer. Since the pointer's next value
+       follows this cycle's image read grant, each flag compares its row
+       with both values from registers and the grant selects the outcome,
+       which keeps the compare off the arbitration path.
+     - ECO record (``runs/eco-arbiters.rst``), equivalence of the ECO
+       netlist, ECO bench ``eco_pointer`` and ``eco_wrap``
    * - E5
      - The synthesis script was changed to keep the arbiters' borders after
        the base was signed off, so the base at the head of the repository was
