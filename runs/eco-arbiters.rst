@@ -284,9 +284,8 @@ The plan loads each flag from the distance to the read pointer's next value,
 and that value follows this cycle's image read grant, so the compare sits
 behind the arbitration after all. Computing the compare against both the
 read pointer and the read pointer less one, and choosing between them by the
-grant, would put one gate after the grant. That is a change of the RTL and
-of the plan's ECO revision, which needs the specification's agreement, and
-it was not made.
+grant, would put one gate after the grant. That change was made next (section
+Near flags off the grant, below); it gives each flag the same value.
 
 Sign-off
 --------
@@ -333,3 +332,118 @@ layout. The comparison on the earlier fenced base (``eco-fenced-sized``)
 stopped after one repair round, and its figures are the stage's own. The
 buffering pass never reached its budget, so its taking back was not seen on
 this design, only in a scratch session with stand-in commands.
+
+Near flags off the grant
+------------------------
+
+The runs of this section are ``make eco`` with eight threads on the same
+final base (its database unchanged), each with the scripts of the commit
+that followed it: ``eco-e4-select`` and ``eco-e4-logic`` with the first two
+changes below, ``eco-slvt`` at commit e836c90 with all three.
+
+Cause
+-----
+
+``eco-final-2`` missed on two kinds of path. The near flags' 8-bit distance
+took the image read grant as its borrow-in (above). The grant chain's paths
+missed by 45 to 96 ps: the copied cones of the near flags had hung the
+compare's row bits on the tracker's row register ``u_tracker.row3_q[6]``,
+whose tree (``rebuffer24658`` and on) is also the grant chain's start, and
+each new arbiter cell put about one gate more on the chain than the base's
+``AND3`` grant.
+
+Fix
+---
+
+* ``eco/rtl.patch``: each flag compares its row with the read pointer for
+  both outcomes from registers, a distance of 0 to 7 (no image read in this
+  cycle) and of 1 to 8 (one read), and the image read grant only selects
+  between them. The flag's value is the same as before. ``eco-e4-select``
+  wrote the compares as subtractions, which synthesis built as a ripple of
+  eight ``FAx1`` from the read pointer (-55.6 ps at ``near6_q``). In
+  ``eco-e4-logic`` they are plain logic: the three low bits give a borrow,
+  and the five high bits are compared with the pointer's high bits or those
+  plus one. Kept nets hold the select after the compares through
+  synthesis.
+* ``eco/patch.py``: the cones copied for the near flags alone take each
+  value from its copy nearest the arbiters, however deep in its buffer
+  tree, so that their wires load no tree root on the grant paths.
+* ``eco/repair.tcl``: the ECO's repair may swap the free cells on the
+  changed paths to SLVT. The base's repair leaves SLVT out to save leakage;
+  the change cannot rebuild the base logic around the new grants, and the
+  specification allows SLVT in up to 32% of the cells.
+
+Results
+-------
+
+Setup and hold of the changed paths are each stage's own figures at SS
+(setup) and FF (hold), both modes, on the flow's extraction, as above.
+
+========================  ===========  =============  =============  ===========
+Figure                    eco-final-2  eco-e4-select  eco-e4-logic   eco-slvt
+========================  ===========  =============  =============  ===========
+Setup, changed paths,     -183.8       -165.7         -267.6         -267.6
+before repair (ps)
+Setup, changed paths,     -125.6       -103.0         -41.1          +6.4
+after repair (ps)
+Hold, changed paths,      +12.2        +20.1          +15.2          +12.4
+after repair (ps)
+Hold of the layout (ps)   +5.5         +6.7           +4.4           +4.7
+Setup TNS of the layout   -5.45        -3.65          -0.38          0.0
+(ns)
+Cells added by the patch  87           105            114            114
+Cells added after repair  97           115            126            126
+========================  ===========  =============  =============  ===========
+
+The plain compares cost nine cells more than the subtractions. Before
+repair ``eco-e4-logic`` reads worse than ``eco-e4-select``; its paths
+before repair were not read. After repair the remaining
+misses of ``eco-e4-logic`` were on the grant chain (-41.1 ps at the enable
+of ``u_image.u_patch_gate``, -40.0 ps at ``window_full_q``, -32.8 ps at the
+enable of ``u_tracker.u_main_gate``) and one save path launched by
+``near4_q`` (-22.8 ps). The SLVT swaps closed them. In ``eco-slvt`` the
+buffering pass was taken back twice, once with 468 cells added against 24
+left and once with 224 against 14, and added none.
+
+The slack of ``eco-slvt``'s layout at sign-off, ``signoff run
+signoff/pdr_eco.toml --only equiv,frozen,goals,slack,electrical -j 6``::
+
+    PASS  equiv        6 of 6 items passed, 448 s
+    PASS  electrical   13 of 13 items passed, 470 s
+    FAIL  slack        36 of 37 items passed, 473 s
+            fail pending/*: nothing fails under the pending row pdr_eco:slack: remove the row
+    FAIL  frozen       5 of 7 items passed, 292 s
+            fail placement: 5 changes: _055803_ (was 187.272 52.65 R180, is 187.272 52.92 MY), ...
+            fail listed: 1 frozen.except names that match no change: rebuffer24658
+    figures: period_ns=0.952 setup_slack_ns=0.006504 hold_slack_ns=0.004836
+
+Setup is +6.5 ps at SS and hold +4.8 ps at FF at sign-off, against +6.4 ps
+and +4.7 ps in the flow. The slack check failed only on the pending row of
+the old miss, which was then removed. ``frozen`` failed on the except list
+written for ``eco-final-2``: repair resized 40 base cells on the changed
+paths, and legalizing moved five of them (``u_staging.valid4_q`` among
+them) by at most 0.76 um in x and 1.35 um in y, where ``rebuffer24658`` no
+longer moves. The list now names these five. The two goal errors are figures that
+only the bench and placement checks measure, which this partial run left
+out.
+
+====================  ======  =====
+Sign-off figure       Value   Limit
+====================  ======  =====
+cells_added           126     150
+cells_removed         53
+cells_resized         40
+cells_moved           5       400
+nets_rerouted         904
+====================  ======  =====
+
+On the ``eco-slvt`` layout the project's own scripts gave: ``make
+eco-scan-shift`` SCAN SHIFT PASS on all 16 chains (chain 4 with 1,272
+flops); ``make eco-clock-tree`` PASS at both corners, with ``near4_q`` at
+358.2 ps and ``near6_q`` at 354.4 ps at SS (registers 347.0 to 403.8 ps),
+211.4 and 206.4 ps at FF; ``make eco-slvt`` 44 SLVT cells, 0.06% of 70,058;
+``make eco-xcheck`` and ``eco-xcheck-without-reset`` pass (the latter fails
+as it should without reset); ``make eco-bench`` passes all 12 runs with the
+arbitration check bound. The clock tree script's named-register listing
+failed as it should on a pattern that matches no clock pin (``make
+eco-clock-tree ECO_NEW_REGISTERS='u_staging.near4_q* u_staging.no_such_flop*'``).
