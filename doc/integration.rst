@@ -15,9 +15,11 @@ The block ships in two revisions with the same ports, pin order, outline,
 supply pins and constraints. The ECO revision differs only in how the staging
 window's bank sets order a merge against a save write (see the Intrados-PDR
 interface document, section ECO revision), so a chip can take either without
-a change around it. Its layout is the base's routed layout with about 80
-cells changed between the staging macros, so the two revisions' timing views
-differ only on the paths through the bank arbiters.
+a change around it. Its layout is the base's routed layout with the four
+arbiters replaced between the staging macros (126 cells added, 53 removed and
+40 resized, 44 of the cells SLVT, in the run ``eco-slvt``), so the two
+revisions' timing views differ only on the paths through the bank arbiters
+and the cells that the change resized.
 
 ``make views`` writes each revision's hand-off views into a folder of its own,
 ``build/layout/views`` for the base revision and ``build/eco/layout/views``
@@ -60,10 +62,14 @@ and the SRAM macros 302.1 to 375.1 ps (182.9 to 236.0 ps), from the project's
 clock tree script (``scripts/clock_tree.tcl``) on the run ``base-final``.
 Balance the chip's tree to a block latency of about 364 ps at SS and 215 ps
 at FF, the mean over the registers. The port budgets assume that the
-registers behind the ports see the mean.
+registers behind the ports see the mean. The ECO revision keeps the same tree;
+its two new flip-flops hang on existing leaves at 358.2 and 354.4 ps at SS
+(211.4 and 206.4 ps at FF), and the register and macro figures above are the
+same on its layout (run ``eco-slvt``).
 
 Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,270 or 1,271
-flip-flops each in the base revision. ``test_mode`` bypasses the reset synchronizer, so in shift
+flip-flops each in the base revision; in the ECO revision chain 4 holds 1,272,
+with the two near flags. ``test_mode`` bypasses the reset synchronizer, so in shift
 ``rst_n`` acts on the flip-flops directly.
 
 Pins

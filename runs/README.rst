@@ -104,4 +104,18 @@ eco-final-2        2026-12-21 sign-off    -125.3     -5.43     +7.1       n/a   
 signoff-base       2026-12-21 sign-off    +23.2      0.0       +7.4       none     0     12,843.1   69,985 make signoff from a clean clone of
                                                                                                            3274376 with 8e6a5e7: SIGNOFF PASS,
                                                                                                            28 checks; see signoff-base.rst
+eco-e4-select      2026-12-21 GDS         -103.0     -3.65     +6.7       n/a      0     12,836.5   69,720 ECO on base-final, near flags
+                                                                                                           compared for both pointer values and
+                                                                                                           selected by the image read grant;
+                                                                                                           flow figures; 115 cells added
+eco-e4-logic       2026-12-21 GDS         -41.1      -0.38     +4.4       n/a      0     12,836.1   69,731 compares as plain logic, flags' cones
+                                                                                                           from the nearest copies; flow
+                                                                                                           figures; 126 cells added
+eco-slvt           2026-12-21 GDS         +6.4       0.0       +4.7       n/a      0     12,835.7   69,731 SLVT open to the ECO repair, commit
+                                                                                                           e836c90; flow figures; 44 SLVT cells;
+                                                                                                           see eco-arbiters.rst
+eco-slvt           2026-12-21 sign-off    +6.5       0.0       +4.8       n/a      n/a   n/a        69,731 equiv and electrical pass; slack
+                                                                                                           passes but for the old pending row;
+                                                                                                           frozen fails on the old except list;
+                                                                                                           cells_added 126, moved 5
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
