@@ -447,3 +447,37 @@ as it should without reset); ``make eco-bench`` passes all 12 runs with the
 arbitration check bound. The clock tree script's named-register listing
 failed as it should on a pattern that matches no clock pin (``make
 eco-clock-tree ECO_NEW_REGISTERS='u_staging.near4_q* u_staging.no_such_flop*'``).
+
+Mutants beyond the default draw
+-------------------------------
+
+Sign-off draws its mutants over the whole design, and its default draw put
+two in the arbiters of ``eco-slvt``'s sources, both caught (``signoff run
+signoff/pdr_eco.toml --only mutants,coverage,gatesim,rtl,structure,crossings,lock
+-j 4``: mutants 30 of 30 and 20 of 20, gate simulation 24 of 24 runs,
+coverage passes). Three more draws, ``--only mutants --seed N`` for N = 1, 2
+and 3, each passed the bars, with these survivors:
+
+====  ========================================================  ===============================
+Seed  Survivor                                                  What catches it
+====  ========================================================  ===============================
+1     bit 0 of the read pointer's high bits plus one inverted   ``make eco-bench``: 4 of 12 runs
+      in ``u_staging.near3_read`` (the near read flag with an   fail on a hand-made copy of the
+      image read in the same cycle)                             mutant (the arbitration check
+                                                                sees the wrong grant)
+1     ``u_tracker.discard3_q`` stuck at 1 in ``~discard3_q``,   nothing: the base bench and the
+      the interlock's ``f3_placed``                             ECO bench both pass on a
+                                                                hand-made copy
+2     ``u_reset_sync.test_mode`` stuck at 0 in the reset        not tried
+      bypass
+====  ========================================================  ===============================
+
+The first is in the change. Sign-off's bench cannot bind the arbitration
+check, and at the ports a wrong near flag only moves a merge and a save write
+by a cycle each, with the same image, so no port check of the bench sees it.
+The second is in the base's logic: with it, a fill that is discarded in F3
+also holds the image read of its row for a cycle, which only delays the
+image. The third is in the base's reset synchronizer, whose bypass acts only
+with ``test_mode`` high, which no bench run drives. These are weaknesses of
+the bench and are listed in the README's open work; no test was added for
+them.
