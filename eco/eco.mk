@@ -122,6 +122,17 @@ eco-paths: $(LAYOUT_STAMP_14_final)
 	  > $(ECO_LAYOUT)/base_paths.out 2>&1 || { tail -20 $(ECO_LAYOUT)/base_paths.out; exit 1; }
 	grep '^figure ' $(ECO_LAYOUT)/base_paths.out
 
+# Picture of the patch's new cells and their nets around the middle channel
+ECO_PICTURE := $(ECO_LAYOUT)/eco_cells.png
+ECO_PICTURE_CELLS := u_staging.u_arb* eco_* u_staging.near*
+ECO_PICTURE_AREA := 130 10 330 110
+
+.PHONY: eco-picture
+eco-picture: eco
+	QT_QPA_PLATFORM=offscreen PICTURE=$(ECO_PICTURE) PICTURE_DEF=$(ECO_FINAL_DEF) \
+	  PICTURE_CELLS='$(ECO_PICTURE_CELLS)' PICTURE_AREA='$(ECO_PICTURE_AREA)' \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit eco/picture.tcl
+
 # Equivalence with the patched synthesis and the frozen comparison with the base
 ECO_CONFIG := signoff/pdr_eco.toml
 eco-check: eco

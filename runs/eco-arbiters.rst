@@ -448,6 +448,16 @@ arbitration check bound. The clock tree script's named-register listing
 failed as it should on a pattern that matches no clock pin (``make
 eco-clock-tree ECO_NEW_REGISTERS='u_staging.near4_q* u_staging.no_such_flop*'``).
 
+.. image:: ../doc/images/eco_cells.png
+
+The picture shows the 114 cells of the patch in ``eco-slvt`` (the four
+arbiters, the near flags and their compares, the complement inverters) and
+the 180 nets on them, from x 130 to 330 um and y 10 to 110 um, with every
+other cell and wire left out: the staging row below, the log macros above
+and the middle channel's fence in grey. ``make eco-picture`` drew it with
+``openroad`` from the ECO layout's final DEF (``eco/picture.tcl``); the
+repair's hold buffers are not among the cells drawn.
+
 Mutants beyond the default draw
 -------------------------------
 
