@@ -219,5 +219,8 @@ The M9 straps are 2.0 um wide, with VDD and VSS pairs every 6.25 um, so each
 16 um bump pad covers three straps of its net. Sign-off measured 148.4 mW at
 TT on the workload run of the base revision, 115.8 mW of it in the macros,
 and a static drop of 1.85% on VDD and 2.15% on VSS with the feed points on the
-straps under each pad (run ``signoff-base``). Both figures are estimates, because the SRAMs' power comes only from
-their Liberty views and the specification's estimates.
+straps under each pad (run ``signoff-base``). Release 1.0's runs (run
+``release-1.0``) gave the same for the base, and for the ECO revision 148.4 mW,
+115.8 mW of it in the macros, and 2.15% (15.06 mV) on the worse rail. These
+figures are estimates, because the SRAMs' power comes only from their
+Liberty views and the specification's estimates.

@@ -8,7 +8,8 @@ them is timed or routed there. Cell area excludes the 17 SRAM macros
 (20,594.8 um2). Overflow counts gcell edges short of real tracks; the
 router's count against its derated capacity is in each run's record.
 ``signoff.csv`` holds the figures that sign-off wrote with ``--record`` in the
-run ``signoff-base``.
+run ``release-1.0``, for both configurations (the base's rows equal those of
+the run ``signoff-base``).
 
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run                Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
@@ -118,4 +119,10 @@ eco-slvt           2026-12-21 sign-off    +6.5       0.0       +4.8       n/a   
                                                                                                            passes but for the old pending row;
                                                                                                            frozen fails on the old except list;
                                                                                                            cells_added 126, moved 5
+release-1.0        2026-12-21 sign-off    +23.2      0.0       +7.4       none     0     12,843.1   69,985 base: make signoff from a clean clone
+                                                                                                           of ddcb37a, SIGNOFF PASS; --release
+                                                                                                           PASS; see release-1.0.rst
+release-1.0        2026-12-21 sign-off    +6.5       0.0       +4.8       none     0     12,850.0   70,058 ECO revision in the same make run:
+                                                                                                           SIGNOFF PASS; cells_added 126, moved
+                                                                                                           5; --release PASS
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
