@@ -122,6 +122,8 @@ Port                 Dir   Width  Description
                                   completes
 ``stat_error``       out   1      one-cycle pulse for each error event
 ``stat_error_code``  out   3      code of the latest error, held until the next
+                                  error (in the metal revision, the first of
+                                  each window)
 ===================  ====  =====  ============================================
 
 Pin order
@@ -490,9 +492,10 @@ soon as the port's ready rises.
 ECO revision
 ------------
 
-The unit ships in two revisions, the base revision and the ECO revision. They
-have the same ports, pin order, configuration and reset. They differ only in
-the order in which each bank set of the staging window takes a merge and a
+The unit ships in three revisions: the base revision, the ECO revision and
+the metal revision (see Metal revision). They have the same ports, pin order,
+configuration and reset. The ECO revision differs from the base revision only
+in the order in which each bank set of the staging window takes a merge and a
 save write in one cycle.
 
 A merge takes its bank set twice, once to read its row from the window and
@@ -562,6 +565,43 @@ access other than its own takes its bank set or the bank set of any fill
 ahead of it in F4 to F6. In the ECO revision a near merge loses its bank set
 to a save write only when a merge write that is not near waits there, so the
 bound is met at least as often as in the base revision.
+
+Metal revision
+--------------
+
+The metal revision is the base revision with one change to the status port,
+made in the metal layers alone. Everything else, the image, the log, the
+other ports and the ECO revision's arbitration, is as in the base revision.
+
+In the metal revision ``stat_error_code`` holds the code of the *first* error
+of each window instead of the latest. A window starts at reset and again in
+the cycle after each ``stat_done`` pulse, and ends with the next
+``stat_done`` pulse. ``stat_error`` still pulses once for each cycle in which
+the unit detects one or more errors, exactly as in the base revision, and
+the lowest code still wins among the errors of one cycle. Count every cycle
+below by the pulses on the ports: an error is in cycle ``t`` when
+``stat_error`` is high in ``t``.
+
+* The first ``stat_error`` pulse of a window sets ``stat_error_code`` to its
+  lowest code in the same cycle as the pulse. Later pulses of the window,
+  back to back or not, leave the code as it is.
+* An error pulse in the same cycle as a ``stat_done`` pulse belongs to the
+  window that this ``stat_done`` ends. It sets the code when no earlier pulse
+  of that window did. The next window starts in the following cycle either
+  way, so the next error pulse sets the code again.
+* ``stat_done`` does not change the code. A save or restore that completes
+  with no error pulse in its window leaves the code of an earlier window, or
+  0 after reset, so the code tells you about a window only when you saw a
+  ``stat_error`` pulse in it.
+* A reset of the unit sets the code to 0 and starts a window. An error pulse
+  in the first cycle after reset ends is the first of that window and sets
+  the code.
+* A restore that a preempt interrupts ends without a ``stat_done`` pulse of
+  its own (see States and commands), so its window runs on until the save
+  completes.
+
+You read the code of a finished save or restore after its ``stat_done``
+pulse, and before the first ``stat_error`` pulse of the next window.
 
 Collisions
 ----------
