@@ -34,7 +34,7 @@ $(eval $(call layout_stage,2_scan_swap,flow/scan_swap.tcl,$(LAYOUT_STAMP_1_floor
 $(eval $(call layout_stage,3_macros,flow/macros.tcl,$(LAYOUT_STAMP_2_scan_swap),$(LAYOUT_KEY_2_scan_swap)))
 $(eval $(call layout_stage,4_pdn,flow/pdn.tcl,$(LAYOUT_STAMP_3_macros),$(LAYOUT_KEY_3_macros)))
 $(eval $(call layout_stage,5_pins,flow/pins.tcl,$(LAYOUT_STAMP_4_pdn),$(LAYOUT_KEY_4_pdn)))
-$(eval $(call layout_stage,6_place,flow/place.tcl,$(LAYOUT_STAMP_5_pins),$(LAYOUT_KEY_5_pins)))
+$(eval $(call layout_stage,6_place,flow/place.tcl,$(LAYOUT_STAMP_5_pins),$(LAYOUT_KEY_5_pins),flow/spares.tcl))
 $(eval $(call layout_stage,7_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_STAMP_6_place),$(LAYOUT_KEY_6_place)))
 $(eval $(call layout_stage,8_repair,flow/repair.tcl,$(LAYOUT_STAMP_7_scan_stitch),$(LAYOUT_KEY_7_scan_stitch)))
 $(eval $(call layout_stage,9_report,flow/report.tcl,$(LAYOUT_STAMP_8_repair),$(LAYOUT_KEY_8_repair)))

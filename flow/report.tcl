@@ -5,11 +5,24 @@ open_stage 8_repair
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# Stop on unconstrained endpoints, unjoined supply pins and illegal macros
+# Stop on unconstrained endpoints, unjoined supply pins and illegal macros.
+# The spare flops' clocks are tied low until a change uses them, so their
+# clock pins alone may stand unclocked.
 with_output_to_variable unconstrained {
   check_setup -verbose -unconstrained_endpoints -no_clock
 }
-if {$unconstrained ne ""} {
+set findings {}
+set spare_clocks 0
+foreach line [split $unconstrained "\n"] {
+  set line [string trim $line]
+  if {[string match "$spare_pattern/CLK" $line]} {
+    incr spare_clocks
+  } elseif {$line ne "" && ![regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} {
+    lappend findings $line
+  }
+}
+puts "$spare_clocks spare flop clocks tied low"
+if {[llength $findings] > 0} {
   puts $unconstrained
   error "some endpoints are unconstrained or unclocked"
 }

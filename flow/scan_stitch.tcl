@@ -80,6 +80,9 @@ proc remove_drivers {net} {
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $spare_pattern [$inst getName]]} {
+    continue
+  }
   if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
     lappend flops [list {*}[center $inst] $inst]
   } elseif {[scan_twin $master] ne "" && ![string match $scan_exclude [$inst getName]]} {

@@ -75,6 +75,34 @@ set clock_layers     M4-M7
 set place_density    0.60
 set placed_utilization_limit 0.56
 
+# Spare cells
+# One cluster holds 22 gates and two scan flops, with a tie cell for their
+# inputs and a spare tie cell of each level. Clusters stand at the control
+# registers of the units that a late change is most likely to touch, on a
+# grid of spare_dense_pitch, and on a coarse grid over the rest of the
+# upper tier and the east end. The staging row gets clusters only in its
+# middle channel, beside the bank control.
+set spare_mix {
+  INVx2_ASAP7_75t_R   inv   4
+  BUFx2_ASAP7_75t_R   buf   2
+  NAND2x1_ASAP7_75t_R nand2 3
+  NOR2x1_ASAP7_75t_R  nor2  3
+  AOI21x1_ASAP7_75t_R aoi21 2
+  OAI21x1_ASAP7_75t_R oai21 2
+  AOI22x1_ASAP7_75t_R aoi22 2
+  OAI22x1_ASAP7_75t_R oai22 2
+  XOR2x1_ASAP7_75t_R  xor2  2
+  SDFHx1_ASAP7_75t_R  flop  2
+  TIEHIx1_ASAP7_75t_R tiehi 1
+}
+set spare_tie          TIELOx1_ASAP7_75t_R
+set spare_pattern      spare_*
+set spare_units        {u_seq u_image u_tracker u_staging}
+set spare_control_bits 16
+set spare_dense_pitch  20.0
+set spare_sparse_pitch 60.0
+set spare_reach        25.0
+
 # Scan
 set scan_chains      16
 set scan_flops       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -401,8 +401,15 @@ proc sinks {net} {
   return $found
 }
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $spare_pattern [$inst getName]]} {
+    if {[$inst findITerm SI] ne "NULL"} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[$inst findITerm SI] ne "NULL"} {
     lappend scan_flops $inst
     if {[string match $scan_exclude [$inst getName]]} {
@@ -452,7 +459,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set stitched [dict size $visited]
 if {[llength $lengths] == $scan_chains && $stitched == [llength $scan_flops]} {
-  pass "$scan_chains chains hold all $stitched scan flops"
+  pass "$scan_chains chains hold all $stitched scan flops, $spare_flops spare flops off them"
 } else {
   fail "[llength $lengths] chains hold $stitched of [llength $scan_flops] scan flops"
 }

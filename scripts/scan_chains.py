@@ -10,6 +10,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+SPARE = re.compile(r"^\\?spare_")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -284,7 +285,11 @@ def main():
         print(f"  chain {chain:2d}: {len(flops):5d} flops, {buffers:3d} buffers and inverters, "
               f"{inversions} inversions, parity {inversions % 2}", flush=True)
 
-    # Every scan flop on a chain, and every scan enable from scan_en
+    # Every scan flop on a chain, and every scan enable from scan_en. Spare
+    # flops stay off the chains until a change uses them.
+    spares = [flop for flop in scan_flops if SPARE.match(flop) and flop not in owner]
+    scan_flops = [flop for flop in scan_flops if flop not in spares]
+    print(f"scan trace: {len(spares)} unused spare flops left out", flush=True)
     unchained = [flop for flop in scan_flops if flop not in owner]
     if unchained:
         failures.append(f"{len(unchained)} scan flops are on no chain, first {plain(unchained[0])}")
