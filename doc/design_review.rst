@@ -327,3 +327,84 @@ the statement of work, the plan and the interface document.
      - The flag is taken as the merge enters F4 or F6, from the read pointer
        of its first cycle there.
      - ECO bench ``eco_pointer``
+
+Metal revision
+--------------
+
+The metal revision's change of the error code (the first error of each
+window instead of the latest) was reviewed in the same way before its RTL was
+written, by a reviewer who had no part in it, against the statement of work,
+the plan, the interface document and the base RTL of the sequencer. The
+change order defines the window as running from one ``stat_done`` pulse to
+the next, so the two findings that ask for another window keep that
+definition and are answered in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A save ends with error 4 held. In the first cycle of HELD a refused
+       preempt pulses error 2, which opens the next window and replaces the
+       code before firmware, woken by ``stat_done``, reads it. An error
+       between two operations is likewise shown for the next one.
+     - serious
+     - None to the behaviour: the change order defines the window from the
+       ``stat_done`` pulse. The interface now says that an error after the
+       pulse replaces the code, and the integration notes ask the chip to
+       count the ``stat_error`` pulses of each window.
+     - metal bench ``metal_after_done``
+   * - M2
+     - Save A has error 4, then restore A and save B complete with no error.
+       The code still reads 4 after save B.
+     - serious
+     - None to the behaviour: ``stat_done`` leaves the code, as the change
+       order asks, so that it can be read after the pulse. The interface
+       says that a window with no error leaves an earlier code, and the
+       integration notes ask for the pulse count above.
+     - metal bench ``metal_clean``
+   * - M3
+     - Nothing promised that the error of a save's last write response
+       pulses by the save's ``stat_done``, so a port-level test could not
+       tell in which window it falls.
+     - minor
+     - The interface promises it for codes 4 and 6, as the base RTL does.
+     - metal bench ``metal_last_response``
+   * - M4
+     - The causes of errors 7 and 3, taken one cycle apart, pulse in the
+       other order, so the held code is 3. The interface gave no outcome, and
+       the bench's error checker matches every pulse to its code.
+     - minor
+     - The interface says that errors whose causes are taken within four
+       cycles of each other may pulse in either order or together, and that
+       the code is that of the first pulse.
+     - metal bench ``metal_order``
+   * - M5
+     - "The first cycle after reset ends" named no edge, and pulses from
+       causes before the reset can still set the code after ``rst_n`` falls.
+     - minor
+     - The interface ties the reset's window to the edges of Reset: pulses up
+       to E4 belong to the old window, the code is 0 from E5 to E4', and a
+       cause taken at E4' opens the new one.
+     - metal bench ``metal_reset``
+   * - M6
+     - Status and errors, the integration notes and the README still spoke
+       of the latest error and of two revisions, and the scope of the change
+       left the ECO revision open.
+     - minor
+     - Each names the metal revision. The ECO revision keeps the latest-error
+       code, and firmware takes the revision from the chip's identification.
+     - document change
+   * - M7
+     - The signed-off base of release 1.0 has no spare cells, so the change
+       cannot be made in metal alone on it.
+     - minor
+     - The change is made on the base of release 1.1, which carries spare
+       cells from placement on and is signed off again, with the ECO
+       revision made again on it.
+     - the sign-off runs of the three revisions

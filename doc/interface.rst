@@ -443,7 +443,8 @@ Status and errors
 
 ``stat_error`` pulses once for each cycle in which the unit detects one or more
 errors, and ``stat_error_code`` then shows the lowest code among them. The
-code is held until the next error. The pulse follows the event that causes it,
+code is held until the next error (in the metal revision, the first of each
+window; see Metal revision). The pulse follows the event that causes it,
 and its latency is not specified.
 
 ====  ======================================================================
@@ -570,16 +571,19 @@ Metal revision
 --------------
 
 The metal revision is the base revision with one change to the status port,
-made in the metal layers alone. Everything else, the image, the log, the
-other ports and the ECO revision's arbitration, is as in the base revision.
+made in the metal layers alone. The image, the log, the other ports and the
+staging arbitration are those of the base revision. The ECO revision keeps
+the base revision's status port, in which the code is that of the latest
+error. The three revisions have no register that tells them apart, so
+firmware takes the revision from the chip's own identification.
 
 In the metal revision ``stat_error_code`` holds the code of the *first* error
 of each window instead of the latest. A window starts at reset and again in
 the cycle after each ``stat_done`` pulse, and ends with the next
 ``stat_done`` pulse. ``stat_error`` still pulses once for each cycle in which
 the unit detects one or more errors, exactly as in the base revision, and
-the lowest code still wins among the errors of one cycle. Count every cycle
-below by the pulses on the ports: an error is in cycle ``t`` when
+the lowest code still wins among the errors of one pulse. Every cycle below
+is counted by the pulses on the ports: an error is in cycle ``t`` when
 ``stat_error`` is high in ``t``.
 
 * The first ``stat_error`` pulse of a window sets ``stat_error_code`` to its
@@ -591,17 +595,33 @@ below by the pulses on the ports: an error is in cycle ``t`` when
   way, so the next error pulse sets the code again.
 * ``stat_done`` does not change the code. A save or restore that completes
   with no error pulse in its window leaves the code of an earlier window, or
-  0 after reset, so the code tells you about a window only when you saw a
-  ``stat_error`` pulse in it.
-* A reset of the unit sets the code to 0 and starts a window. An error pulse
-  in the first cycle after reset ends is the first of that window and sets
-  the code.
+  0 after reset.
+* A reset of the unit starts a window. Count the edges E1 and E1' as in
+  Reset. Pulses up to E4 still belong to the window that the reset ends.
+  ``stat_done`` and ``stat_error`` are low and ``stat_error_code`` is 0 at
+  E5 and at every edge up to and including E4'. An error whose cause the unit
+  takes at E4' or later is in the new window, and its pulse sets the code.
 * A restore that a preempt interrupts ends without a ``stat_done`` pulse of
   its own (see States and commands), so its window runs on until the save
   completes.
 
-You read the code of a finished save or restore after its ``stat_done``
-pulse, and before the first ``stat_error`` pulse of the next window.
+The pulse of an error of a save's own image writes or fills (codes 4 and 6)
+comes no later than that save's ``stat_done`` pulse, so it is counted in the
+save's window. Apart from that, the latency from an error's cause to its
+pulse differs between codes, as Status and errors allows. Errors whose causes
+the unit takes within four cycles of each other, or within the fill
+pipeline's stalls for code 6, may pulse in either order or together, and the
+code held is that of the first pulse.
+
+The window follows the ``stat_done`` pulses, not the commands. An error
+pulse after a ``stat_done`` pulse, in state HELD or IDLE (a stray fill, a tap
+error, a stray write response or a refused preempt), opens the next window
+and replaces the code before the next save or restore starts, and a later
+save or restore then shows that code. The code therefore tells you about a
+save or restore only together with a count of the ``stat_error`` pulses of
+its window, which the chip must keep outside the unit (see the integration
+notes). Read the code after the ``stat_done`` pulse, and before the next
+command is sent.
 
 Collisions
 ----------
