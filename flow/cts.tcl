@@ -222,10 +222,16 @@ while {[llength $pending]} {
   }
 }
 
-# Aim the macros a little ahead of the registers' mean arrival
+# Aim the macros a little ahead of the registers' mean arrival, leaving out
+# the spare flops, whose clocks are tied low
 set sum 0.0
 set count 0
-set registers [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && name == CLK"]
+set registers {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && name == CLK"] {
+  if {![string match $spare_pattern [get_full_name $pin]]} {
+    lappend registers $pin
+  }
+}
 for {set index 0} {$index < [llength $registers]} {incr index 50} {
   set sum [expr {$sum + [late_arrival [lindex $registers $index]]}]
   incr count
