@@ -537,6 +537,62 @@ straps over it are kept at full density. The macro figures are the
 specification's estimates and the logic figure is a plan estimate. The
 workload run gives the activity for the measured figure.
 
+Spare cells
+-----------
+
+The base carries spare cells so that a late functional fix can be made in
+the metal layers alone, after the base layers are released. They are sized
+for the change that is most likely: about 20 gates and two flip-flops in one
+control unit, the bank control in the middle channel, the sequencer with its
+status and error logic, the image writer or the tracker's control.
+
+A cluster holds one cell set, placed side by side in one row:
+
+==========================  =====  ================================================
+Cell                        Count  Serves
+==========================  =====  ================================================
+``INVx2``                   4      inversion, and a polarity for the flop's ``QN``
+``BUFx2``                   2      a buffer on a longer new net
+``NAND2x1``, ``NOR2x1``     3, 3   two-input logic
+``AOI21x1``, ``OAI21x1``    2, 2   AND-OR and OR-AND, inverting
+``AOI22x1``, ``OAI22x1``    2, 2   a two-input multiplexer with an inverter
+``XOR2x1``                  2      compare and parity
+``SDFHx1``                  2      a new register, scanned
+``TIEHIx1``                 1      a constant 1
+``TIELOx1``                 1      ties every input of the cluster low
+==========================  =====  ================================================
+
+The kit has no two-input multiplexer cell, so an ``AOI22`` with an
+inverter stands in for one. The 22 gates and two flip-flops take 11.6 um
+of one row, 3.1 um2. Every input is tied low, every output is open, the
+gates are kept from repair and the flip-flops' clocks are tied low, so they
+stay off the clock tree and the scan chains until a change uses them.
+
+The distance that a spare may lie from the logic it joins follows from the
+clock. A change through spares adds a wire from the logic to the cluster and
+one back. At the slow corner an x1 gate of the kit slows by about 6.4 ps for
+each fF that it drives, and a signal wire carries about 0.17 fF and 32 ohm
+per um (the kit's wire estimates), so each 25 um of wire costs about 30 ps.
+With 25 um each way and three levels of spare gates at about 30 ps each, a
+20-gate change adds about 150 ps to its path, 16% of the 952 ps period. The
+control units' own paths are short, so a cluster must lie within 25 um of
+every control register.
+
+The placement stage puts the clusters where the control logic is, once global
+placement has found it. The control registers are the flip-flops of
+``u_seq``, ``u_image``, ``u_tracker`` and ``u_staging`` whose register is at
+most 16 bits wide, together with the fenced bank control. Each square of a
+20 um grid that holds such logic gets a cluster at the control cell nearest
+its centroid. Clusters in the middle channel join the ``bank_control``
+fence. A 60 um grid then covers the rest of the upper tier and the east end,
+one cluster in each square with no cluster within 30 um. The staging row's
+pair channels, whose M5 and M6 already carry the staging buses, get none. The
+stage stops when a control register is farther than 25 um from every
+cluster. In run ``spare-base`` it placed 40 dense and 7 sparse clusters,
+1,222 cells, with every control register within 17.6 um of a cluster and
+60.1 um of a second, so a change that needs more of one cell type than a
+cluster holds takes the rest from a cluster within about 60 um.
+
 ECO revision
 ------------
 
