@@ -133,9 +133,18 @@ eco-picture: eco
 	  PICTURE_CELLS='$(ECO_PICTURE_CELLS)' PICTURE_AREA='$(ECO_PICTURE_AREA)' \
 	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit eco/picture.tcl
 
-# Equivalence with the patched synthesis and the frozen comparison with the base
+# The frozen exceptions that this base's ECO needs, compared with the list
+# in the sign-off configuration
 ECO_CONFIG := signoff/pdr_eco.toml
-eco-check: eco
+ECO_REPLACED := u_staging.u_arb*
+
+.PHONY: eco-frozen-list
+eco-frozen-list: eco
+	$(PYTHON) eco/frozen_list.py $(FINAL_DEF) $(ECO_FINAL_DEF) --replaced '$(ECO_REPLACED)' \
+	  --new-flops $(foreach pattern,$(ECO_NEW_REGISTERS),'$(pattern)') --committed $(ECO_CONFIG)
+
+# Equivalence with the patched synthesis and the frozen comparison with the base
+eco-check: eco eco-frozen-list
 	signoff run $(ECO_CONFIG) -j $(PNR_THREADS) --only equiv,frozen --out $(ECO_BUILD)/signoff_check
 
 # Scan shift through every chain of the ECO netlist
@@ -170,7 +179,7 @@ eco-slvt: eco
 
 # Whole sign-off of the ECO revision and the project's own scripts beside it
 .PHONY: eco-signoff eco-signoff-run
-ECO_SIGNOFF_SCRIPTS := eco-bench eco-scan-shift eco-xcheck eco-xcheck-without-reset eco-clock-tree eco-slvt
+ECO_SIGNOFF_SCRIPTS := eco-frozen-list eco-bench eco-scan-shift eco-xcheck eco-xcheck-without-reset eco-clock-tree eco-slvt
 eco-signoff-run: all
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
