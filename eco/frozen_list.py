@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import re
 import sys
+import tomllib
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\b(.*?);", re.S)
 PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -73,13 +74,11 @@ def main():
     print("]")
 
     if arguments.committed:
-        with open(arguments.committed) as handle:
-            text = handle.read()
-        match = re.search(r"^\[frozen\].*?^except\s*=\s*\[(.*?)\]", text, re.S | re.M)
-        if not match:
+        with open(arguments.committed, "rb") as handle:
+            committed = tomllib.load(handle).get("frozen", {}).get("except")
+        if committed is None:
             print(f"eco frozen list: FAIL, no [frozen] except list in {arguments.committed}")
             return 1
-        committed = re.findall(r'"([^"]+)"', match.group(1))
         if sorted(committed) != sorted(names):
             missing = sorted(set(names) - set(committed))
             stale = sorted(set(committed) - set(names))
