@@ -122,3 +122,13 @@ WIRES_STAGE ?= 14_final
 .PHONY: staging-wires
 staging-wires:
 	STAGE=$(WIRES_STAGE) $(PNR) scripts/staging_wires.tcl
+
+# Draw the spare cell clusters over the die, with every other cell left out
+SPARE_PICTURE := doc/images/pdr_spares.png
+.PHONY: spare-picture
+spare-picture: $(FINAL_STAMP)
+	mkdir -p $(dir $(SPARE_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/spares_full.png PICTURE_DEF=$(FINAL_DEF) \
+	  PICTURE_CELLS='spare_*' PICTURE_AREA='0 0 410.4 166.59' \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit eco/picture.tcl
+	$(MAGICK) $(LAYOUT_DIR)/spares_full.png -resize 800x -colors 32 -strip $(SPARE_PICTURE)
