@@ -501,6 +501,12 @@ module pdr_tracker #(
   a_early_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     early_set |-> !busy3);
 
+  // Check that busy3 is used only for tags below TAGS
+  // A fill with a larger tag matches no counter, so it is stray and F3
+  // discards it, which leaves the read past the end of early_valid unused.
+  a_busy_tag_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (valid3_q && !discard3_q) |-> ({1'b0, tag3_q} < 9'(TAGS)));
+
   a_early_row_unsaved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     early_set |-> (row3_wide >= save_pointer));
 
