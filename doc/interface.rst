@@ -35,7 +35,9 @@ Port           Dir   Width  Description
 ``clk``        in    1      952 ps in mode ``func``, 10 ns in mode ``shift``
 ``rst_n``      in    1      reset, active low, synchronized inside the unit
 ``scan_en``    in    1      0 in mode ``func``, 1 in mode ``shift``
-``test_mode``  in    1      0 in mode ``func``, 1 in mode ``shift``
+``test_mode``  in    1      0 in mode ``func``, 1 in mode ``shift``. While
+                            it is 1, ``rst_n`` bypasses the synchronizer
+                            (see Reset).
 ``scan_in``    in    16     scan chain inputs
 ``scan_out``   out   16     scan chain outputs (low in the RTL, which has no
                             chains until they are stitched)
@@ -486,6 +488,20 @@ the unit alone, while the compute unit and the L2 run on, does the following:
 
 A beat that a sender presents in the first cycle after reset is accepted as
 soon as the port's ready rises.
+
+Test mode
+~~~~~~~~~
+
+While ``test_mode`` is high, ``rst_n`` bypasses the synchronizer, so that a
+scan test controls the reset directly. The logic and the port registers are
+reset at every rising edge at which ``rst_n`` is sampled low. Counting the
+edges as above, every ready, valid and credit output is low at E2 and at every
+edge up to and including E1', and the unit takes its first inputs (tap beats
+and handshakes) at E1'. A beat accepted at E1 is lost, because the logic behind
+the port is reset at that same edge, so assert ``rst_n`` in test mode only
+while the ports are idle. Apart from its reset, the unit works as in mode
+``func`` while ``test_mode`` is high and ``scan_en`` is low. Change
+``test_mode`` only after ``rst_n`` has been high for at least three edges.
 
 ECO revision
 ------------
