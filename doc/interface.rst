@@ -386,6 +386,15 @@ writer reads row ``R`` only when at least ``R + H`` rows have been saved, or
 when all ``IMAGE_ROWS`` rows have been saved, and never while a merge into row
 ``R`` is on its way.
 
+A fill is placed at the edge that Cycle timing gives. When the image writer
+would read the fill's row at that same edge, the fill is merged and the read
+waits for it. A fill of row ``R`` that is accepted no later than one edge after
+the save beat that lets row ``R`` leave (the beat of row ``R + H - 1``, or of
+the last row for the last rows of the image) is therefore always merged, when
+no fill accepted before it is still in the unit. A fill that is discarded
+(taken by the register file, stray, or outside the image) never holds or
+delays an image read.
+
 Image writes
 ------------
 
@@ -503,6 +512,44 @@ while the ports are idle. Apart from its reset, the unit works as in mode
 ``func`` while ``test_mode`` is high and ``scan_en`` is low. Change
 ``test_mode`` only after ``rst_n`` has been high for at least three edges.
 
+Cycle timing
+------------
+
+The timing of the save stream, the window and the image writer is fixed, so
+you can work out every save write and image read from the ports. Count the
+rising edges of ``clk``. An access of the window is made at an edge when its
+bank set grants it in the cycle that ends at that edge. Each access waits for
+the order of its bank set (see Collisions and ECO revision), and the table
+gives the earliest edge.
+
+========================  ======================================================
+Event                     Edge
+========================  ======================================================
+save write of a beat      two edges after the beat is accepted, and after the
+                          save writes of all earlier beats, one an edge
+save credit               two edges after the save write, or one edge after the
+                          previous save credit if that is later
+image read of row ``R``   two edges after the save write that brings the saved
+                          rows to ``R + H``, or to ``IMAGE_ROWS``, and after the
+                          reads of all earlier rows, one an edge
+write address of a row    three edges after its image read, or one edge after
+                          the previous write address if that is later, while
+                          ``img_awready`` and ``img_wready`` are high and no
+                          patch waits
+placement of a fill       three edges after the fill is accepted, when no fill
+                          accepted before it is still in the unit
+merge read (F4)           requested from the edge after the placement until it
+                          is granted. A merge that takes its base from the
+                          merge ahead of it (the bypass) makes no read.
+merge write (F6)          requested from two edges after the merge read, or
+                          after the bypass, until it is granted
+========================  ======================================================
+
+``save_ready`` at edge ``e + 2`` is high when the beats accepted up to edge
+``e``, less the save writes made up to edge ``e``, plus one if ``save_ready`` is
+high at edge ``e + 1``, come to fewer than 4. This holds in state SAVE while
+more than three rows remain to be accepted and the window has room.
+
 ECO revision
 ------------
 
@@ -556,8 +603,8 @@ in which it makes no read because it takes its base from the fill ahead of it
 
 When a save write loses its bank set, the save beat stays in the save buffer
 and the save pointer does not move. The credit for the beat is returned when
-the beat leaves the buffer, one pulse a cycle, with a latency that is not
-specified, and ``save_ready`` falls if the buffer becomes full. Each fill
+the beat leaves the buffer, two edges after its save write (see Cycle timing),
+and ``save_ready`` falls if the buffer becomes full. Each fill
 delays the save stream by at most two cycles, one in F4 and one in F6. The
 save of a 320 KB context must still complete within 5,632 cycles in the
 workload of the testbench.
