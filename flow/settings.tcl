@@ -102,6 +102,8 @@ set spare_control_bits 16
 set spare_dense_pitch  20.0
 set spare_sparse_pitch 60.0
 set spare_reach        25.0
+set spare_arbiters     u_staging.u_arb*
+set spare_arbiter_margin 4.0
 
 # Scan
 set scan_chains      16

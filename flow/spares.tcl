@@ -148,6 +148,45 @@ dict for {key points} $squares {
 }
 puts "spares: [expr {[llength $clusters] - $dense}] sparse clusters"
 
+# Keep the clusters off the bank arbiters and the rows around them, which
+# the change order's ECO fills with its own cells. A cluster there moves
+# below the arbiters inside the middle channel, or above them outside it.
+set arbiter_edges {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_arbiters [$inst getName]]} {
+    lassign [center $inst] x y
+    if {$arbiter_edges eq ""} {
+      set arbiter_edges [list $x $y $x $y]
+    }
+    lassign $arbiter_edges x0 y0 x1 y1
+    set arbiter_edges [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+}
+if {$arbiter_edges eq ""} {
+  error "no cell matches $spare_arbiters"
+}
+lassign $arbiter_edges x0 y0 x1 y1
+set keep_out [list [expr {$x0 - $spare_arbiter_margin}] [expr {$y0 - $spare_arbiter_margin}] \
+  [expr {$x1 + $spare_arbiter_margin}] [expr {$y1 + $spare_arbiter_margin}]]
+lassign $keep_out x0 y0 x1 y1
+set cluster_width [um [[$db findMaster $spare_tie] getWidth]]
+foreach {name kind count} $spare_mix {
+  set cluster_width [expr {$cluster_width + $count * [um [[$db findMaster $name] getWidth]]}]
+}
+set moved 0
+set kept {}
+foreach cluster $clusters {
+  lassign $cluster x y
+  set reach [expr {$cluster_width / 2}]
+  if {$x + $reach >= $x0 && $x - $reach <= $x1 && $y >= $y0 && $y <= $y1} {
+    set cluster [list $x [expr {[in_fence $cluster] ? $y0 - 1.0 : $y1 + 1.0}]]
+    incr moved
+  }
+  lappend kept $cluster
+}
+set clusters $kept
+puts [format "spares: %d clusters moved off the arbiters, kept out of x %.1f to %.1f um, y %.1f to %.1f um" $moved $x0 $x1 $y0 $y1]
+
 # Check the reach of every control point to its two nearest clusters
 set worst_first 0.0
 set worst_second 0.0
