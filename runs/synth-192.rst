@@ -64,3 +64,28 @@ to 255 while the RTL now drops every tag at or above 192. ``make -k`` carried
 the later stages past that failure. The lock check was not applicable in the
 clone, which has no locked copy beside it, and it passes in the main
 checkout. Hold was not timed in synthesis.
+
+Read past the end of early_valid
+--------------------------------
+
+Synthesis warns that the read ``early_valid[tag3_q]`` behind ``busy3`` in
+``rtl/pdr_tracker.sv`` can pass entry 191, because the tag has 8 bits and
+``TAGS`` is 192 (the tool's line from this run is in
+``tools/logs/synth-192.txt``). The value read there is never used. A tag of
+``TAGS`` or more matches no tag counter, so its fill is stray and is marked
+discarded in F2, and F3 advances a discarded fill without looking at
+``busy3``, which only the placement of a fill that is not discarded reads.
+
+The assertion ``a_busy_tag_in_range``, beside the tracker's other
+assertions, states this: whenever F3 holds a fill that is not discarded, its
+tag is below ``TAGS``. The ``fills`` run now sends a stray fill of every tag
+from 192 to 255, and eight during a save, so the bench exercises the
+assertion. On a hand-made copy of the tracker that no longer discards a
+stray fill whose tag is ``TAGS`` or more, ``fills`` stopped at the first of
+them::
+
+    %Error: pdr_tracker.sv:507: Assertion failed in pdr_tb.dut.u_tracker.a_busy_tag_in_range: 'assert' failed.
+
+Synthesis does not read assertions, so the warning remains, and the
+equivalence proofs still take the open value as don't care. Synthesis was
+not run again for this change.
