@@ -125,4 +125,10 @@ release-1.0        2026-12-21 sign-off    +23.2      0.0       +7.4       none  
 release-1.0        2026-12-21 sign-off    +6.5       0.0       +4.8       none     0     12,850.0   70,058 ECO revision in the same make run:
                                                                                                            SIGNOFF PASS; cells_added 126, moved
                                                                                                            5; --release PASS
+mutant-tests       2026-12-21 function    n/a        n/a       n/a        n/a      n/a   n/a        n/a    base: lock, design, bench, coverage,
+                                                                                                           mutants pass (30 of 30, 20 of 20,
+                                                                                                           branches 100%); see mutant-tests.rst
+mutant-tests       2026-12-21 function    n/a        n/a       n/a        n/a      n/a   n/a        n/a    ECO: seeds 1 to 3 and the default
+                                                                                                           draw 30 of 30, 20 of 20, no survivor;
+                                                                                                           bench 12 of 12, coverage 100%
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
