@@ -284,6 +284,10 @@ RESTORE    starts a save at once, to   ignored, error 3            the log is
            SAVE (see below)                                        empty
 =========  ==========================  ==========================  ===========
 
+A command acts in the state that ``stat_state`` shows two edges after the
+edge at which its beat is taken. A preempt or restore taken in the last two
+cycles before ``stat_state`` changes therefore acts in the new state.
+
 A save starts with both image pointers at row 0 and latches the drain beat
 count. From then on every fill with ``fill_taken`` low is placed in the image,
 whether its tag was in flight at the preempt or recorded later.
@@ -664,6 +668,10 @@ is counted by the pulses on the ports: an error is in cycle ``t`` when
   ``stat_done`` and ``stat_error`` are low and ``stat_error_code`` is 0 at
   E5 and at every edge up to and including E4'. An error whose cause the unit
   takes at E4' or later is in the new window, and its pulse sets the code.
+  In test mode, count the edges as in Test mode: pulses up to E1 belong to
+  the old window, the status outputs are low and the code is 0 from E2 to
+  E1', and an error whose cause the unit takes at E1' or later is in the new
+  window.
 * A restore that a preempt interrupts ends without a ``stat_done`` pulse of
   its own (see States and commands), so its window runs on until the save
   completes.
@@ -672,9 +680,10 @@ The pulse of an error of a save's own image writes or fills (codes 4 and 6)
 comes no later than that save's ``stat_done`` pulse, so it is counted in the
 save's window. Apart from that, the latency from an error's cause to its
 pulse differs between codes, as Status and errors allows. Errors whose causes
-the unit takes within four cycles of each other, or within the fill
-pipeline's stalls for code 6, may pulse in either order or together, and the
-code held is that of the first pulse.
+the unit takes within four cycles of each other, or within the time that a
+fill waits in the fill buffer or the fill pipeline for codes 1 and 6, may
+pulse in either order or together, and the code held is that of the first
+pulse.
 
 The window follows the ``stat_done`` pulses, not the commands. An error
 pulse after a ``stat_done`` pulse, in state HELD or IDLE (a stray fill, a tap
