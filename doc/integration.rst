@@ -11,19 +11,40 @@ in the Intrados-PDR interface document.
 Revisions
 ---------
 
-The block ships in two revisions with the same ports, pin order, outline,
-supply pins and constraints. The ECO revision differs only in how the staging
-window's bank sets order a merge against a save write (see the Intrados-PDR
-interface document, section ECO revision), so a chip can take either without
-a change around it. Its layout is the base's routed layout with the four
-arbiters replaced between the staging macros (126 cells added, 53 removed and
-40 resized, 44 of the cells SLVT, in the run ``eco-slvt``), so the two
-revisions' timing views differ only on the paths through the bank arbiters
-and the cells that the change resized.
+The block ships in three revisions with the same ports, pin order, outline,
+supply pins and constraints, so a chip can take any of them without a change
+around it. Each is a change to the routed layout of the base revision.
+
+==========  ==================================================================
+Revision    Change against the base revision
+==========  ==================================================================
+base        none; the layout carries 47 clusters of spare cells (1,222 cells)
+            for later metal-only fixes (plan, section Spare cells)
+ECO         the staging window's bank sets order a merge against a save write
+            by its distance from the image writer (interface, section ECO
+            revision). The four arbiters between the staging macros are
+            replaced, new cells are added and a few base cells are resized
+            or moved, in the base layers and the metal above them.
+metal       ``stat_error_code`` holds the first error of each window
+            instead of the latest (interface, section Metal revision). Made
+            on spare cells in the metal layers alone: every cell, its place
+            and the fill are those of the base.
+==========  ==================================================================
+
+The three revisions have no register that tells them apart. Firmware must
+take the revision from the chip's own identification, because the meaning of
+``stat_error_code`` differs between the metal revision and the other two.
+
+In the metal revision the code is that of the first ``stat_error`` pulse
+since the last ``stat_done`` pulse, and an error pulse after the done pulse
+replaces it before the next command. Keep a count of the ``stat_error``
+pulses outside the block that firmware reads and clears with the code, so
+that it can tell a window with an error from one without.
 
 ``make views`` writes each revision's hand-off views into a folder of its own,
-``build/layout/views`` for the base revision and ``build/eco/layout/views``
-for the ECO revision:
+``build/layout/views`` for the base revision, ``build/eco/layout/views``
+for the ECO revision and ``build/metal/layout/views`` for the metal
+revision:
 
 =========================  ====================================================
 File                       Contents

@@ -101,7 +101,7 @@ slack,electrical -j 4`` passed, setup +13.1 ps and hold +6.3 ps::
     figures: period_ns=0.952 setup_slack_ns=0.013085 hold_slack_ns=0.006271
 
 The whole sign-off run of ``signoff/pdr.toml`` on ``spare-first``, in the
-main build with the sources of commit e44b6dd's parent (the base bench
+main build with the RTL and bench of commit 5c04357 (the base bench
 before the tests of the mutant record), gave SIGNOFF PASS with 29 checks
 passed, so the spares need no entry in the configuration: the unclocked
 spare flops pass ``clocks`` and ``constrained``, and their open outputs and
