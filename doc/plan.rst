@@ -619,6 +619,28 @@ image in memory is the same in both revisions when no two placed fills meet in
 one lane; otherwise Collisions in the interface applies to each revision's own
 placement. The timing, the number of patches and the save's length differ.
 
+Metal revision
+--------------
+
+The metal revision changes only the sequencer's status port:
+``stat_error_code`` keeps the first error of each window, which starts at
+reset and after each ``stat_done`` pulse, instead of the latest (interface,
+section Metal revision). In the RTL it is one flag, ``error_held``, set by an
+error pulse, cleared by the done pulse and by the logic reset, and a term
+that stops the code register loading while the flag is set. It is made on the
+routed base with spare cells alone, as a change whose base layers are
+released: no cell is added, removed or moved, the fill stays, and only the
+nets whose pins change are routed again, with every other wire held.
+
+The change is found by simulating the patched synthesis against the routed
+netlist. Each changed register is written as a function of the fewest routed
+signals, mapped onto the spare cells' types, and put on the nearest free
+spares of those types. The flag is a spare scan flip-flop, hung on the clock
+leaf of the status registers by their arrival and joined to the nearest scan
+link, so that its coverage stays. The changed nets are routed on the lowest
+layers that serve them. Every layer that the change leaves untouched saves a
+mask and is listed in the revision's frozen comparison.
+
 Protocol models
 ---------------
 
