@@ -44,6 +44,7 @@ synth: $(SYNTH_STAMP)
 -include flow/layout.mk
 -include scripts/scripts.mk
 -include eco/eco.mk
+-include eco/metal.mk
 
 # Equivalence of the synthesized netlist
 EQUIV_DIR := $(BUILD)/equiv

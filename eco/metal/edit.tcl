@@ -1,0 +1,47 @@
+# Spare cells joined to the logic on the routed base
+
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $thread_count
+read_libraries
+read_db $base_db
+puts "stage input $base_db"
+set block [ord::get_db_block]
+source $layout_dir/change.tcl
+
+# Start the record of touched nets afresh
+file delete {*}[glob -nocomplain $layout_dir/*.nets]
+
+# Check that the chosen spares are free and that no cell is added
+set cells_before [llength [$block getInsts]]
+foreach name $metal_spares {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
+      error "spare $name already drives [$net getName]"
+    }
+  }
+}
+
+# Create the new nets, then move each listed pin onto its net
+foreach name $metal_new_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    error "net $name already exists"
+  }
+  odb::dbNet_create $block $name
+}
+set touched {}
+foreach connection $metal_connections {
+  lassign $connection inst_name pin net_name
+  lappend touched {*}[reconnect $inst_name $pin $net_name]
+}
+puts "metal edit: [llength $metal_spares] spares used, [llength $metal_new_nets] nets created, [llength $metal_connections] pins moved"
+
+if {[llength [$block getInsts]] != $cells_before} {
+  error "the edit changed the number of cells"
+}
+write_touched_nets 1_edit $touched
+save_stage 1_edit
