@@ -122,6 +122,8 @@ Port                 Dir   Width  Description
                                   completes
 ``stat_error``       out   1      one-cycle pulse for each error event
 ``stat_error_code``  out   3      code of the latest error, held until the next
+                                  error (in the metal revision, the first of
+                                  each window)
 ===================  ====  =====  ============================================
 
 Pin order
@@ -441,7 +443,8 @@ Status and errors
 
 ``stat_error`` pulses once for each cycle in which the unit detects one or more
 errors, and ``stat_error_code`` then shows the lowest code among them. The
-code is held until the next error. The pulse follows the event that causes it,
+code is held until the next error (in the metal revision, the first of each
+window; see Metal revision). The pulse follows the event that causes it,
 and its latency is not specified.
 
 ====  ======================================================================
@@ -490,9 +493,10 @@ soon as the port's ready rises.
 ECO revision
 ------------
 
-The unit ships in two revisions, the base revision and the ECO revision. They
-have the same ports, pin order, configuration and reset. They differ only in
-the order in which each bank set of the staging window takes a merge and a
+The unit ships in three revisions: the base revision, the ECO revision and
+the metal revision (see Metal revision). They have the same ports, pin order,
+configuration and reset. The ECO revision differs from the base revision only
+in the order in which each bank set of the staging window takes a merge and a
 save write in one cycle.
 
 A merge takes its bank set twice, once to read its row from the window and
@@ -562,6 +566,62 @@ access other than its own takes its bank set or the bank set of any fill
 ahead of it in F4 to F6. In the ECO revision a near merge loses its bank set
 to a save write only when a merge write that is not near waits there, so the
 bound is met at least as often as in the base revision.
+
+Metal revision
+--------------
+
+The metal revision is the base revision with one change to the status port,
+made in the metal layers alone. The image, the log, the other ports and the
+staging arbitration are those of the base revision. The ECO revision keeps
+the base revision's status port, in which the code is that of the latest
+error. The three revisions have no register that tells them apart, so
+firmware takes the revision from the chip's own identification.
+
+In the metal revision ``stat_error_code`` holds the code of the *first* error
+of each window instead of the latest. A window starts at reset and again in
+the cycle after each ``stat_done`` pulse, and ends with the next
+``stat_done`` pulse. ``stat_error`` still pulses once for each cycle in which
+the unit detects one or more errors, exactly as in the base revision, and
+the lowest code still wins among the errors of one pulse. Every cycle below
+is counted by the pulses on the ports: an error is in cycle ``t`` when
+``stat_error`` is high in ``t``.
+
+* The first ``stat_error`` pulse of a window sets ``stat_error_code`` to its
+  lowest code in the same cycle as the pulse. Later pulses of the window,
+  back to back or not, leave the code as it is.
+* An error pulse in the same cycle as a ``stat_done`` pulse belongs to the
+  window that this ``stat_done`` ends. It sets the code when no earlier pulse
+  of that window did. The next window starts in the following cycle either
+  way, so the next error pulse sets the code again.
+* ``stat_done`` does not change the code. A save or restore that completes
+  with no error pulse in its window leaves the code of an earlier window, or
+  0 after reset.
+* A reset of the unit starts a window. Count the edges E1 and E1' as in
+  Reset. Pulses up to E4 still belong to the window that the reset ends.
+  ``stat_done`` and ``stat_error`` are low and ``stat_error_code`` is 0 at
+  E5 and at every edge up to and including E4'. An error whose cause the unit
+  takes at E4' or later is in the new window, and its pulse sets the code.
+* A restore that a preempt interrupts ends without a ``stat_done`` pulse of
+  its own (see States and commands), so its window runs on until the save
+  completes.
+
+The pulse of an error of a save's own image writes or fills (codes 4 and 6)
+comes no later than that save's ``stat_done`` pulse, so it is counted in the
+save's window. Apart from that, the latency from an error's cause to its
+pulse differs between codes, as Status and errors allows. Errors whose causes
+the unit takes within four cycles of each other, or within the fill
+pipeline's stalls for code 6, may pulse in either order or together, and the
+code held is that of the first pulse.
+
+The window follows the ``stat_done`` pulses, not the commands. An error
+pulse after a ``stat_done`` pulse, in state HELD or IDLE (a stray fill, a tap
+error, a stray write response or a refused preempt), opens the next window
+and replaces the code before the next save or restore starts, and a later
+save or restore then shows that code. The code therefore tells you about a
+save or restore only together with a count of the ``stat_error`` pulses of
+its window, which the chip must keep outside the unit (see the integration
+notes). Read the code after the ``stat_done`` pulse, and before the next
+command is sent.
 
 Collisions
 ----------
