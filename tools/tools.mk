@@ -17,3 +17,8 @@ PNR = $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
 EQUIV_THREADS ?= 4
 EQUIV_SCRIPTS := tools/equiv.sh tools/drop_port.py tools/tools.mk
 prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) $(2) $(3)
+
+# Spare mapping: $(call map_to_spares,MODULE,NETLIST,CELLS) maps a small
+# change onto the given cell types alone
+SPARE_MAP_SCRIPTS := tools/spare_map.tcl tools/tools.mk
+map_to_spares = gatesyn tools/spare_map.tcl $(1) $(2) $(3)
