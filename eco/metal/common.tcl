@@ -3,6 +3,19 @@
 source [file join [file dirname [info script]] .. .. flow scenes.tcl]
 set base_db $::env(METAL_BASE_DB)
 
+# Read each mode's constraints as the flow does, but pass over the timer's
+# notes on the changed nets, which have no wires until they are routed again
+proc read_constraints {file} {
+  with_output_to_variable messages {
+    read_sdc $file
+  }
+  puts -nonewline $messages
+  set checked [lsearch -all -inline -not -regexp [split $messages "\n"] {STA-3192|STA-3366}]
+  if {[regexp {WARNING STA|ERROR} [join $checked "\n"]]} {
+    error "$file does not apply cleanly"
+  }
+}
+
 # Each stage lists the nets whose pins it changed
 proc write_touched_nets {stage names} {
   global layout_dir
@@ -52,9 +65,13 @@ proc reconnect {inst_name pin net_name} {
     error "$inst_name has no pin $pin"
   }
   set touched {}
-  if {[$iterm getNet] ne "NULL"} {
-    lappend touched [[$iterm getNet] getName]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched [$old getName]
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
   set net [find_net $net_name]
   $iterm connect $net
@@ -70,3 +87,44 @@ proc center {inst} {
 proc distance {a b} {
   return [um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
 }
+
+# Highest metal layer of a net's wires, M1 as 1
+proc top_layer {net} {
+  set wire [$net getWire]
+  set top 0
+  if {$wire eq "NULL"} {
+    return $top
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {[regexp {^M(\d+)$} $layer -> number]} {
+        set top [expr {max($top, $number)}]
+      }
+    }
+  }
+  return $top
+}
+
+# Nets whose wires stay at or below this metal leave the layers above alone
+# when they are routed again, so the stages prefer them
+set metal_low_layer 3
+
+# The new flip-flops take a clock leaf within reach whose arrival lies
+# within the tolerance of the mean over their peer registers, in um and ps
+set metal_clock_peers {u_seq.stat_*}
+set metal_clock_reach 30.0
+set metal_clock_tolerance 10.0

@@ -26,6 +26,21 @@ foreach name $metal_spares {
   }
 }
 
+# Lift the hold on the spares and their tie nets for the edit, and put it
+# back after, so that no later repair sizes them
+set held_nets {}
+foreach name $metal_spares {
+  set inst [find_inst $name]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held_nets $net
+    }
+  }
+}
+
 # Create the new nets, then move each listed pin onto its net
 foreach name $metal_new_nets {
   if {[$block findNet $name] ne "NULL"} {
@@ -39,6 +54,16 @@ foreach connection $metal_connections {
   lappend touched {*}[reconnect $inst_name $pin $net_name]
 }
 puts "metal edit: [llength $metal_spares] spares used, [llength $metal_new_nets] nets created, [llength $metal_connections] pins moved"
+
+foreach name $metal_spares {
+  set inst [find_inst $name]
+  if {![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [lsort -unique $held_nets] {
+  $net setDoNotTouch 1
+}
 
 if {[llength [$block getInsts]] != $cells_before} {
   error "the edit changed the number of cells"
