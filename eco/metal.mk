@@ -143,8 +143,19 @@ $(METAL_GDS_STAMP): $(METAL_STAMP_4_final) $(METAL_STAMP_5_timing)
 	$(PYTHON) flow/gds.py $(METAL_FINAL_DEF) $(METAL_FINAL_GDS)
 	touch $@
 
+# The patched synthesis for the equivalence check, with each new register
+# named as the spare flip-flop that holds it, because the check pairs
+# registers by name and a spare keeps its own
+METAL_EQUIV_SYNTH := $(METAL_LAYOUT)/pdr.synth.v
+METAL_EQUIV_STAMP := $(METAL_LAYOUT)/equiv_synth.done.$(call layout_key,eco/metal/rename.py,$(METAL_KEY_map))
+
+$(METAL_EQUIV_STAMP): $(METAL_STAMP_map)
+	rm -f $(METAL_LAYOUT)/equiv_synth.done.*
+	$(PYTHON) eco/metal/rename.py $(METAL_SYNTH_NETLIST) $(METAL_LAYOUT)/new_flops.txt $(METAL_EQUIV_SYNTH)
+	touch $@
+
 .PHONY: metal metal-paths metal-check
-metal: $(METAL_GDS_STAMP)
+metal: $(METAL_GDS_STAMP) $(METAL_EQUIV_STAMP)
 
 # Slack of the changed registers' paths in the base layout, for the record
 metal-paths: $(METAL_STAMP_map)
@@ -154,6 +165,11 @@ metal-paths: $(METAL_STAMP_map)
 METAL_CONFIG := signoff/pdr_metal.toml
 metal-check: metal
 	signoff run $(METAL_CONFIG) -j $(PNR_THREADS) --only equiv,frozen --out $(METAL_BUILD)/signoff_check
+
+# Timing and electrical checks at sign-off's own extraction
+.PHONY: metal-timing-check
+metal-timing-check: metal
+	signoff run $(METAL_CONFIG) -j $(PNR_THREADS) --only slack,electrical --out $(METAL_BUILD)/signoff_timing
 
 CLEAN_DIRS += $(METAL_BUILD)
 

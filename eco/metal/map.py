@@ -59,6 +59,35 @@ def cone_nets(netlist, net, depth):
     return found
 
 
+def root(netlist, bit):
+    """Net at the start of a net's buffer and inverter chain, with the
+    chain's parity"""
+    parity = 0
+    seen = set()
+    while bit not in seen:
+        seen.add(bit)
+        driver = netlist.driver.get(bit)
+        if not driver:
+            break
+        master, pins = netlist.cells[driver[0]]
+        if master == "assign" or re.match(r"^(BUF|HB\d|INV|CKINV)", master):
+            parity ^= 1 if re.match(r"^(INV|CKINV)", master) else 0
+            bit = pins["A"]
+        else:
+            break
+    return bit, parity
+
+
+def leaf_name(netlist, bit):
+    """Register pin or port that drives a root net, if any"""
+    driver = netlist.driver.get(bit)
+    if driver and not netlist.combinational(netlist.cells[driver[0]][0]):
+        return f"{driver[0]}/{driver[1]}"
+    if bit in netlist.inputs:
+        return bit
+    return None
+
+
 def consistent(target, signals):
     """Whether the target is a function of the signals on every pattern"""
     for minterm in range(1 << len(signals)):
@@ -151,19 +180,42 @@ def cone(arguments):
         candidates = []
         seen = set()
 
-        def offer(candidate_value, origin):
-            if candidate_value in seen or candidate_value in (0, MASK):
+        def offer(candidate_value, origin, reference=None):
+            """A signal by its value, with the routed nets that may carry it:
+            copies of the routed net it was found on, or of the register or
+            port that it comes from. Equal values in simulation alone are not
+            trusted, since a net can differ from another only in cases that
+            random patterns never reach."""
+            if candidate_value in (0, MASK):
                 return
             if candidate_value in new_outputs:
-                seen.add(candidate_value)
-                candidates.append((candidate_value, {"new": new_outputs[candidate_value]}, origin, 0))
-            elif candidate_value in by_value:
-                seen.add(candidate_value)
-                lowest = min(tops.get(bit, 0) for bit in by_value[candidate_value])
-                candidates.append((candidate_value, {"nets": sorted(by_value[candidate_value])}, origin, lowest))
+                if candidate_value not in seen:
+                    seen.add(candidate_value)
+                    candidates.append([candidate_value, {"new": new_outputs[candidate_value]}, origin, 0])
+                return
+            if candidate_value not in by_value:
+                return
+            nets = by_value[candidate_value]
+            if reference is not None and reference[0] == "routed":
+                start = root(base, reference[1])
+                nets = [bit for bit in nets if root(base, bit) == start]
+            elif reference is not None:
+                bit, parity = root(patched, reference[1])
+                leaf = leaf_name(patched, bit)
+                if leaf is None:
+                    return
+                nets = [other for other in nets
+                        if leaf_name(base, root(base, other)[0]) == leaf and root(base, other)[1] == parity]
+            if not nets:
+                return
+            if candidate_value in seen:
+                return
+            seen.add(candidate_value)
+            lowest = min(tops.get(bit, 0) for bit in nets)
+            candidates.append([candidate_value, {"nets": sorted(nets)}, origin, lowest])
 
         if old_net is not None:
-            offer(base_values[old_net], "routed input")
+            offer(base_values[old_net], "routed input", ("routed", old_net))
         for value_out in new_outputs:
             offer(value_out, "new register")
         near = cone_nets(patched, patched_net, CONE_DEPTH)
@@ -172,9 +224,9 @@ def cone(arguments):
                 near.setdefault(("routed", bit), depth)
         for bit, depth in sorted(near.items(), key=lambda item: (item[1], str(item[0]))):
             if isinstance(bit, tuple):
-                offer(base_values[bit[1]], f"routed cone, depth {depth}")
+                offer(base_values[bit[1]], f"routed cone, depth {depth}", bit)
             else:
-                offer(patched_values[bit], f"patched cone, depth {depth}")
+                offer(patched_values[bit], f"patched cone, depth {depth}", ("patched", bit))
 
         # The unit's own registers, their inputs and outputs, come last
         unit = cell.split(".")[0] + "."
@@ -183,7 +235,7 @@ def cone(arguments):
                 master, pins = base.cells[name]
                 for pin_name, bit in sorted(pins.items()):
                     if pin_name in ("D", "QN", "Q"):
-                        offer(base_values[bit], f"register {name}/{pin_name}")
+                        offer(base_values[bit], f"register {name}/{pin_name}", ("routed", bit))
 
         # Take the signal that leaves the fewest patterns unexplained, and of
         # those one whose wires keep to the low layers, until the endpoint is
