@@ -194,9 +194,13 @@ metal-xcheck: $(METAL_SRC_STAMP)
 metal-xcheck-without-reset: $(METAL_SRC_STAMP)
 	@$(call xcheck_without_reset,$(METAL_SRC),$(METAL_SIM_DIR))
 
+# Arrivals of the new flops and of the status registers that they join
+METAL_CLOCK_PEERS := u_seq.stat_*/CLK
+
 metal-clock-tree: metal
-	@export CLOCK_NAMED="$$(awk '{print $$1}' $(METAL_LAYOUT)/new_flops.txt)"; \
+	@export CLOCK_NAMED="$$(awk '{print $$1 "/CLK"}' $(METAL_LAYOUT)/new_flops.txt)"; \
 	  test -n "$$CLOCK_NAMED" || { echo "FAIL  the change names no new flop"; exit 1; }; \
+	  export CLOCK_NAMED="$$CLOCK_NAMED $(METAL_CLOCK_PEERS)"; \
 	  $(call clock_tree,$(METAL_LAYOUT)/4_final.odb,$(CLOCK_DIR)/metal)
 
 metal-slvt: metal

@@ -1,0 +1,229 @@
+Error code capture on spare cells
+=================================
+
+The metal-only revision makes ``stat_error_code`` keep the first error of a
+window (Interface, section Status). It is built by ``make metal`` as a
+change to the routed base with spare cells (Plan, section Spare cells),
+whose base layers are taken as released: no cell is added, removed or
+moved, and only the changed nets are routed again. The base of this run is
+the layout ``spare-base`` of commit 5c04357, 69,501 cells with 47 spare
+clusters, read from ``build/layout`` as it was handed over. The RTL change
+is ``eco/error_code_rtl.patch`` (commit 5ce3d68). The bench patch had not
+landed, so the patched copy carries the RTL patch alone
+(``METAL_TB_PATCH=``). Figures are from run ``metal-1``: ``make metal`` at
+commit 694732d with four threads, and ``signoff run
+signoff/pdr_metal.toml --only`` on its layout.
+
+Method
+------
+
+The patched copy of the sources is synthesized with the project's script,
+and the stages in ``eco/metal/`` work on ``build/layout/14_final.odb``:
+
+================  ===========================================================
+Stage             Work
+================  ===========================================================
+``spares``        list the spares whose inputs are all on their cluster's tie
+                  net and whose outputs drive nothing, with the highest layer
+                  of that tie net
+``map``           simulate the patched synthesis and the routed netlist from
+                  the same registers, ports and macro outputs, find the
+                  registers whose next state changes, and write each as a
+                  truth table over the fewest signals that a routed net or a
+                  new register carries; map that module onto the spare types
+                  alone; put each gate and the new flip-flop on the nearest
+                  free spare of its type, and check the edited netlist by
+                  simulation against the patched one
+``1_edit``        move the spares' pins from their tie nets onto the change's
+                  nets and the changed registers' ``D`` onto its outputs
+``2_clock_scan``  hang the new flip-flop on a clock leaf within 30 um whose
+                  arrival lies within 10 ps of the mean over the ``u_seq``
+                  status registers, and join it to a scan link and an enable
+                  net within reach
+``3_route``       strip the wires of every net whose pins changed, route
+                  those nets alone in a session that holds every other wire
+                  as special wiring, from top layer M3 up until the router
+                  leaves no violation on them, and splice their wires into
+                  the patched DEF
+``4_final``       database and netlist from the spliced DEF
+``5_timing``      extract and time both modes at SS and FF
+================  ===========================================================
+
+Nets whose wires, or whose cluster's tie net, reach above M3 are taken only
+where no lower choice is near: routing such a net again changes every mask
+that its old wires used. A net or spare costs 20 um more for each layer
+above M3, and the clock leaf, scan link and enable net are chosen by their
+highest layer first.
+
+The change
+----------
+
+Three registers change their next state, ``u_seq.stat_error_code[2:0]``,
+and one is new, ``u_seq.error_held``. Each needs four signals::
+
+    stat_error_code[0]/D from 4 signals: its old D, the new flag, its own
+        value, the logic reset
+    error_held/D from 4 signals: stat_error's D (any error), stat_done's D,
+        the new flag, the logic reset
+
+The logic reset is taken from a copy of the net that the old ``D`` logic
+of ``stat_error_code[0]`` reads. The first run took the nearest net that
+equalled the reset in simulation, ``_049683_``, which is
+``~(_049232_ & _029773_ | net8053)`` and differs from the reset only where
+the random patterns never went. Equivalence then failed::
+
+    FAIL  equiv        5 of 6 items passed, 730 s
+        fail registers: 4 of 20329 registers' next states differ from the
+             synthesised netlist: spare_15_flop_1, u_seq.stat_error_code[0], ...
+
+Each signal is now taken only from nets in the buffer tree of the routed net
+or register on which it was found, and the same patterns then pass the proof.
+
+The module of the four truth tables mapped onto 11 gates (3 INVx2, 4
+NOR2x1, an OAI22x1, an AOI22x1, an OAI21x1 and an AOI21x1), and the
+edited netlist matched the patched synthesis on all 25,298 registers, macro
+inputs and outputs of the simulation. The spares used:
+
+===================  =========  ==============================  ========  ========
+Spare                Type       Role                            Distance  Tie net
+===================  =========  ==============================  ========  ========
+spare_15_flop_1      SDFHx1     the new flag ``error_held``     9.8 um    M3
+spare_15_inv_2       INVx2      gate ``_08_``                   10.0 um   M3
+spare_15_inv_0       INVx2      gate ``_09_``                   16.2 um   M3
+spare_15_nor2_1      NOR2x1     gate ``_10_``                   2.5 um    M3
+spare_15_nor2_0      NOR2x1     gate ``_11_``                   10.5 um   M3
+spare_11_nor2_0      NOR2x1     gate ``_12_``                   9.3 um    M4
+spare_15_oai22_1     OAI22x1    gate ``_13_``                   6.8 um    M3
+spare_15_nor2_2      NOR2x1     gate ``_14_``                   6.4 um    M3
+spare_15_aoi22_1     AOI22x1    gate ``_15_``                   7.5 um    M3
+spare_15_inv_3       INVx2      gate ``_16_``                   12.6 um   M3
+spare_15_oai21_0     OAI21x1    gate ``_17_``                   3.1 um    M3
+spare_15_aoi21_0     AOI21x1    gate ``_18_``                   7.5 um    M3
+===================  =========  ==============================  ========  ========
+
+The distance is from the spare to the middle of the placed cells it
+joins (Manhattan). Cluster 15 holds three NOR2 cells, so the fourth came
+from cluster 11, whose tie net has M4 wires.
+
+The flag went on ``clknet_leaf_98_clk`` (14 flip-flops), whose wires keep
+to M3, at an arrival of 330.0 ps at SS against a mean of 330.8 ps over the
+seven status registers (stage ``2_clock_scan``, extracted wires with the
+constraints' derates). The project's clock tree check (``make
+metal-clock-tree``, no derates) gives the flag 408.8 ps at SS and 280.3 ps
+at FF, against 407.1 to 408.8 ps and 278.1 to 280.5 ps for the status
+registers. The flag joined scan chain 15 between
+``u_image.row_address_q[31]`` and ``u_seq.base_low[16]`` (3.0 um of link),
+and takes its scan enable from ``net55`` (17 pins), both with wires up to
+M3.
+
+Routing and layers
+------------------
+
+The 26 changed nets are the 12 new nets, the nine routed signals that the
+gates read (three of them the old ``D`` nets, which also lose their
+register), the two tie nets, the clock leaf, the scan link ``_014893_`` and
+the enable net. The routing session held 73,678 nets with
+1,889,151 shapes and routed the 26 on M2 and M3 with top layer M3 at the
+first try; the router left no violation on them. It reports 87,070 markers
+among the held wires themselves (minimum area, corner spacing and
+end-of-line on the special shapes, which it cannot mend), which is why
+only markers that name a changed net count.
+
+=========  ==================================================================
+Layers     Why
+=========  ==================================================================
+M1 to M3   the new wires and the old wires of the changed nets
+M4         old wires of ``net4015`` (the only copy of ``stat_error_code[0]``
+           other than its output register's QN net, which also has M4
+           wires) and of the tie net ``spare_11_low``
+M5 to M9   untouched, listed under ``layers`` in ``[frozen]``
+=========  ==================================================================
+
+Timing
+------
+
+Slack from the flow's own extraction (``make metal-paths`` for the base,
+stage ``5_timing`` for the change), in ps:
+
+=======================================  ========  ===========
+Figure                                   Base      Metal-only
+=======================================  ========  ===========
+Setup into ``stat_error_code[2:0]``      +429.2    +121.4
+Hold into ``stat_error_code[2:0]``       +55.4     +62.4
+Setup through the spares                 n/a       +121.4
+Hold through the spares                  n/a       +41.3
+Setup WNS of the layout                  +13.0     +13.0
+Hold WNS of the layout                   +6.2      +6.2
+Pins over the slew or load limit         0         0
+=======================================  ========  ===========
+
+The changed paths lose about 308 ps of setup, since the code registers now
+wait for the flag through two or three spare gates and up to 16 um of wire
+each way, but they keep 121 ps and the worst paths of the layout are
+elsewhere.
+
+Sign-off
+--------
+
+``make metal-check`` (``--only equiv,frozen``, folder
+``build/metal/signoff_check``) and ``make metal-timing-check`` (``--only
+slack,electrical``, folder ``build/metal/signoff_timing``)::
+
+    PASS  equiv        6 of 6 items passed, 208 s
+    PASS  frozen       13 of 13 items passed, 316 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  electrical   13 of 13 items passed, 870 s
+    PASS  slack        36 of 36 items passed, 875 s
+    figures: period_ns=0.952 setup_slack_ns=0.013085 hold_slack_ns=0.006271
+
+The frozen comparison gave ``cells_added`` 0, ``cells_removed`` 0,
+``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 26, with ports,
+pins, pin order, outline, placement, base layers and M5 to M9 unchanged.
+Equivalence reads the patched synthesis with ``u_seq.error_held`` named
+``spare_15_flop_1`` (``eco/metal/rename.py``), because the check pairs
+registers by name and, without that, left both unpaired and the three code
+registers unproved.
+
+The project's own scripts on the metal-only layout and the patched copy:
+
+==============================  ========  =====================================
+Target                          Result    Figure
+==============================  ========  =====================================
+``metal-scan-shift``            pass      16 chains, chain 15 now 1,272 flops,
+                                          parity 0; 93 unused spare flops left
+                                          out
+``metal-xcheck``                pass      no control output unknown after reset
+``metal-xcheck-without-reset``  pass      fails as it must: control output
+                                          unknown at cycle 18
+``metal-clock-tree``            pass      flag 408.8 ps at SS, 280.3 ps at FF
+``metal-slvt``                  pass      0.00% of 69,922 cells
+``metal-bench``                 fail      10 of 12 runs pass; ``reset`` and
+                                          ``fills`` report an unexpected error
+                                          pulse code
+==============================  ========  =====================================
+
+The bench failures are expected: the copy carries the base's testbench,
+whose model reports the latest error code, because the bench patch of this
+revision has not landed. ``map``'s own check was seen to fail on a bad
+input: with one mapped NOR2 turned into a NAND2, it found 4 endpoints that
+differ and stopped.
+
+Not run
+-------
+
+The whole sign-off of ``signoff/pdr_metal.toml`` was not run, by the limits
+of this work. Of its checks, only equiv, frozen, slack, electrical and
+routing ran. Not run: the design description and bench with the bench
+patch, coverage, mutants, gate simulation, rtl, crossings, the layout
+checks other than routing, power, drop, DRC and LVS. ``rtl`` will meet the
+same pairing as equivalence, since the RTL's register is ``error_held`` and
+the layout's is the spare; it has not been tried.
+
+M4 changes only because two nets that the change must reroute already had
+M4 wires: ``net4015`` and the tie net of cluster 11. Keeping M4 would need
+the router to add a branch to a net and leave its old wires in place, or a
+fourth NOR2 in cluster 15. Neither was tried.
+
+The mapping treats the input combinations that the simulation never
+reached as free, so the stage's own check says nothing about them. Only
+the equivalence proof covers them.
