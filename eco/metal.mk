@@ -220,9 +220,10 @@ METAL_PICTURE_MARGIN := 12
 metal-picture: metal
 	cells="$$(awk '!/^#/ {print $$1}' $(METAL_LAYOUT)/spares_used.txt | tr '\n' ' ') $$(awk '$$2 == "D" && $$1 !~ /^spare_/ {print $$1}' \
 	  <(sed -n '/^set metal_connections/,/^}/p' $(METAL_LAYOUT)/change.tcl | tr -d '{}') | tr '\n' ' ')"; \
-	area="$$(awk -v margin=$(METAL_PICTURE_MARGIN) 'NR == FNR {used[$$1] = 1; next} ($$1 in used) { \
-	  if (!n++ || $$4 < x0) x0 = $$4; if (n == 1 || $$4 > x1) x1 = $$4; if (n == 1 || $$5 < y0) y0 = $$5; if (n == 1 || $$5 > y1) y1 = $$5 } \
-	  END {print x0 - margin, y0 - margin, x1 + margin, y1 + margin}' $(METAL_LAYOUT)/spares_used.txt $(METAL_LAYOUT)/spares.tsv)"; \
+	area="$$(awk -v margin=$(METAL_PICTURE_MARGIN) 'NR == FNR {if ($$1 !~ /^#/) used[$$1] = 1; next} ($$1 in used) {xs[++n] = $$4 + 0; ys[n] = $$5 + 0} \
+	  END {x0 = x1 = xs[1]; y0 = y1 = ys[1]; for (i = 2; i <= n; i++) {if (xs[i] < x0) x0 = xs[i]; if (xs[i] > x1) x1 = xs[i]; \
+	  if (ys[i] < y0) y0 = ys[i]; if (ys[i] > y1) y1 = ys[i]} print x0 - margin, y0 - margin, x1 + margin, y1 + margin}' \
+	  $(METAL_LAYOUT)/spares_used.txt $(METAL_LAYOUT)/spares.tsv)"; \
 	echo "metal picture: $$cells in $$area"; \
 	QT_QPA_PLATFORM=offscreen PICTURE=$(METAL_PICTURE) PICTURE_DEF=$(METAL_FINAL_DEF) PICTURE_CELLS="$$cells" PICTURE_AREA="$$area" \
 	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit eco/picture.tcl

@@ -139,6 +139,13 @@ M4         old wires of ``net4015`` (the only copy of ``stat_error_code[0]``
 M5 to M9   untouched, listed under ``layers`` in ``[frozen]``
 =========  ==================================================================
 
+The picture (``make metal-picture``, run ``metal-1``) shows the wires of
+the nets on the used spares, M2 in red and M3 in green, around cluster 15.
+
+.. image:: ../doc/images/metal_cells.png
+   :width: 600
+   :alt: Spares used by the metal-only change and their nets
+
 Timing
 ------
 
@@ -184,6 +191,23 @@ Equivalence reads the patched synthesis with ``u_seq.error_held`` named
 registers by name and, without that, left both unpaired and the three code
 registers unproved.
 
+Sign-off's routing check (``--only routing``, folder
+``build/metal/signoff_routing``) failed at one place::
+
+    FAIL  routing      5 of 7 items passed, 1649 s
+        fail rules/Lef58EolKeepOut/M2: 3 in .../routing/violations.txt:
+             _014893_ and _049550_ at 381.861 144.054 um, ...
+        fail rules/Lef58SpacingEndOfLine/M2: 1 in .../routing/violations.txt:
+             _014893_ and _049550_ at 381.861 144.063 um
+
+The rerouted scan link ``_014893_`` ends on M2 too close to the held net
+``_049550_``. The routing session's own check saw no violation there, so
+the held wires, cut into special shapes, do not show the router every
+end-of-line edge of the real wires. This is open: the next step is to check
+the spliced DEF with the router's checker in the routing stage itself and
+route again any changed net that it names, with the marker's neighbours'
+shapes kept whole. Opens, shorts and the die boundary passed.
+
 The project's own scripts on the metal-only layout and the patched copy:
 
 ==============================  ========  =====================================
@@ -213,7 +237,7 @@ Not run
 
 The whole sign-off of ``signoff/pdr_metal.toml`` was not run, by the limits
 of this work. Of its checks, only equiv, frozen, slack, electrical and
-routing ran. Not run: the design description and bench with the bench
+routing ran, and routing failed as above. Not run: the design description and bench with the bench
 patch, coverage, mutants, gate simulation, rtl, crossings, the layout
 checks other than routing, power, drop, DRC and LVS. ``rtl`` will meet the
 same pairing as equivalence, since the RTL's register is ``error_held`` and

@@ -7,8 +7,8 @@ set top_layer $::env(METAL_TOP_LAYER)
 set drc_report $::env(METAL_DRC_REPORT)
 set_thread_count $thread_count
 
-# Read the patched layout as DEF, since the router's session crashes on the
-# database after the edit
+# Read the patched layout as DEF. The held wires are turned into special
+# wiring in this session alone, which writes no database.
 read_layouts
 read_def $patched_def
 set block [ord::get_db_block]
