@@ -48,7 +48,7 @@ METAL_BASE_DB := $(LAYOUT_DIR)/14_final.odb
 METAL_BASE_DEF := $(LAYOUT_DIR)/final.def
 METAL_BASE_NETLIST := $(LAYOUT_DIR)/final.v
 METAL_BASE_KEY := $(call hash,$(METAL_BASE_DEF) $(METAL_BASE_NETLIST))
-METAL_COMMON := eco/metal/common.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON) flow/spares.tcl
+METAL_COMMON := eco/metal/common.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON)
 METAL_LIBRARIES = $(wildcard $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 METAL_ENV = LAYOUT_DIR=$(METAL_LAYOUT) METAL_BASE_DB=$(METAL_BASE_DB)
