@@ -35,7 +35,9 @@ Port           Dir   Width  Description
 ``clk``        in    1      952 ps in mode ``func``, 10 ns in mode ``shift``
 ``rst_n``      in    1      reset, active low, synchronized inside the unit
 ``scan_en``    in    1      0 in mode ``func``, 1 in mode ``shift``
-``test_mode``  in    1      0 in mode ``func``, 1 in mode ``shift``
+``test_mode``  in    1      0 in mode ``func``, 1 in mode ``shift``. While
+                            it is 1, ``rst_n`` bypasses the synchronizer
+                            (see Reset).
 ``scan_in``    in    16     scan chain inputs
 ``scan_out``   out   16     scan chain outputs (low in the RTL, which has no
                             chains until they are stitched)
@@ -282,6 +284,10 @@ RESTORE    starts a save at once, to   ignored, error 3            the log is
            SAVE (see below)                                        empty
 =========  ==========================  ==========================  ===========
 
+A command acts in the state that ``stat_state`` shows two edges after the
+edge at which its beat is taken. A preempt or restore taken in the last two
+cycles before ``stat_state`` changes therefore acts in the new state.
+
 A save starts with both image pointers at row 0 and latches the drain beat
 count. From then on every fill with ``fill_taken`` low is placed in the image,
 whether its tag was in flight at the preempt or recorded later.
@@ -385,6 +391,15 @@ accepted into the window until row ``S - 256`` has been read out. The image
 writer reads row ``R`` only when at least ``R + H`` rows have been saved, or
 when all ``IMAGE_ROWS`` rows have been saved, and never while a merge into row
 ``R`` is on its way.
+
+A fill is placed at the edge that Cycle timing gives. When the image writer
+would read the fill's row at that same edge, the fill is merged and the read
+waits for it. A fill of row ``R`` that is accepted no later than one edge after
+the save beat that lets row ``R`` leave (the beat of row ``R + H - 1``, or of
+the last row for the last rows of the image) is therefore always merged, when
+no fill accepted before it is still in the unit. A fill that is discarded
+(taken by the register file, stray, or outside the image) never holds or
+delays an image read.
 
 Image writes
 ------------
@@ -490,6 +505,58 @@ the unit alone, while the compute unit and the L2 run on, does the following:
 A beat that a sender presents in the first cycle after reset is accepted as
 soon as the port's ready rises.
 
+Test mode
+~~~~~~~~~
+
+While ``test_mode`` is high, ``rst_n`` bypasses the synchronizer, so that a
+scan test controls the reset directly. The logic and the port registers are
+reset at every rising edge at which ``rst_n`` is sampled low. Counting the
+edges as above, every ready, valid and credit output is low at E2 and at every
+edge up to and including E1', and the unit takes its first inputs (tap beats
+and handshakes) at E1'. A beat accepted at E1 is lost, because the logic behind
+the port is reset at that same edge, so assert ``rst_n`` in test mode only
+while the ports are idle. Apart from its reset, the unit works as in mode
+``func`` while ``test_mode`` is high and ``scan_en`` is low. Change
+``test_mode`` only after ``rst_n`` has been high for at least three edges.
+
+Cycle timing
+------------
+
+The timing of the save stream, the window and the image writer is fixed, so
+you can work out every save write and image read from the ports. Count the
+rising edges of ``clk``. An access of the window is made at an edge when its
+bank set grants it in the cycle that ends at that edge. Each access waits for
+the order of its bank set (see Collisions and ECO revision), and the table
+gives the earliest edge.
+
+========================  ======================================================
+Event                     Edge
+========================  ======================================================
+save write of a beat      two edges after the beat is accepted, and after the
+                          save writes of all earlier beats, one an edge
+save credit               two edges after the save write, or one edge after the
+                          previous save credit if that is later
+image read of row ``R``   two edges after the save write that brings the saved
+                          rows to ``R + H``, or to ``IMAGE_ROWS``, and after the
+                          reads of all earlier rows, one an edge
+write address of a row    three edges after its image read, or one edge after
+                          the previous write address if that is later, while
+                          ``img_awready`` and ``img_wready`` are high and no
+                          patch waits
+placement of a fill       three edges after the fill is accepted, when no fill
+                          accepted before it is still in the unit
+merge read (F4)           requested from the edge after the placement until it
+                          is granted. A merge that takes its base from the
+                          merge ahead of it (the bypass) makes no read.
+merge write (F6)          requested from two edges after the merge read, or
+                          after the bypass, until it is granted
+========================  ======================================================
+
+``save_ready`` at edge ``e + 2`` is high when the beats accepted up to edge
+``e``, less the save writes made up to edge ``e``, plus one if ``save_ready`` is
+high at edge ``e + 1``, come to fewer than 4. This holds in state SAVE while
+more than three rows remain to be accepted and the window has room.
+
 ECO revision
 ------------
 
@@ -544,8 +611,8 @@ in which it makes no read because it takes its base from the fill ahead of it
 
 When a save write loses its bank set, the save beat stays in the save buffer
 and the save pointer does not move. The credit for the beat is returned when
-the beat leaves the buffer, one pulse a cycle, with a latency that is not
-specified, and ``save_ready`` falls if the buffer becomes full. Each fill
+the beat leaves the buffer, two edges after its save write (see Cycle timing),
+and ``save_ready`` falls if the buffer becomes full. Each fill
 delays the save stream by at most two cycles, one in F4 and one in F6. The
 save of a 320 KB context must still complete within 5,632 cycles in the
 workload of the testbench.
@@ -601,6 +668,10 @@ is counted by the pulses on the ports: an error is in cycle ``t`` when
   ``stat_done`` and ``stat_error`` are low and ``stat_error_code`` is 0 at
   E5 and at every edge up to and including E4'. An error whose cause the unit
   takes at E4' or later is in the new window, and its pulse sets the code.
+  In test mode, count the edges as in Test mode: pulses up to E1 belong to
+  the old window, the status outputs are low and the code is 0 from E2 to
+  E1', and an error whose cause the unit takes at E1' or later is in the new
+  window.
 * A restore that a preempt interrupts ends without a ``stat_done`` pulse of
   its own (see States and commands), so its window runs on until the save
   completes.
@@ -609,9 +680,10 @@ The pulse of an error of a save's own image writes or fills (codes 4 and 6)
 comes no later than that save's ``stat_done`` pulse, so it is counted in the
 save's window. Apart from that, the latency from an error's cause to its
 pulse differs between codes, as Status and errors allows. Errors whose causes
-the unit takes within four cycles of each other, or within the fill
-pipeline's stalls for code 6, may pulse in either order or together, and the
-code held is that of the first pulse.
+the unit takes within four cycles of each other, or within the time that a
+fill waits in the fill buffer or the fill pipeline for codes 1 and 6, may
+pulse in either order or together, and the code held is that of the first
+pulse.
 
 The window follows the ``stat_done`` pulses, not the commands. An error
 pulse after a ``stat_done`` pulse, in state HELD or IDLE (a stray fill, a tap
