@@ -8,11 +8,14 @@ whose base layers are taken as released: no cell is added, removed or
 moved, and only the changed nets are routed again. The base of this run is
 the layout ``spare-base`` of commit 5c04357, 69,501 cells with 47 spare
 clusters, read from ``build/layout`` as it was handed over. The RTL change
-is ``eco/error_code_rtl.patch`` (commit 5ce3d68). The bench patch had not
-landed, so the patched copy carries the RTL patch alone
-(``METAL_TB_PATCH=``). Figures are from run ``metal-1``: ``make metal`` at
-commit 694732d with four threads, and ``signoff run
-signoff/pdr_metal.toml --only`` on its layout.
+is ``eco/error_code_rtl.patch`` (commit 5ce3d68). The layout figures are
+from run ``metal-1``: ``make metal`` at commit 694732d with four threads,
+and ``signoff run signoff/pdr_metal.toml --only`` on its layout. The bench
+patch ``eco/error_code_tb.patch`` had not landed then, so that copy
+carried the RTL patch alone (``METAL_TB_PATCH=``). The bench patch changes
+no file that synthesis reads. The bench and reset check below were run again
+after it landed, at the merge commit b0c897b, where the patched copy's
+synthesis came out byte for byte as in ``metal-1``.
 
 Method
 ------
@@ -221,25 +224,26 @@ Target                          Result    Figure
                                           unknown at cycle 18
 ``metal-clock-tree``            pass      flag 408.8 ps at SS, 280.3 ps at FF
 ``metal-slvt``                  pass      0.00% of 69,922 cells
-``metal-bench``                 fail      10 of 12 runs pass; ``reset`` and
-                                          ``fills`` report an unexpected error
-                                          pulse code
+``metal-bench``                 pass      12 of 12 runs with both patches,
+                                          the seven metal runs among them;
+                                          ``save_cycles`` 5,370
 ==============================  ========  =====================================
 
-The bench failures are expected: the copy carries the base's testbench,
-whose model reports the latest error code, because the bench patch of this
-revision has not landed. ``map``'s own check was seen to fail on a bad
-input: with one mapped NOR2 turned into a NAND2, it found 4 endpoints that
-differ and stopped.
+Before the bench patch landed, ``metal-bench`` ran the base bench on the
+patched RTL and failed ``reset`` and ``fills`` (``unexpected error pulse,
+code 5``), as it must, since the base model expects the latest code.
+``map``'s own check was seen to fail on a bad input: with one mapped NOR2
+turned into a NAND2, it found 4 endpoints that differ and stopped.
 
 Not run
 -------
 
 The whole sign-off of ``signoff/pdr_metal.toml`` was not run, by the limits
 of this work. Of its checks, only equiv, frozen, slack, electrical and
-routing ran, and routing failed as above. Not run: the design description and bench with the bench
-patch, coverage, mutants, gate simulation, rtl, crossings, the layout
-checks other than routing, power, drop, DRC and LVS. ``rtl`` will meet the
+routing ran, and routing failed as above. Not run: sign-off's design description and bench,
+coverage, mutants, gate simulation, rtl, crossings, the layout checks other
+than routing, power, drop, DRC and LVS. The layout was not built again at
+the merge commit. ``rtl`` will meet the
 same pairing as equivalence, since the RTL's register is ``error_held`` and
 the layout's is the spare; it has not been tried.
 
