@@ -109,10 +109,10 @@ function-checks: $(FUNCTION_STAMP)
 ci: function-checks synth place equiv-place early-place floorplan-check
 test: ci
 
-# Whole sign-off of both revisions, the base first, and the project's own
-# scripts beside each
+# Whole sign-off of the three revisions, the base first, and the project's
+# own scripts beside each
 .PHONY: signoff signoff-run slvt-final
-signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS) eco-signoff
+signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS) eco-signoff metal-signoff
 
 # Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -161,9 +161,16 @@ metal: $(METAL_GDS_STAMP) $(METAL_EQUIV_STAMP)
 metal-paths: $(METAL_STAMP_map)
 	@$(call metal_run,base_paths,eco/metal/base_paths.tcl)
 
-# Equivalence with the patched synthesis and the frozen comparison with the base
+# The untouched layers and the spare flops on the clock tree, compared with
+# the frozen table of the sign-off configuration
 METAL_CONFIG := signoff/pdr_metal.toml
-metal-check: metal
+
+.PHONY: metal-frozen-list
+metal-frozen-list: metal
+	$(PYTHON) eco/metal/frozen_list.py $(METAL_LAYOUT)/layers.txt $(METAL_LAYOUT)/new_flops.txt --committed $(METAL_CONFIG)
+
+# Equivalence with the patched synthesis and the frozen comparison with the base
+metal-check: metal metal-frozen-list
 	signoff run $(METAL_CONFIG) -j $(PNR_THREADS) --only equiv,frozen --out $(METAL_BUILD)/signoff_check
 
 # Timing and electrical checks at sign-off's own extraction
@@ -173,11 +180,32 @@ metal-timing-check: metal
 
 CLEAN_DIRS += $(METAL_BUILD)
 
+# Hand-off views of the metal revision, made as the base's are
+METAL_VIEWS_DIR := $(METAL_LAYOUT)/views
+METAL_VIEWS_STAMP := $(METAL_VIEWS_DIR)/done.$(call layout_key,flow/views.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON),$(METAL_KEY_4_final))
+
+$(METAL_VIEWS_STAMP): $(METAL_GDS_STAMP)
+	mkdir -p $(METAL_VIEWS_DIR)
+	rm -f $(METAL_VIEWS_DIR)/done.*
+	for corner in $(VIEW_SESSIONS); do \
+	  echo "metal views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DB=$(METAL_LAYOUT)/4_final.odb VIEWS_DIR=$(METAL_VIEWS_DIR) \
+	    $(PNR) -log $(METAL_VIEWS_DIR)/views_$$corner.log flow/views.tcl > $(METAL_VIEWS_DIR)/views_$$corner.out 2>&1 \
+	    || { tail -20 $(METAL_VIEWS_DIR)/views_$$corner.out; exit 1; }; \
+	done
+	cp $(METAL_FINAL_GDS) $(METAL_VIEWS_DIR)/pdr.gds
+	ls -l $(METAL_VIEWS_DIR)
+	touch $@
+
+.PHONY: metal-views
+metal-views: $(METAL_VIEWS_STAMP)
+views: metal-views
+
 # The project's own scripts on the metal-only revision: the bench and the
 # reset check on the patched sources, and on its layout scan shift through
 # every chain, the clock tree with the new flops' arrivals and the SLVT share
 METAL_SIM_DIR := $(METAL_BUILD)/sim
-METAL_SCRIPTS := metal-bench metal-scan-shift metal-xcheck metal-xcheck-without-reset metal-clock-tree metal-slvt
+METAL_SCRIPTS := metal-frozen-list metal-bench metal-scan-shift metal-xcheck metal-xcheck-without-reset metal-clock-tree metal-slvt
 
 .PHONY: metal-signoff metal-signoff-run $(METAL_SCRIPTS)
 metal-bench: $(METAL_SRC_STAMP)
