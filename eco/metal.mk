@@ -222,13 +222,15 @@ metal-xcheck: $(METAL_SRC_STAMP)
 metal-xcheck-without-reset: $(METAL_SRC_STAMP)
 	@$(call xcheck_without_reset,$(METAL_SRC),$(METAL_SIM_DIR))
 
-# Arrivals of the new flops and of the status registers that they join
+# Arrivals of the new flops and of the status registers that they join, on
+# the extracted wires: the database read from the spliced DEF has lost the
+# clock nets' rules, and placement estimates then read a skew of 129 ps
 METAL_CLOCK_PEERS := u_seq.stat_*/CLK
 
 metal-clock-tree: metal
 	@export CLOCK_NAMED="$$(awk '{print $$1 "/CLK"}' $(METAL_LAYOUT)/new_flops.txt)"; \
 	  test -n "$$CLOCK_NAMED" || { echo "FAIL  the change names no new flop"; exit 1; }; \
-	  export CLOCK_NAMED="$$CLOCK_NAMED $(METAL_CLOCK_PEERS)"; \
+	  export CLOCK_NAMED="$$CLOCK_NAMED $(METAL_CLOCK_PEERS)" CLOCK_SPEF=$(METAL_LAYOUT)/final.spef; \
 	  $(call clock_tree,$(METAL_LAYOUT)/4_final.odb,$(CLOCK_DIR)/metal)
 
 metal-slvt: metal
