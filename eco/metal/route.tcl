@@ -29,6 +29,10 @@ set routed {}
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
+set decoder [odb::new_dbWireDecoder]
+set path_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set via_opcodes [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+set held_patches 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -60,12 +64,35 @@ foreach net [$block getNets] {
         incr held_shapes
       }
     }
+
+    # Add the wire's patches, which the path iterator passes over, at the
+    # point and on the layer where each stands
+    $decoder begin $wire
+    set layer NULL
+    set x 0
+    set y 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in $path_opcodes} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y
+      } elseif {$opcode in $via_opcodes} {
+        set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        set layer [expr {[$layer getName] eq [[$via getTopLayer] getName] ? [$via getBottomLayer] : [$via getTopLayer]}]
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        lassign [$decoder getRect] x0 y0 x1 y1
+        odb::dbSBox_create $special_wire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] STRIPE
+        incr held_patches
+      }
+    }
     odb::dbWire_destroy $wire
   }
   $net setSpecial
   incr held
 }
-puts "metal route: $held nets held with $held_shapes shapes, [llength $routed] nets to route"
+puts "metal route: $held nets held with $held_shapes shapes and $held_patches patches, [llength $routed] nets to route"
 if {[llength $routed] != [array size changed]} {
   error "[array size changed] changed nets listed, [llength $routed] found without wires"
 }
