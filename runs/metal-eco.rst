@@ -127,10 +127,11 @@ gates read (three of them the old ``D`` nets, which also lose their
 register), the two tie nets, the clock leaf, the scan link ``_014893_`` and
 the enable net. The routing session held 73,678 nets with
 1,889,151 shapes and routed the 26 on M2 and M3 with top layer M3 at the
-first try; the router left no violation on them. It reports 87,070 markers
+first try; the router left no violation on them. It reported 87,070 markers
 among the held wires themselves (minimum area, corner spacing and
 end-of-line on the special shapes, which it cannot mend), which is why
-only markers that name a changed net count.
+only markers that name a changed net count. Those markers came from the
+held wires' missing patches (section Sign-off).
 
 =========  ==================================================================
 Layers     Why
@@ -203,13 +204,21 @@ Sign-off's routing check (``--only routing``, folder
         fail rules/Lef58SpacingEndOfLine/M2: 1 in .../routing/violations.txt:
              _014893_ and _049550_ at 381.861 144.063 um
 
-The rerouted scan link ``_014893_`` ends on M2 too close to the held net
-``_049550_``. The routing session's own check saw no violation there, so
-the held wires, cut into special shapes, do not show the router every
-end-of-line edge of the real wires. This is open: the next step is to check
-the spliced DEF with the router's checker in the routing stage itself and
-route again any changed net that it names, with the marker's neighbours'
-shapes kept whole. Opens, shorts and the die boundary passed.
+The rerouted scan link ``_014893_`` ended on M2 26 nm short of the
+end-of-line spacing to the held net ``_049550_``, whose M2 wire ends in a
+patch rectangle (``RECT ( 5 -9 23 9 )`` at 381.825, 144.063 um). The
+routing session builds the held shapes with a path iterator, which passes
+over patches, so the router saw that wire 14 nm shorter than it is. Opens,
+shorts and the die boundary passed.
+
+The routing stage now adds every held net's patches as special shapes too
+(commit b46e4bc). Run ``metal-2`` (``make metal`` at that commit) held the
+same 73,678 nets with 162,101 patches more, and the router then read no
+marker at all, where it had read 87,070 among the held wires alone, so
+those were the missing patches as well. It routed the scan link on M3 past
+that place, with no violation on the 26 changed nets and the same layers
+(M1 to M3 new, M4 from the old wires, M5 to M9 untouched). Sign-off's
+routing check has not been run on ``metal-2``.
 
 The project's own scripts on the metal-only layout and the patched copy:
 
