@@ -217,8 +217,11 @@ same 73,678 nets with 162,101 patches more, and the router then read no
 marker at all, where it had read 87,070 among the held wires alone, so
 those were the missing patches as well. It routed the scan link on M3 past
 that place, with no violation on the 26 changed nets and the same layers
-(M1 to M3 new, M4 from the old wires, M5 to M9 untouched). Sign-off's
-routing check has not been run on ``metal-2``.
+(M1 to M3 new, M4 from the old wires, M5 to M9 untouched). Its stage timing equals that of ``metal-1``
+(changed paths +121.4 ps setup, +41.3 ps hold), and ``make metal-check``
+passed on it again (equiv 6 of 6 items, frozen 13 of 13, folder
+``build/metal/signoff_check``). Sign-off's routing check has not been run
+on ``metal-2``, nor slack and electrical to their end.
 
 The project's own scripts on the metal-only layout and the patched copy:
 
