@@ -254,9 +254,11 @@ The whole sign-off of ``signoff/pdr_metal.toml`` was not run, by the limits
 of this work. Of its checks, only equiv, frozen, slack, electrical and
 routing ran, and routing failed as above. Not run: sign-off's design description and bench,
 coverage, mutants, gate simulation, rtl, crossings, the layout checks other
-than routing, power, drop, DRC and LVS. At the merge commit ``make metal`` built the layout
-again, and its final DEF equals that of ``metal-1`` byte for byte, so the
-checks above hold for it; sign-off was not run on it a second time. ``rtl`` will meet the
+than routing, power, drop, DRC and LVS. At the merge commit f358a55 ``make metal`` built the
+layout again, and its final DEF equalled that of ``metal-1`` byte for byte.
+The routing stage changed after that, and the layout of record is now that
+of ``metal-2``, on which equiv and frozen ran and routing, slack and
+electrical did not run to their end. ``rtl`` will meet the
 same pairing as equivalence, since the RTL's register is ``error_held`` and
 the layout's is the spare; it has not been tried.
 
