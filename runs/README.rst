@@ -131,4 +131,26 @@ mutant-tests       2026-12-21 function    n/a        n/a       n/a        n/a   
 mutant-tests       2026-12-21 function    n/a        n/a       n/a        n/a      n/a   n/a        n/a    ECO: seeds 1 to 3 and the default
                                                                                                            draw 30 of 30, 20 of 20, no survivor;
                                                                                                            bench 12 of 12, coverage 100%
+spare-first        2026-12-21 GDS         +13.0      0.0       +6.2       none     0     12,906.2   69,501 47 spare clusters, commit 3dd4a53;
+                                                                                                           flow figures; see spare-cells.rst
+spare-first        2026-12-21 sign-off    +13.1      0.0       +6.3       none     0     12,925     69,501 whole run: SIGNOFF PASS, 29 checks
+eco-spare-first    2026-12-21 GDS         -15.6      -0.04     +8.6       n/a      0     12,912.8   69,582 ECO on spare-first; a cluster beside
+                                                                                                           the arbiters; see eco-spare.rst
+spare-base         2026-12-21 GDS         +22.3      0.0       +7.2       none     0     12,979.9   70,336 clusters kept off the arbiters,
+                                                                                                           commit e44b6dd, fresh clone; flow
+                                                                                                           figures
+eco-spare          2026-12-21 GDS         +20.2      0.0       +7.3       n/a      0     12,985.9   70,412 ECO on spare-base, 144 cells added;
+                                                                                                           flow figures
+eco-spare          2026-12-21 sign-off    +20.3      0.0       +7.2       n/a      n/a   n/a        70,412 equiv, frozen, slack, electrical pass
+                                                                                                           (PARTIAL run)
+metal-1            2026-12-21 GDS         +13.0      0.0       +6.2       n/a      n/a   n/a        69,501 metal revision on spare-first; 12
+                                                                                                           spares, M5 to M9 untouched; routing
+                                                                                                           fails on M2; see metal-eco.rst
+metal-2            2026-12-21 GDS         +13.0      0.0       +6.2       n/a      n/a   n/a        69,501 held wires' patches given to the
+                                                                                                           router; equiv and frozen pass
+metal-3            2026-12-21 GDS         +22.3      0.0       +7.2       n/a      n/a   n/a        70,336 metal revision on spare-base, commit
+                                                                                                           0fc353b; M4 to M9 untouched
+metal-bench        2026-12-21 function    n/a        n/a       n/a        n/a      n/a   n/a        n/a    metal bench patch: 7 runs fail on the
+                                                                                                           base RTL, 12 of 12 pass on the
+                                                                                                           patched; see metal-bench.rst
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================

@@ -247,6 +247,65 @@ code 5``), as it must, since the base model expects the latest code.
 ``map``'s own check was seen to fail on a bad input: with one mapped NOR2
 turned into a NAND2, it found 4 endpoints that differ and stopped.
 
+metal-3: on the base with spares kept off the arbiters
+-------------------------------------------------------
+
+Runs ``metal-1`` and ``metal-2`` were made on ``spare-first``. The base of
+record is now ``spare-base`` (``runs/spare-cells.rst``), so ``make
+metal`` ran again on it, in the clone that built that base, at commit
+0fc353b with four threads (run ``metal-3``). The stages found the same
+change, four changed registers from ten routed signals, mapped onto 11
+gates, and put all twelve cells in cluster 15, whose tie net keeps to M3:
+
+===================  =========  ==============================  ========
+Spare                Type       Role                            Distance
+===================  =========  ==============================  ========
+spare_15_flop_1      SDFHx1     the new flag ``error_held``     9.8 um
+spare_15_inv_3       INVx2      gate ``_08_``                   9.8 um
+spare_15_nand2_0     NAND2x1    gate ``_09_``                   9.2 um
+spare_15_inv_2       INVx2      gate ``_10_``                   1.0 um
+spare_15_oai21_1     OAI21x1    gate ``_11_``                   4.9 um
+spare_15_aoi21_1     AOI21x1    gate ``_12_``                   7.9 um
+spare_15_nor2_1      NOR2x1     gate ``_13_``                   9.1 um
+spare_15_nor2_2      NOR2x1     gate ``_14_``                   7.5 um
+spare_15_aoi22_1     AOI22x1    gate ``_15_``                   6.8 um
+spare_15_inv_1       INVx2      gate ``_16_``                   13.0 um
+spare_15_oai21_0     OAI21x1    gate ``_17_``                   3.9 um
+spare_15_aoi21_0     AOI21x1    gate ``_18_``                   7.5 um
+===================  =========  ==============================  ========
+
+The flag hangs on ``clknet_leaf_139_clk`` (19 flops) at 357.9 ps against a
+mean of 359.2 ps over the seven ``u_seq`` status registers (stage
+``2_clock_scan``), joins scan chain 15 between ``u_seq.base_low[16]`` and
+``u_seq.base_low[15]`` (3.8 um of link), and takes its scan enable from
+``net672``. The routing stage held 74,513 nets with 163,198 patches and
+routed the 25 changed nets with top layer M3 at the first try, with no
+router violation on them or among the held wires::
+
+    metal layers: 25 nets changed, on M1 M2 M3
+    metal layers: untouched M4 M5 M6 M7 M8 M9
+
+So on this base M4 is untouched too, and ``signoff/pdr_metal.toml`` lists
+M4 to M9 under ``layers`` (``make metal-frozen-list`` passes).
+
+=======================================  ========  ===========
+Figure (flow extraction, ps)             Base      metal-3
+=======================================  ========  ===========
+Setup into the changed registers         +375.4    +91.5
+Hold into the changed registers          +52.3     +56.0
+Hold through the spares                  n/a       +35.2
+Setup WNS of the layout                  +22.3     +22.3
+Hold WNS of the layout                   +7.2      +7.2
+=======================================  ========  ===========
+
+The project's clock tree script read the layout's registers at 408.7 to
+537.7 ps at SS, a skew of 129.0 ps, because it estimated the wires on the
+database read back from the spliced DEF, which has lost the clock nets'
+rules. ``make metal-clock-tree`` now reads the extracted wires of stage
+``5_timing``: registers 332.4 to 371.1 ps (skew 38.7 ps), the flag 340.9 ps
+beside the status registers' 341.3 to 343.8 ps. The figure of
+``metal-1`` above (408.8 ps) came from the estimate.
+
 Not run
 -------
 
