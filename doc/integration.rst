@@ -62,6 +62,15 @@ File                       Contents
 ``pdr_shift.sdc``
 =========================  ====================================================
 
+The three revisions' views have the same ports, pins, outline and supply
+pins, so the LEF abstracts agree on every pin. The ECO revision's GDS,
+netlist, SPEF and timing models differ from the base's in the middle channel
+of the staging row and on the paths through the bank arbiters. The metal
+revision's differ only in the metal wires of the 25 nets that the change
+routed again, on M1 to M3 around spare cluster 15, in the twelve spare cells
+that its netlist connects, and on the paths into ``stat_error_code``. Its
+base layers, and its M4 to M9, are the base's.
+
 Clocks and modes
 ----------------
 
@@ -77,27 +86,31 @@ shift    10 ns        1             1
 =======  ===========  ============  ===========
 
 The chip's clock tree drives ``clk`` at the pin, and the block's own tree
-adds its insertion delay behind it. On the final base layout the registers
-are clocked 347.0 to 403.8 ps after the pin at SS (202.2 to 234.8 ps at FF)
-and the SRAM macros 302.1 to 375.1 ps (182.9 to 236.0 ps), from the project's
-clock tree script (``scripts/clock_tree.tcl``) on the run ``base-final``.
-Balance the chip's tree to a block latency of about 364 ps at SS and 215 ps
+adds its insertion delay behind it. On the base layout of run
+``spare-base`` the registers are clocked 341.0 to 376.2 ps after the pin at
+SS (205.4 to 233.9 ps at FF) and the SRAM macros 318.8 to 353.1 ps (199.3 to
+222.9 ps), from the project's clock tree script (``scripts/clock_tree.tcl``).
+Balance the chip's tree to a block latency of about 354 ps at SS and 217 ps
 at FF, the mean over the registers. The port budgets assume that the
-registers behind the ports see the mean. The ECO revision keeps the same tree;
-its two new flip-flops hang on existing leaves at 358.2 and 354.4 ps at SS
-(211.4 and 206.4 ps at FF), and the register and macro figures above are the
-same on its layout (run ``eco-slvt``).
+registers behind the ports see the mean. The spare flip-flops' clocks are
+tied low and are on no tree. The ECO and metal revisions keep the base's
+tree. The ECO revision's two near flags hang on existing leaves at 368.1 and
+369.9 ps at SS (run ``eco-spare``, timed by its repair stage), and the metal
+revision's flag on the status registers' leaf at 340.9 ps against their
+341.3 to 343.8 ps, on extracted wires (run ``metal-3``).
 
-Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,270 or 1,271
-flip-flops each in the base revision; in the ECO revision chain 4 holds 1,272,
-with the two near flags. ``test_mode`` bypasses the reset synchronizer, so in shift
-``rst_n`` acts on the flip-flops directly.
+Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,270 or
+1,271 flip-flops each in the base revision; in the ECO revision chain 4 holds
+1,272, with the two near flags, and in the metal revision chain 15 holds
+1,272, with the flag. The 94 spare flip-flops of the base are on no chain
+until a change uses them. ``test_mode`` bypasses the reset synchronizer, so
+in shift ``rst_n`` acts on the flip-flops directly.
 
 Pins
 ----
 
 The block is a rectangle of 410.40 by 166.59 um with a core of 406.08 by 162.27
-um (5:2) and its long edge north. Both revisions have this outline. All buses
+um (5:2) and its long edge north. All three revisions have this outline. All buses
 and the clock are on the north edge, on M5 and M7 alternately, at an average
 pitch of about 137 nm. Reset and scan are on the south edge. Signals use M1 to M7,
 and M8 and M9 carry power only.
@@ -126,7 +139,7 @@ same lane order, so that no bus crosses another above the block.
 
 ``doc/pin_order.txt`` lists every signal pin with its edge, position, layer
 and x coordinate. The pin stage of the layout (``flow/pins.tcl``) writes it,
-and the floorplan check holds the layout to it. Both revisions have these
+and the floorplan check holds the layout to it. All three revisions have these
 pins.
 
 Port timing
