@@ -115,3 +115,36 @@ tied inputs pass ``structure``, ``equiv``, ``rtl`` and ``gatesim``::
     PASS  sdc          20 of 20 items passed, 6095 s
     figures: ... cell_area_um2=12925 wire_length_um=1.365e+06 power_mw=147.86 setup_slack_ns=0.013085 hold_slack_ns=0.006271
     SIGNOFF PASS pdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Whole sign-off of spare-base
+----------------------------
+
+``signoff run signoff/pdr.toml -j 6`` in the clone of commit 7d2a90f that
+built ``spare-base`` (locked limits beside it, so the lock was compared),
+22:21 to 23:56 UTC, gave SIGNOFF PASS::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 650 s
+    PASS  drc          3 of 3 items passed, 4527 s
+    PASS  sdc          20 of 20 items passed, 5654 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_save_cycles=5370 synth_cells=52533 die_area_um2=68369 core_area_um2=65895 cell_area_um2=12998 wire_length_um=1.371e+06 power_mw=148.57 period_ns=0.952 setup_slack_ns=0.022335 hold_slack_ns=0.00707 timed_endpoints=90596 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS pdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed as well. The drop on the worse rail is 2.15%
+(15.06 mV), the clock pin slew 31.3 ps at TT and the shift mode's setup
++4,904 ps at SS. ``record`` compared these figures with release 1.0's rows of
+``runs/signoff.csv`` and passed; the file was not written again, since no
+release run has been made. The project's own scripts passed on the same
+layout: scan shift through the 16 chains with the 94 unused spare flops left
+out, the clock tree at both corners, the four-state reset check and the SLVT
+share (0%).
+
+While the run was in its timing audit, a ``make`` in the same clone after a
+pull that changed ``tools/tools.mk`` began to rebuild the base from
+synthesis, since every layout stage is keyed on that file. It was stopped in
+the placement report. It had rewritten the synthesized netlists of the base
+and the ECO revision, each the same file byte for byte as before
+(``cmp``), and the databases of stages 1 to 8. The final DEF, netlist and
+GDS that the run judged were not touched.
