@@ -40,7 +40,7 @@ six cells were left of the 150 that the change order allows.
 ==================================  =================  =================
 Figure (flow, final stage)          eco-spare-first    eco-spare
 ==================================  =================  =================
-Cells added, at most 150            133                144
+Cells added by the patch            116                144
 Base cells removed                  53                 78
 Base cells moved                    6                  2
 Nets routed again by the change     206                290
@@ -66,3 +66,33 @@ spares' eight types would deepen those paths and lengthen their wires, as
 ``eco-spare-first`` showed for a single inverter 7.4 um away. The clusters in
 the middle channel stay free instead, so that a later metal-only fix of
 either revision finds cells beside the bank control.
+
+Whole sign-off of eco-spare
+---------------------------
+
+``signoff run signoff/pdr_eco.toml -j 4`` in the clone that built
+``spare-base`` and ``eco-spare`` (commit 7d2a90f for the ECO's sources,
+lock compared), 22:42 to 00:43 UTC, failed on one goal::
+
+    PASS  frozen       7 of 7 items passed, 546 s
+    PASS  mutants      2 of 2 items passed, 6911 s
+    PASS  drc          3 of 3 items passed, 6989 s
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail cells_added: 154 (at most 150)
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_save_cycles=5370 synth_cells=53377 ... cell_area_um2=13004 wire_length_um=1.3714e+06 power_mw=148.56 setup_slack_ns=0.020259 hold_slack_ns=0.007223 timed_endpoints=90604
+    SIGNOFF FAIL pdr_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed: setup +20.3 ps, hold +7.2 ps, shift setup
++4,903 ps, drop 2.15%, 148.6 mW, no DRC marker outside the stock rules, LVS,
+equivalence with the patched synthesis, coverage 100% of lines and branches
+and mutants 100% and 100%. The frozen comparison counted 154 cells added,
+78 removed, 64 resized, 2 moved and 1,175 nets rerouted.
+
+The patch itself added 144 cells, and the repair's setup buffering, which
+counts against the change order's 150 less a reserve of 10, added none. The
+other 10 came from its hold and slew passes, which the budget does not
+count. On release 1.0's base the patch needed 114 cells and left room for
+them. The miss stands in ``signoff/pending``. The next step is to count every
+cell that a repair pass adds against the budget, and to find why this base
+needs 30 more complement inverters and drivers for the moved loads.
