@@ -34,8 +34,9 @@ eco-spare
 On ``spare-base`` the patch added 144 cells (116 on ``spare-first``, 114 on
 release 1.0's base): the routed base differs in which loads share a net, so
 43 base cells were left without loads and the new grants needed more
-complement inverters. The repair then resized and swapped cells alone, since
-six cells were left of the 150 that the change order allows.
+complement inverters. The repair's setup buffering, which counts against
+the 150 cells that the change order allows less a reserve of 10, then added
+nothing, but its hold and slew passes added 10 cells (see below).
 
 ==================================  =================  =================
 Figure (flow, final stage)          eco-spare-first    eco-spare
