@@ -141,6 +141,12 @@ spare-base         2026-12-21 GDS         +22.3      0.0       +7.2       none  
                                                                                                            figures
 eco-spare          2026-12-21 GDS         +20.2      0.0       +7.3       n/a      0     12,985.9   70,412 ECO on spare-base, 144 cells added;
                                                                                                            flow figures
+spare-base         2026-12-21 sign-off    +22.3      0.0       +7.1       none     0     12,998     70,757 whole run in a clone of 7d2a90f:
+                                                                                                           SIGNOFF PASS, 29 checks, lock
+                                                                                                           compared
+eco-spare          2026-12-22 sign-off    +20.3      0.0       +7.2       none     0     13,004     70,833 whole run: SIGNOFF FAIL on goals, 154
+                                                                                                           cells added (at most 150); 29 checks
+                                                                                                           pass
 eco-spare          2026-12-21 sign-off    +20.3      0.0       +7.2       n/a      n/a   n/a        70,412 equiv, frozen, slack, electrical pass
                                                                                                            (PARTIAL run)
 metal-1            2026-12-21 GDS         +13.0      0.0       +6.2       n/a      n/a   n/a        69,501 metal revision on spare-first; 12
