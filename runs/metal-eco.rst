@@ -306,20 +306,64 @@ rules. ``make metal-clock-tree`` now reads the extracted wires of stage
 beside the status registers' 341.3 to 343.8 ps. The figure of
 ``metal-1`` above (408.8 ps) came from the estimate.
 
+Whole sign-off of metal-3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pdr_metal.toml -j 3`` started at 23:48 UTC in the
+clone that built ``spare-base``, with the locked limits beside it. At 01:11 UTC, when this
+record was written, it had passed every check that it had finished.
+Gate simulation, mutants, DRC (52 of 143 windows done) and the timing
+audit (sdc, clocks, constrained, exceptions) were still running, and no
+verdict had been given::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 103 s
+    PASS  placement    4 of 4 items passed, 125 s
+    PASS  structure    7 of 7 items passed, 131 s
+    PASS  design       14 of 14 items passed, 227 s
+    PASS  grid         7 of 7 items passed, 351 s
+    PASS  frozen       14 of 14 items passed, 498 s
+    PASS  lvs          7 of 7 items passed, 750 s
+    PASS  equiv        6 of 6 items passed, 1317 s
+    PASS  crossings    4 of 4 items passed, 1476 s
+    PASS  rtl          6 of 6 items passed, 1562 s
+    PASS  parasitics   3 of 3 items passed, 1735 s
+    PASS  electrical   13 of 13 items passed, 1736 s
+    PASS  corners      11 of 11 items passed, 1741 s
+    PASS  slack        36 of 36 items passed, 1742 s
+    PASS  coverage     3 of 3 items passed, 2095 s
+    PASS  power        3 of 3 items passed, 2282 s
+    PASS  ir           2 of 2 items passed, 3300 s
+    PASS  bench        15 of 15 items passed, 3363 s
+    PASS  macros       15 of 15 items passed, 3515 s
+    PASS  routing      6 of 6 items passed, 3635 s
+
+The frozen comparison kept ports, pins, pin order, outline, placement, base
+layers, the clock tree but for the flag, and M4 to M9, with no cell added,
+removed, resized or moved. Sign-off's routing check, which failed on
+``metal-1``, passed on ``metal-3``. Setup is +22.3 ps at SS and hold +7.1 ps
+at FF, as on the base. The project's own scripts passed on its netlist and
+patched copy: scan shift through 16 chains (chain 15 holds 1,272 flops with
+the flag, 93 unused spare flops left out), the clock tree on extracted
+wires at both corners (the flag at 341.0 ps at SS and 213.6 ps at FF), the
+SLVT share (0%), the four-state reset check and its failing twin, the bench
+(12 of 12 runs) and ``make metal-frozen-list``.
+
 Not run
 -------
 
-The whole sign-off of ``signoff/pdr_metal.toml`` was not run, by the limits
-of this work. Of its checks, only equiv, frozen, slack, electrical and
+On ``metal-1`` and ``metal-2`` the whole sign-off of
+``signoff/pdr_metal.toml`` was not run. Of its checks, only equiv, frozen, slack, electrical and
 routing ran, and routing failed as above. Not run: sign-off's design description and bench,
 coverage, mutants, gate simulation, rtl, crossings, the layout checks other
 than routing, power, drop, DRC and LVS. At the merge commit f358a55 ``make metal`` built the
 layout again, and its final DEF equalled that of ``metal-1`` byte for byte.
 The routing stage changed after that, and the layout of record is now that
 of ``metal-2``, on which equiv and frozen ran and routing, slack and
-electrical did not run to their end. ``rtl`` will meet the
-same pairing as equivalence, since the RTL's register is ``error_held`` and
-the layout's is the spare; it has not been tried.
+electrical did not run to their end. ``rtl`` passed on ``metal-3``, with the RTL's ``error_held`` against the
+layout's spare flop.
 
 M4 changes only because two nets that the change must reroute already had
 M4 wires: ``net4015`` and the tie net of cluster 11. Keeping M4 would need
