@@ -29,3 +29,21 @@ proc repair_setup_within {margin budget count_added} {
 proc open_repair_settings {} {
   set_opt_config -area_per_period 30 -close_reachable 1
 }
+
+# Run any other repair as a trial too, and take it back whole if it adds more
+# cells than the budget has left, so that every cell that the change adds
+# counts against the change order's limit
+proc repair_within {budget count_added what args} {
+  set before [$count_added]
+  begin_trial
+  {*}$args
+  set added [expr {[$count_added] - $before}]
+  if {$added > $budget} {
+    end_trial -undo
+    puts "eco repair: $what taken back, it added $added cells against $budget left"
+    return 0
+  }
+  end_trial -keep
+  puts "eco repair: $what added $added cells, [$count_added] added in all"
+  return $added
+}
