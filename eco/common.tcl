@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] .. flow scenes.tcl]
 source [file join [file dirname [info script]] .. tools eco.tcl]
 set base_db $::env(ECO_BASE_DB)
 
-# Cells that the change may add, from the change order, less a few kept for
-# the slew repair of later rounds
+# Cells that the change may add, from the change order, counted over the
+# patch and every repair pass; setup buffering leaves a reserve for the hold,
+# slew and load repairs that follow it
 set added_cell_limit 150
 set added_cell_reserve 10
 

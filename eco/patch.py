@@ -652,10 +652,13 @@ def main():
         value = patched_values[bit]
         usable = [net for net in lookup.get(value, ()) if net not in banned]
         inverse = [net for net in lookup.get(~value & MASK, ()) if net not in banned]
-        # Take the complement through a new inverter where the value itself
-        # is only found further down a tree, or as deep but farther away. The
-        # near flags' borrow-in otherwise ran to a far leaf and back.
-        if usable and inverse:
+        # In a new register's cone, take the complement through a new
+        # inverter where the value itself is only found further down a tree,
+        # or as deep but farther away: the near flags' borrow-in otherwise ran
+        # to a far leaf and back. Elsewhere the value is taken where it
+        # stands, since each such inverter counts against the change order's
+        # cell budget (8 of them on the base with spares).
+        if usable and inverse and flag_cone[0]:
             same, other = nearest(usable), nearest(inverse)
             if (depth(other) + 1, far(other)) < (depth(same), far(same)):
                 usable = []

@@ -89,7 +89,8 @@ proc release_base {} {
 
 lassign [hold_base $free_cells] held_cells held_nets
 
-# Count the cells that the change has added so far, for the buffer budget
+# Count the cells that the change has added so far, by the patch and by every
+# repair pass, for the budget
 set start_names [dict create]
 foreach inst [$block getInsts] {
   dict set start_names [$inst getName] 1
@@ -167,7 +168,8 @@ for {set round 1} {$round <= $post_rounds} {incr round} {
 
   # Repair slew, load, setup and hold on the free cells and nets
   global_route -start_incremental
-  repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
+  repair_within [expr {$added_cell_limit - [added_cells]}] added_cells "slew and load repair" \
+    repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
   if {[dict get $figures changed_setup_ps] < $post_setup_margin} {
     repair_timing -setup -setup_margin $post_setup_margin {*}$eco_setup_options
     set budget [expr {$added_cell_limit - $added_cell_reserve - [added_cells]}]
@@ -177,9 +179,11 @@ for {set round 1} {$round <= $post_rounds} {incr round} {
     }
   }
   if {[dict get $figures changed_hold_ps] < $post_hold_margin} {
-    repair_timing -hold -hold_margin $post_hold_margin {*}$post_repair_options
+    repair_within [expr {$added_cell_limit - [added_cells]}] added_cells "hold repair" \
+      repair_timing -hold -hold_margin $post_hold_margin {*}$post_repair_options
   }
-  repair_timing -setup -setup_margin 0 {*}$eco_setup_options
+  repair_within [expr {$added_cell_limit - [added_cells]}] added_cells "setup sizing" \
+    repair_timing -setup -setup_margin 0 {*}$eco_setup_options
 
   # Place new and resized cells, with every other cell held where it is
   set held {}
@@ -267,6 +271,12 @@ for {set round 1} {$round <= $post_rounds} {incr round} {
 release_base
 if {$round == 1} {
   save_stage 5_repair
+}
+# Every cell that the change added, by the patch and by each repair pass,
+# counts against the change order's limit
+puts "figure eco_cells_added [added_cells]"
+if {[added_cells] > $added_cell_limit} {
+  error "eco repair: [added_cells] cells added against at most $added_cell_limit"
 }
 report_figures before $before
 report_figures after $figures
