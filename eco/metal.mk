@@ -42,12 +42,14 @@ $(METAL_SYNTH_STAMP): $(METAL_SRC_STAMP)
 .PHONY: metal-synth
 metal-synth: $(METAL_SYNTH_STAMP)
 
-# Stages on the routed base with spares, keyed by the content of its layout
+# Stages on the routed base with spares, keyed like the base's last stage,
+# which writes its database, DEF and netlist. A key hashed from those files
+# when make reads this file would miss them in a fresh build.
 METAL_LAYOUT := $(METAL_BUILD)/layout
 METAL_BASE_DB := $(LAYOUT_DIR)/14_final.odb
 METAL_BASE_DEF := $(LAYOUT_DIR)/final.def
 METAL_BASE_NETLIST := $(LAYOUT_DIR)/final.v
-METAL_BASE_KEY := $(call hash,$(METAL_BASE_DEF) $(METAL_BASE_NETLIST))
+METAL_BASE_KEY := $(LAYOUT_KEY_14_final)
 METAL_COMMON := eco/metal/common.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON)
 METAL_LIBRARIES = $(wildcard $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -62,7 +64,7 @@ metal_run = $(METAL_ENV) /usr/bin/time -f "metal: $(1) took %e s" \
 METAL_KEY_spares := $(call layout_key,eco/metal/spares.tcl $(METAL_COMMON),$(METAL_BASE_KEY))
 METAL_STAMP_spares := $(METAL_LAYOUT)/spares.done.$(METAL_KEY_spares)
 
-$(METAL_STAMP_spares): $(METAL_BASE_DB) $(METAL_BASE_DEF) $(METAL_BASE_NETLIST)
+$(METAL_STAMP_spares): $(LAYOUT_STAMP_14_final)
 	mkdir -p $(METAL_LAYOUT)
 	rm -f $(METAL_LAYOUT)/spares.done.*
 	@$(call metal_run,spares,eco/metal/spares.tcl)
