@@ -149,6 +149,11 @@ eco-spare          2026-12-22 sign-off    +20.3      0.0       +7.2       none  
                                                                                                            pass
 eco-spare          2026-12-21 sign-off    +20.3      0.0       +7.2       n/a      n/a   n/a        70,412 equiv, frozen, slack, electrical pass
                                                                                                            (PARTIAL run)
+eco-budget         2026-12-22 GDS         +22.9      0.0       +7.3       n/a      0     12,985.1   70,404 ECO on spare-base, commit b8839c8:
+                                                                                                           146 cells added in all (136 by the
+                                                                                                           patch); see eco-spare.rst
+eco-budget         2026-12-22 sign-off    n/a        n/a       n/a        n/a      n/a   n/a        n/a    equiv and frozen pass (PARTIAL run),
+                                                                                                           146 cells added, 1 moved
 metal-1            2026-12-21 GDS         +13.0      0.0       +6.2       n/a      n/a   n/a        69,501 metal revision on spare-first; 12
                                                                                                            spares, M5 to M9 untouched; routing
                                                                                                            fails on M2; see metal-eco.rst

@@ -1,5 +1,5 @@
-eco-spare-first, eco-spare: the arbiter ECO on the base with spares
-===================================================================
+eco-spare-first, eco-spare, eco-budget: the arbiter ECO on the base with spares
+===============================================================================
 
 The ECO revision of the bank arbiters was made again by ``make eco`` on each
 base with spares (see ``spare-cells.rst``), with no change to its scripts.
@@ -97,3 +97,53 @@ count. On release 1.0's base the patch needed 114 cells and left room for
 them. The miss stands in ``signoff/pending``. The next step is to count every
 cell that a repair pass adds against the budget, and to find why this base
 needs 30 more complement inverters and drivers for the moved loads.
+
+eco-budget: every added cell counted
+------------------------------------
+
+Two changes closed the miss (commits 9ee7a6a and b8839c8):
+
+- The repair stage (``eco/repair.tcl``) now counts every cell that the
+  change adds, by the patch and by each repair pass, against the change
+  order's 150. The slew and load repair, the hold repair and the last setup
+  sizing run as trials, each taken back whole when it adds more cells than
+  the limit has left, as setup buffering already was (it keeps its reserve of
+  10 for the passes that follow it). The stage prints ``figure
+  eco_cells_added`` and stops with an error above the limit.
+- The patch (``eco/patch.py``) takes the complement of a value through a new
+  inverter, where the value itself stands deeper in a buffer tree or farther
+  away, only in the cones of the two new registers, for which the rule was
+  written (their borrow-in had run to a far leaf and back). Elsewhere it
+  takes the value where it stands. On ``spare-base`` that left 21 such
+  inverters of 29 and 136 cells added by the patch instead of 144; the base
+  cells removed (78) and the loads moved (111) stayed the same.
+
+``make eco`` on ``spare-base``'s routed database (the clone that built it,
+sources at b8839c8), run ``eco-budget``::
+
+    eco edit: 136 cells added
+    eco route: 280 nets routed again
+    eco repair: slew and load repair added 1 cells, 137 added in all
+    eco repair: 0 cells added by buffering, 137 added in all
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    eco repair: hold repair added 9 cells, 146 added in all
+    eco repair: setup sizing added 0 cells, 146 added in all
+    figure eco_cells_added 146
+
+The flow's final stage read setup +22.9 ps at SS (+25.3 ps on the changed
+paths) and hold +7.3 ps at FF, no slew or load miss, 70,404 cells and
+12,985.1 um2. ``make eco-frozen-list`` then failed, as it should, because the
+list named two base cells that this ECO no longer moves and lacked the one it
+does (a base inverter that the repair resized, moved by one row, 1.08 um);
+with the list written again (commit 2d6ac16, 47 names) it passed, and ``make
+eco-check`` (``signoff run signoff/pdr_eco.toml --only equiv,frozen``) gave
+``PASS equiv`` (6 of 6) and ``PASS frozen`` (7 of 7) with 146 cells added, 78
+removed, 56 resized and 1 moved. The pending row for ``cells_added`` was
+removed in the same commit. The ECO revision's whole sign-off on this change
+is the release run (``release-1.1.rst``).
+
+The limit's error was seen to fire once: the repair stage, run on a scratch
+copy of this ECO's routed stage with the limit set to 130 in a copy of
+``eco/common.tcl``, took back each pass (``slew and load repair taken back,
+it added 1 cells against -6 left``) and stopped with ``eco repair: 136 cells
+added against at most 130``.
