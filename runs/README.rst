@@ -8,8 +8,7 @@ them is timed or routed there. Cell area excludes the 17 SRAM macros
 (20,594.8 um2). Overflow counts gcell edges short of real tracks; the
 router's count against its derated capacity is in each run's record.
 ``signoff.csv`` holds the figures that sign-off wrote with ``--record`` in the
-run ``release-1.0``, for both configurations (the base's rows equal those of
-the run ``signoff-base``).
+run ``release-1.1``, for the three configurations.
 
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run                Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
@@ -164,4 +163,12 @@ metal-3            2026-12-21 GDS         +22.3      0.0       +7.2       n/a   
 metal-bench        2026-12-21 function    n/a        n/a       n/a        n/a      n/a   n/a        n/a    metal bench patch: 7 runs fail on the
                                                                                                            base RTL, 12 of 12 pass on the
                                                                                                            patched; see metal-bench.rst
+release-1.1        2026-12-22 sign-off    +22.3      0.0       +7.1       none     0     12,998     70,757 fresh clone of 4ae3cdf, make signoff
+                                                                                                           with --record: base SIGNOFF PASS, lock
+                                                                                                           compared; record commit 3b3fa75
+release-1.1        2026-12-22 sign-off    +23.0      0.0       +7.2       none     0     13,004     70,825 ECO revision in the same run: SIGNOFF
+                                                                                                           PASS, 146 cells added, 1 moved
+release-1.1        2026-12-22 sign-off    +22.3      0.0       +7.1       none     0     12,998     70,757 metal revision in the same run: SIGNOFF
+                                                                                                           PASS, 0 added or moved, M4 to M9
+                                                                                                           untouched; see release-1.1.rst
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
