@@ -86,18 +86,18 @@ shift    10 ns        1             1
 =======  ===========  ============  ===========
 
 The chip's clock tree drives ``clk`` at the pin, and the block's own tree
-adds its insertion delay behind it. On the base layout of run
-``spare-base`` the registers are clocked 341.0 to 376.2 ps after the pin at
+adds its insertion delay behind it. On the base layout of release 1.1
+(run ``release-1.1``) the registers are clocked 341.0 to 376.2 ps after the pin at
 SS (205.4 to 233.9 ps at FF) and the SRAM macros 318.8 to 353.1 ps (199.3 to
 222.9 ps), from the project's clock tree script (``scripts/clock_tree.tcl``).
 Balance the chip's tree to a block latency of about 354 ps at SS and 217 ps
 at FF, the mean over the registers. The port budgets assume that the
 registers behind the ports see the mean. The spare flip-flops' clocks are
 tied low and are on no tree. The ECO and metal revisions keep the base's
-tree. The ECO revision's two near flags hang on existing leaves at 368.1 and
-369.9 ps at SS (run ``eco-spare``, timed by its repair stage), and the metal
-revision's flag on the status registers' leaf at 340.9 ps against their
-341.3 to 343.8 ps, on extracted wires (run ``metal-3``).
+tree. The ECO revision's two near flags hang on existing leaves at 349.0 and
+353.7 ps at SS, and the metal revision's flag on the status registers' leaf
+at 341.0 ps against their 341.3 to 343.8 ps, on extracted wires (the same
+script, run ``release-1.1``).
 
 Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,270 or
 1,271 flip-flops each in the base revision; in the ECO revision chain 4 holds
