@@ -87,9 +87,25 @@ Release runs
 
 ``signoff run CONFIG --release -j 7 --out build/signoff_release/NAME`` in
 the same clone, checked out at 3b3fa75 from the start (its build is the one
-above, since only the record changed): the base's and the ECO revision's
-runs started side by side at 05:13 UTC, and the metal revision's follows
-them. Their outcome is not yet recorded here.
+above, since only the record changed). The base's and the ECO revision's
+runs ran side by side, from 05:13 to 06:21 and to 06:29 UTC::
+
+    signoff run signoff/pdr.toml --release -j 7
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS pdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/pdr_eco.toml --release -j 7
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 433 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS pdr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each compared the lock and its figures with the record of 3b3fa75 and
+passed every check. The metal revision's release run started at 06:23 UTC,
+once the base's had ended; its outcome is not recorded here.
 
 Figures
 -------
