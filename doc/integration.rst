@@ -71,6 +71,18 @@ routed again, on M1 to M3 around spare cluster 15, in the twelve spare cells
 that its netlist connects, and on the paths into ``stat_error_code``. Its
 base layers, and its M4 to M9, are the base's.
 
+Release 1.1's abstracts agree with release 1.0's on every pin's name,
+direction, layers and shapes, for the base and the ECO revision, so a top
+floorplanned and routed against 1.0 needs no change there. Its timing views
+and parasitics do differ, because the spare cells moved the placement and
+the clock tree: the latest clock to output at SS is 647.0 ps against 1.0's
+643.7 ps, the largest input setup 122.4 ps against 185.3 ps and the largest
+input hold 343.3 ps against 339.0 ps (210.3 against 203.2 ps at FF), with
+about 6,000 pin figures per corner moved by more than 0.5 ps. Time the top
+against 1.1's views again. ``make views-summary`` prints these figures for
+each revision and the pins that differ from the base's; the comparison
+with 1.0 is in the record of run ``release-1.1``, section Views.
+
 Clocks and modes
 ----------------
 

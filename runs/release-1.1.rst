@@ -104,8 +104,30 @@ runs ran side by side, from 05:13 to 06:21 and to 06:29 UTC::
     SIGNOFF PASS pdr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Each compared the lock and its figures with the record of 3b3fa75 and
-passed every check. The metal revision's release run started at 06:23 UTC,
-once the base's had ended; its outcome is not recorded here.
+passed every check. The metal revision's release run, started at 06:23 UTC
+once the base's had ended, and a second try, ended with their machine
+before they gave a verdict. It ran again in a new fresh clone of 3b3fa75
+with the locked limits beside it, on the build of that clone described in
+section Views (``make -j2 all metal PNR_THREADS=7``), from 10:35 to 11:52
+UTC on 2026-12-22::
+
+    signoff run signoff/pdr_metal.toml --release -j 7
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 387 s
+    PASS  frozen       14 of 14 items passed, 554 s
+    PASS  mutants      2 of 2 items passed, 3153 s
+    PASS  drc          3 of 3 items passed, 3378 s
+    PASS  sdc          20 of 20 items passed, 4630 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS pdr_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It compared the lock, and each of its 13 figures came out as the record of
+3b3fa75 gives it, to the digits that the record check prints (setup slack
+0.022335 ns, hold slack 0.00707 ns, 90,600 timed endpoints, 52,456 cells
+after synthesis), so the rebuild gave the metal revision of the record run.
+Every other check passed as well. All three revisions of release 1.1 thus
+pass ``signoff run --release`` on a checkout of commit 3b3fa75.
 
 Figures
 -------
@@ -173,3 +195,72 @@ has one (the failing twins below ran in this run too):
   the committed configurations.
 - Benches of the patched copies: ``make eco-bench`` and ``make metal-bench``
   report 0 runs failed.
+
+Views
+-----
+
+The views were read after the release runs, on a second build of commit
+3b3fa75: a fresh clone of that commit with the locked limits beside it,
+built with ``make -j2 all metal PNR_THREADS=7`` on 2026-12-22 from 09:24 to
+10:06 UTC (the first build was lost with its machine; the metal revision's release
+run, section Release runs, ran on this one). ``scripts/views_summary.py``, with the arguments
+that ``make views-summary`` gives it, read each revision's ``pdr.lef`` and its
+timing views at SS, TT and FF. Excerpt::
+
+    == base: build/layout/views
+       LEF: 410.4 x 166.59 um, 3058 pins (1768 in, 1288 out), pin layers M5 M7 M9
+       SS: clock tree latency min 297.2 max 369.2 ps
+           clock to output, late    420.5 ..   647.0 ps over 1282 outputs
+           setup  -148.2 ..   122.4 ps, hold   176.6 ..   343.3 ps over 1765 inputs
+       FF: clock tree latency min 189.6 max 238.8 ps
+           clock to output, late    244.6 ..   364.3 ps over 1282 outputs
+           setup   -89.5 ..    65.8 ps, hold   111.2 ..   210.3 ps over 1765 inputs
+    == eco against base
+       LEF pins that differ (name, direction, layers or shapes): 0
+       SS: 55 pin figures differ by more than 0.5 ps
+           scan_out[4]                  c2q_late     531.02 -> 544.53
+           fill_data[503]               setup         13.31 -> 9.41
+    == metal against base
+       LEF pins that differ (name, direction, layers or shapes): 0
+       SS: 6 pin figures differ by more than 0.5 ps
+           stat_error_code[0]           c2q_late      474.5 -> 509.24
+           stat_error_code[2]           c2q_late     475.77 -> 506.34
+           stat_state[1]                c2q_late     461.36 -> 462.57
+
+The three LEF abstracts agree on every pin. The ECO revision's timing views
+differ from the base's in 55, 42 and 37 pin figures at SS, TT and FF, the
+largest ``scan_out[4]`` (+13.5 ps at SS) and the setup of ``fill_data[503]``
+and ``fill_data[440]`` (3.9 ps more at SS). The metal revision's differ in six
+figures at each corner: ``stat_error_code[0]`` and ``[2]`` leave up to 35 ps
+later at SS (16 ps at FF) through the spare gates, and ``stat_state[1]``
+1.2 ps later. Each corner's figures scale from SS to FF as the cells do,
+so no fast view carries slow delays.
+
+Against release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's views were rebuilt in a clone of commit e6b7f4d with ``make
+views PNR_THREADS=6`` (2026-12-22, 09:26 to 10:24 UTC) and compared with the
+same script (``views_summary.py base-1.0=... base-1.1=...``, and likewise
+for the ECO revisions):
+
+=================================  ============  ============
+Figure (base revision)             Release 1.0   Release 1.1
+=================================  ============  ============
+LEF pins that differ               --            0 of 3,058
+Clock tree latency at SS           258.6-370.3   297.2-369.2
+Latest clock to output, SS         643.7 ps      647.0 ps
+Largest input setup, SS            185.3 ps      122.4 ps
+Largest input hold, SS             339.0 ps      343.3 ps
+Largest input hold, FF             203.2 ps      210.3 ps
+Latest clock to output, FF         379.1 ps      364.3 ps
+=================================  ============  ============
+
+The abstracts of release 1.1 agree with release 1.0's on every pin's name,
+direction, layers and shapes, for the base and for the ECO revision, so the
+top's floorplan and routing to the block need no change. Its timing views
+do: about 6,000 pin figures per corner differ by more than 0.5 ps, because
+the spare cells moved the placement and the clock tree (the shortest
+latency at SS rose by 38.6 ps). The largest change is the setup of
+``fill_data[54]``, from -124.8 to +19.9 ps at SS. The top must take 1.1's
+timing views and parasitics and time its paths to the block again.
