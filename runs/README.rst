@@ -171,4 +171,10 @@ release-1.1        2026-12-22 sign-off    +23.0      0.0       +7.2       none  
 release-1.1        2026-12-22 sign-off    +22.3      0.0       +7.1       none     0     12,998     70,757 metal revision in the same run: SIGNOFF
                                                                                                            PASS, 0 added or moved, M4 to M9
                                                                                                            untouched; see release-1.1.rst
+release-1.1        2026-12-22 release     +22.3      0.0       +7.1       none     0     12,998     70,757 --release of the metal revision on a
+                                                                                                           second fresh build of 3b3fa75:
+                                                                                                           SIGNOFF PASS, lock and record compared
+release-1.1        2026-12-22 views       n/a        n/a       n/a        n/a      n/a   n/a        n/a    make views-summary: LEF pins equal in
+                                                                                                           the three revisions and with 1.0's;
+                                                                                                           timing views moved against 1.0
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
