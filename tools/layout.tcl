@@ -13,3 +13,30 @@ proc time_inputs_alone {} {
 # Keep the routed cells where they stand during repair after routing, and
 # copy no registers, so that only new and resized cells need a place
 set post_repair_options [list -skip_cell_moves -skip_placing_again -copy_registers off]
+
+# Give a net a length limit, which global routing meets first and gives up
+# last
+proc limit_net_length {net length} {
+  set_net_routing -max_length $length $net
+}
+
+# Open a trial, which close_trial keeps or takes back with its routes
+proc open_trial {} {
+  begin_trial
+}
+
+proc close_trial {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
+
+# Repair on the routed wires in rounds that route, extract and time again,
+# and take back a round that loses
+proc repair_on_routes {rounds setup_margin hold_margin rules drc_report} {
+  set_extraction_rules_file $rules
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_report]
+}

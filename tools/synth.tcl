@@ -10,9 +10,14 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir/reports
 set_thread_count $threads
 
+# The grade's settings: its constraints and the threshold voltages that
+# synthesis may choose from (make passes both; these are the 1.05 GHz grade's)
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+set vts [expr {[info exists ::env(SYNTH_VTS)] ? $::env(SYNTH_VTS) : "RVT LVT"}]
+
 # Read the slow corner, RVT first so that its units rule
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt $vts {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
@@ -26,8 +31,9 @@ foreach macro $macros {
 
 # Read the wire figures and cell sizes
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+}
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
@@ -38,6 +44,10 @@ foreach macro $macros {
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* SDF* DHL* DLL*
+}
+# and the cells that the grade's settings bar as well
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_DONT_USE)
 }
 
 # Keep the bank arbiters' borders, so that the grant nets keep their names
@@ -70,7 +80,7 @@ set_design_rules -same_polarity
 # Constrain and build. Register paths get 5% beyond the sign-off derate,
 # because synthesis spends every spare picosecond on area and placement
 # then has nothing left to lose.
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+read_sdc -read_dir /opt/signoff $root/$sdc_file
 set_layout_estimate -figures {derate 0.05}
 synthesize -effort high -stages $out_dir/stages
 

@@ -16,7 +16,8 @@ PNR = $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
 # Equivalence: $(call prove_equal,NETLIST,OUT_DIR[,STAGES_DIR])
 EQUIV_THREADS ?= 4
 EQUIV_SCRIPTS := tools/equiv.sh tools/drop_port.py tools/tools.mk
-prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh $(1) $(2) $(3)
+# (the copy under SRC proves against a grade's patched sources)
+prove_equal = EQUIV_THREADS=$(EQUIV_THREADS) $(SRC)/tools/equiv.sh $(1) $(2) $(3)
 
 # Spare mapping: $(call map_to_spares,MODULE,NETLIST,CELLS) maps a small
 # change onto the given cell types alone
