@@ -6,8 +6,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-BUILD := build
-CONFIG := signoff/pdr.toml
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -18,19 +16,71 @@ files_under = $(shell find $(1) -type f -not -name '*.pyc' -not -path '*/__pycac
 
 RTL_FILES := $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' rtl/files.f)
 
+# Speed grade. Without GRADE, make builds the 1.05 GHz grade (952 ps) under
+# build/ with the settings below. GRADE=115 builds the 1.15 GHz grade (869 ps)
+# under build/g115, with the settings of flow/grade_115.mk, from a copy of
+# the sources with the grade's patches applied.
+GRADE ?=
+GRADES := 115
+BUILD := build
+CONFIG := signoff/pdr.toml
+SRC := .
+GRADE_FILES :=
+GRADE_PATCHES :=
+GRADE_SETTINGS :=
+DESIGN_OPTIONS :=
+FUNC_SDC_FILE := constraints/func.sdc
+SYNTH_VTS := RVT LVT
+SYNTH_DONT_USE :=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+GRADE_FILES += flow/grade_$(GRADE).mk
+endif
+SDC_FILES := $(FUNC_SDC_FILE) constraints/func_ports.sdc constraints/environment.sdc
+export SYNTH_SDC := $(FUNC_SDC_FILE)
+export SYNTH_VTS SYNTH_DONT_USE GRADE_SETTINGS
+
 include tools/tools.mk
+
+# A grade's sources: a copy with its patches applied and design.json pointed
+# at the copy
+ifneq ($(GRADE),)
+SRC := $(BUILD)/src
+SRC_INPUTS := $(call files_under,rtl tb constraints) design.json $(SYNTH_SCRIPTS) $(EQUIV_SCRIPTS) eco/design.py $(GRADE_FILES)
+SRC_KEY := $(call hash,$(SRC_INPUTS) $(GRADE_PATCHES))
+SRC_STAMP := $(SRC)/done.$(SRC_KEY)
+
+$(SRC_STAMP): $(SRC_INPUTS) $(GRADE_PATCHES)
+	rm -rf $(SRC)
+	mkdir -p $(SRC)/tools
+	cp -r rtl tb constraints design.json $(SRC)/
+	cp $(SYNTH_SCRIPTS) $(EQUIV_SCRIPTS) $(SRC)/tools/
+	for file in $(GRADE_PATCHES); do \
+	  echo "grade $(GRADE): applying $$file"; \
+	  patch -d $(SRC) -p1 --forward --no-backup-if-mismatch < $$file; \
+	done
+	$(PYTHON) eco/design.py $(SRC)/design.json $(SRC) $(DESIGN_OPTIONS) > $(SRC)/design.moved.json
+	mv $(SRC)/design.moved.json $(SRC)/design.json
+	touch $@
+else
+SRC_KEY := $(call hash,rtl/files.f $(RTL_FILES))
+SRC_STAMP :=
+endif
+
+.PHONY: src
+src: $(SRC_STAMP)
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/pdr.synth.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
-SYNTH_KEY := $(call hash,rtl/files.f $(RTL_FILES) constraints/func.sdc constraints/environment.sdc $(SYNTH_SCRIPTS))
+SYNTH_KEY := $(shell echo '$(SRC_KEY) $(SYNTH_VTS) $(SYNTH_DONT_USE)' '$(call hash,$(SDC_FILES) $(SYNTH_SCRIPTS))' | sha256sum | cut -c1-16)
 SYNTH_STAMP := $(SYNTH_DIR)/done.$(SYNTH_KEY)
 
-$(SYNTH_STAMP):
+$(SYNTH_STAMP): $(SRC_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/done.* $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports $(SYNTH_NETLIST)
-	$(call synthesize,$(SYNTH_DIR)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cd $(SRC) && $(call synthesize,$(abspath $(SYNTH_DIR))) 2>&1 | tee $(abspath $(SYNTH_DIR))/synth.log
 	$(PYTHON) scripts/slvt_share.py $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/slvt_share.txt
 	touch $@
 
@@ -44,7 +94,9 @@ synth: $(SYNTH_STAMP)
 -include flow/layout.mk
 -include scripts/scripts.mk
 -include eco/eco.mk
+ifeq ($(GRADE),)
 -include eco/metal.mk
+endif
 
 # Equivalence of the synthesized netlist
 EQUIV_DIR := $(BUILD)/equiv
@@ -74,16 +126,16 @@ $(EQUIV_DIR)/place/done.%: $(PLACE_STAMP) $(SYNTH_STAMP)
 equiv-place: $(EQUIV_PLACE_STAMP)
 
 # Early sign-off of the constraints
-SIGNOFF_INPUTS := $(call files_under,constraints signoff) $(wildcard design.json)
-EARLY_KEY := $(call hash,$(SIGNOFF_INPUTS))
+SIGNOFF_INPUTS := $(call files_under,constraints signoff) $(wildcard design.json) $(GRADE_FILES)
+EARLY_KEY := $(shell echo '$(SRC_KEY)' '$(call hash,$(SIGNOFF_INPUTS))' | sha256sum | cut -c1-16)
 EARLY_SYNTH_STAMP := $(BUILD)/signoff_early/done.$(SYNTH_KEY).$(EARLY_KEY)
 EARLY_PLACE_STAMP = $(BUILD)/signoff_early_place/done.$(notdir $(PLACE_STAMP)).$(EARLY_KEY)
 
-$(EARLY_SYNTH_STAMP): $(SYNTH_STAMP) $(SIGNOFF_INPUTS)
+$(EARLY_SYNTH_STAMP): $(SYNTH_STAMP) $(SIGNOFF_INPUTS) $(SRC_STAMP)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(@D)
 	touch $@
 
-$(BUILD)/signoff_early_place/done.%: $(PLACE_STAMP) $(SIGNOFF_INPUTS)
+$(BUILD)/signoff_early_place/done.%: $(PLACE_STAMP) $(SIGNOFF_INPUTS) $(SRC_STAMP)
 	$(if $(PLACE_DEF),,$(error flow/layout.mk sets no PLACE_DEF))
 	signoff run $(CONFIG) --early $(PLACE_DEF) --out $(@D)
 	touch $@
@@ -94,10 +146,10 @@ early-place: $(EARLY_PLACE_STAMP)
 
 # Function checks of sign-off: lock, design description, bench, coverage and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-FUNCTION_KEY := $(call hash,$(call files_under,rtl tb tests model signoff) $(wildcard design.json))
+FUNCTION_KEY := $(call hash,$(call files_under,rtl tb tests model signoff) $(wildcard design.json) $(GRADE_FILES) $(GRADE_PATCHES))
 FUNCTION_STAMP := $(BUILD)/signoff_function/done.$(FUNCTION_CHECKS).$(FUNCTION_KEY)
 
-$(FUNCTION_STAMP):
+$(FUNCTION_STAMP): $(SRC_STAMP)
 	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(@D)
 	touch $@
 
@@ -109,10 +161,15 @@ function-checks: $(FUNCTION_STAMP)
 ci: function-checks synth place equiv-place early-place floorplan-check
 test: ci
 
-# Whole sign-off of the three revisions, the base first, and the project's
-# own scripts beside each
+# Whole sign-off of the revisions, the base first, and the project's own
+# scripts beside each: for the 1.05 GHz grade the base, ECO and metal
+# revisions, then each other grade's base and ECO revision (grade-signoff)
 .PHONY: signoff signoff-run slvt-final
-signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS) eco-signoff metal-signoff
+ifeq ($(GRADE),)
+signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS) eco-signoff metal-signoff grade-signoff
+else
+signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS) eco-signoff
+endif
 
 # Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -123,9 +180,23 @@ slvt-final: layout
 	$(if $(FINAL_NETLIST),,$(error flow/layout.mk sets no FINAL_NETLIST))
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST)
 
-# Every result from the committed files
+# Every result from the committed files, the other grades' included
 .PHONY: all
 all: synth equiv layout views
+
+# The other grades, each by a make of its own: GRADE_TARGETS=... names what
+# each builds (its whole build by default)
+.PHONY: grades grade-signoff grade-views
+GRADE_TARGETS ?= all
+ifeq ($(GRADE),)
+all: grades
+grades:
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade $(GRADE_TARGETS); done
+grade-signoff:
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff; done
+grade-views:
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade views; done
+endif
 
 .PHONY: versions
 versions:

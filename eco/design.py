@@ -1,15 +1,31 @@
 #!/usr/bin/env python3
-"""ECO design description"""
+"""ECO and grade design description"""
 
+import argparse
 import json
 import os
 import sys
 
 
 def main():
-    source, copy = sys.argv[1:3]
+    parser = argparse.ArgumentParser(description="point a design description at a patched copy")
+    parser.add_argument("source")
+    parser.add_argument("copy")
+    parser.add_argument("--period", type=float, help="the grade's clock period in ns")
+    parser.add_argument("--sdc", help="the grade's functional constraints")
+    args = parser.parse_args()
+    source, copy = args.source, args.copy
     with open(source) as handle:
         design = json.load(handle)
+
+    # A grade's clock and constraints
+    if args.period is not None:
+        if len(design["clocks"]) != 1:
+            sys.exit("eco design: --period needs exactly one clock")
+        design["clocks"][0]["period_ns"] = args.period
+        design["clocks"][0]["target_ns"] = args.period
+    if args.sdc is not None:
+        design["flow"]["sdc"] = [args.sdc]
 
     # Point the sources, the bench and the model at the patched copy
     def moved(path):

@@ -4,11 +4,12 @@ ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL_PATCH ?= eco/rtl.patch
 ECO_TB_PATCH ?= eco/tb.patch
-ECO_PATCHES := $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
+# A grade's own patches come first, as its sources have them
+ECO_PATCHES := $(GRADE_PATCHES) $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
 
 # Patch a copy of the sources, with design.json pointed at the copy
-ECO_SRC_INPUTS := $(call files_under,rtl tb constraints) design.json $(SYNTH_SCRIPTS) eco/design.py
-ECO_SRC_KEY := $(call hash,$(ECO_SRC_INPUTS) $(ECO_PATCHES))
+ECO_SRC_INPUTS := $(call files_under,rtl tb constraints) design.json $(SYNTH_SCRIPTS) eco/design.py $(GRADE_FILES)
+ECO_SRC_KEY := $(shell echo '$(SYNTH_VTS) $(SYNTH_DONT_USE)' '$(call hash,$(ECO_SRC_INPUTS) $(ECO_PATCHES))' | sha256sum | cut -c1-16)
 ECO_SRC_STAMP := $(ECO_SRC)/done.$(ECO_SRC_KEY)
 ECO_DESIGN := $(ECO_SRC)/design.json
 
@@ -17,9 +18,11 @@ $(ECO_SRC_STAMP): $(ECO_SRC_INPUTS) $(ECO_PATCHES)
 	mkdir -p $(ECO_SRC)/tools
 	cp -r rtl tb constraints design.json $(ECO_SRC)/
 	cp $(SYNTH_SCRIPTS) $(ECO_SRC)/tools/
-	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_RTL_PATCH)
-	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_TB_PATCH)
-	$(PYTHON) eco/design.py $(ECO_DESIGN) $(ECO_SRC) > $(ECO_SRC)/design.moved.json
+	for file in $(ECO_PATCHES); do \
+	  echo "eco: applying $$file"; \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$file; \
+	done
+	$(PYTHON) eco/design.py $(ECO_DESIGN) $(ECO_SRC) $(DESIGN_OPTIONS) > $(ECO_SRC)/design.moved.json
 	mv $(ECO_SRC)/design.moved.json $(ECO_DESIGN)
 	touch $@
 
@@ -135,7 +138,7 @@ eco-picture: eco
 
 # The frozen exceptions that this base's ECO needs, compared with the list
 # in the sign-off configuration
-ECO_CONFIG := signoff/pdr_eco.toml
+ECO_CONFIG ?= signoff/pdr_eco.toml
 ECO_REPLACED := u_staging.u_arb*
 
 .PHONY: eco-frozen-list

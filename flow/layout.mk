@@ -1,16 +1,18 @@
 # Layout stages, from the synthesized netlist to GDS and the hand-off views
 
 LAYOUT_DIR := $(BUILD)/layout
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl constraints/func.sdc constraints/environment.sdc tools/tools.mk
-PIN_ORDER := doc/pin_order.txt
-PICTURE := doc/images/pdr_placed.png
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES) tools/tools.mk $(GRADE_SETTINGS)
+# The 1.05 GHz grade writes the pin order into doc/; another grade writes its
+# own beside its layout, and its floorplan check holds it to doc/'s
+PIN_ORDER := $(if $(GRADE),$(BUILD)/layout/pin_order.txt,doc/pin_order.txt)
+PICTURE := doc/images/pdr$(if $(GRADE),_$(GRADE))_placed.png
 OPENROAD ?= openroad
 MAGICK ?= magick
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LAYOUT_DIR PIN_ORDER
 export NETLIST := $(SYNTH_NETLIST)
-export FUNC_SDC := constraints/func.sdc
+export FUNC_SDC := $(FUNC_SDC_FILE)
 export LAYOUT_THREADS := $(PNR_THREADS)
 
 # Key each stage by its script, the shared settings and the key of the stage before
@@ -58,6 +60,7 @@ place: $(PLACE_STAMP)
 # Hold the placed design to the floorplan and scan targets
 floorplan-check: $(PLACE_STAMP)
 	$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl
+	$(if $(GRADE),cmp doc/pin_order.txt $(PIN_ORDER) && echo "pin order: the same as doc/pin_order.txt")
 
 # Draw the placed design for the README
 layout-picture: $(PLACE_STAMP)
@@ -108,7 +111,7 @@ bumps: $(LAYOUT_STAMP_14_final)
 	$(PNR) flow/bumps.tcl
 
 # Draw the routed design for the README
-ROUTED_PICTURE := doc/images/pdr_routed.png
+ROUTED_PICTURE := doc/images/pdr$(if $(GRADE),_$(GRADE))_routed.png
 routed-picture: $(LAYOUT_STAMP_14_final)
 	mkdir -p $(dir $(ROUTED_PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE=$(LAYOUT_DIR)/routed_full.png PICTURE_DEF=$(FINAL_DEF) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/picture.tcl
@@ -124,7 +127,7 @@ staging-wires:
 	STAGE=$(WIRES_STAGE) $(PNR) scripts/staging_wires.tcl
 
 # Draw the spare cell clusters over the die, with every other cell left out
-SPARE_PICTURE := doc/images/pdr_spares.png
+SPARE_PICTURE := doc/images/pdr$(if $(GRADE),_$(GRADE))_spares.png
 .PHONY: spare-picture
 spare-picture: $(FINAL_STAMP)
 	mkdir -p $(dir $(SPARE_PICTURE))

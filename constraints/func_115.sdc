@@ -1,0 +1,9 @@
+# Functional mode, 1.15 GHz grade (869 ps)
+
+# Clock
+create_clock -name clk -period 869 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Port budgets by interface, environment and test ports
+source [file join [file dirname [info script]] func_ports.sdc]
