@@ -19,8 +19,11 @@ foreach port [get_ports -filter "direction == input"] {
   if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [get_property [get_cells -of_objects $loads] ref_name]]} {
     continue
   }
-  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
+  if {$hold_port_buffers} {
+    set_dont_touch $buffer
+  }
   incr port_buffers
 }
 puts "$port_buffers input ports given a buffer"
@@ -56,7 +59,8 @@ proc center {inst} {
 }
 
 # Scan inputs and scan output buffers that a net reaches through buffers
-# and inverter pairs
+# and inverter pairs, of any family that repair may choose (BUF, HB, INV,
+# CKINVDC), as scripts/scan_chains.py traces them
 proc scan_sinks {net} {
   set found {}
   set pending [list $net]
@@ -71,7 +75,7 @@ proc scan_sinks {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" || [string match scan_out_buffer_* [$inst getName]]} {
         lappend found $iterm
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         lappend ::scan_buffers $inst
         lappend pending [[$inst findITerm Y] getNet]
       }

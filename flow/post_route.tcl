@@ -61,6 +61,27 @@ set before [timing_figures]
 report_figures before $before
 set figures $before
 
+# A grade may hand the repair to the router's own repair of routed timing,
+# which routes, extracts and times each round and takes back a round that
+# loses. The loop below then runs no round. The macros' pin columns stay
+# blocked while it routes.
+if {$post_route_repair eq "routed"} {
+  block_pin_columns
+  repair_on_routes $post_rounds $post_setup_margin $post_hold_margin $extraction_rules $layout_dir/post_route_drc.rpt
+  clear_pin_columns
+  set antennas [check_antennas -report_file $layout_dir/antenna_post_route.rpt]
+  puts "antenna violations after the routed repair: $antennas"
+  extract_routes $layout_dir/post_route.spef
+  read_constraints_again
+  report_scenes
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set figures [timing_figures]
+  report_figures routed_repair $figures
+  set post_rounds 0
+} elseif {$post_route_repair ne "own"} {
+  error "post_route_repair is own or routed, not $post_route_repair"
+}
+
 for {set round 1} {$round <= $post_rounds} {incr round} {
   if {[dict get $figures setup_wns_ps] >= $post_setup_margin && [dict get $figures hold_wns_ps] >= $post_hold_margin
       && [dict get $figures slew_pins] == 0 && [dict get $figures cap_pins] == 0} {

@@ -42,8 +42,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name -net_name ${name}_out
-  set_dont_touch [get_cells $name]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name -net_name ${name}_out]
+  if {$hold_port_buffers} {
+    set_dont_touch $buffer
+  } else {
+    set_dont_touch [get_cells $name]
+  }
   incr buffered
 }
 puts "$buffered inputs buffered ahead of their logic, $kept buffers kept"

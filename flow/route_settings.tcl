@@ -36,6 +36,12 @@ set slew_margin      20
 set pin_column_layers {M3 M5}
 set pin_column_margin 0.15
 set layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Rounds that hold the nets of late paths to their length after global
+# routing's repair (global_route.tcl): none in the 1.05 GHz grade
+set late_net_rounds    0
+set late_net_margin    0
+set late_net_min_span  20
+set late_net_stretch   1.3
 # Fill each row with the flavor of its neighbours, since the implant layers
 # of two flavors may not meet
 set filler_masters   {}
@@ -63,5 +69,12 @@ set post_hold_margin  5
 set post_slew_margin  10
 set post_cap_margin   10
 set post_rounds       3
+# own: the loop of post_route.tcl; routed: the router's repair of routed timing
+set post_route_repair own
 set hold_buffer      BUFx2_ASAP7_75t_R
 set slew_buffer      BUFx4f_ASAP7_75t_R
+
+# A speed grade's settings again, so that they may change these too
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -45,4 +45,26 @@ foreach name $excluded {
   puts "  not scanned: $name"
 }
 
+# Give the clock gates that the settings name the same gate in a faster
+# threshold voltage, before the tree is built around them (the 1.05 GHz
+# grade names none)
+set faster 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx\d+)_ASAP7_75t_R$} $master -> gate]} {
+    continue
+  }
+  foreach pattern $fast_clock_gates {
+    if {[string match $pattern [$inst getName]]} {
+      $inst swapMaster [$db findMaster ${gate}_ASAP7_75t_$fast_clock_gate_vt]
+      incr faster
+      break
+    }
+  }
+}
+if {[llength $fast_clock_gates] > 0 && $faster == 0} {
+  error "no clock gate matches fast_clock_gates"
+}
+puts "clock gates made faster: $faster"
+
 save_stage 2_scan_swap

@@ -114,3 +114,20 @@ set case_ports      {scan_en test_mode}
 
 # Inputs
 set port_buffer      BUFx2_ASAP7_75t_R
+
+# Hold each input's port buffer against later repairs. The buffer comes back
+# from insertion under a name with a number appended, so the 1.05 GHz grade's
+# lookup by the given name finds none and holds nothing; its buffers stood
+# through repair all the same.
+set hold_port_buffers 0
+
+# Clock gates that take another threshold voltage (patterns, and the flavor
+# R, L or SL); the 1.05 GHz grade keeps every gate as synthesis left it
+set fast_clock_gates {}
+set fast_clock_gate_vt R
+
+# A speed grade's own settings, read last so that they may change any of the
+# above (make names the file; the 1.05 GHz grade has none)
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

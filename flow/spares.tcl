@@ -187,6 +187,30 @@ foreach cluster $clusters {
 set clusters $kept
 puts [format "spares: %d clusters moved off the arbiters, kept out of x %.1f to %.1f um, y %.1f to %.1f um" $moved $x0 $x1 $y0 $y1]
 
+# A move can leave a control point out of reach: give each such point a
+# cluster of its own, moved off the arbiters by the same rule
+set readded 0
+foreach point [lsort -real -index 0 $control_points] {
+  set reached 0
+  foreach cluster $clusters {
+    if {[distance $point $cluster] <= $spare_reach} {
+      set reached 1
+      break
+    }
+  }
+  if {$reached} {
+    continue
+  }
+  lassign $point x y
+  set reach [expr {$cluster_width / 2}]
+  if {$x + $reach >= $x0 && $x - $reach <= $x1 && $y >= $y0 && $y <= $y1} {
+    set point [list $x [expr {[in_fence $point] ? $y0 - 1.0 : $y1 + 1.0}]]
+  }
+  lappend clusters $point
+  incr readded
+}
+puts "spares: $readded clusters added for reach after the moves"
+
 # Check the reach of every control point to its two nearest clusters
 set worst_first 0.0
 set worst_second 0.0
