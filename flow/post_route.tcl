@@ -77,13 +77,17 @@ if {$post_route_repair eq "routed"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set figures [timing_figures]
   report_figures routed_repair $figures
-  set post_rounds 0
+  set post_rounds [expr {$post_case_ports ? 1 : 0}]
 } elseif {$post_route_repair ne "own"} {
   error "post_route_repair is own or routed, not $post_route_repair"
 }
 
+# A grade may repair the nets of the ports that the modes hold by case
+# analysis too (test_mode, scan_en), whose slews timing leaves out and
+# sign-off does not: its first round then always runs.
 for {set round 1} {$round <= $post_rounds} {incr round} {
-  if {[dict get $figures setup_wns_ps] >= $post_setup_margin && [dict get $figures hold_wns_ps] >= $post_hold_margin
+  if {!($post_case_ports && $round == 1)
+      && [dict get $figures setup_wns_ps] >= $post_setup_margin && [dict get $figures hold_wns_ps] >= $post_hold_margin
       && [dict get $figures slew_pins] == 0 && [dict get $figures cap_pins] == 0} {
     break
   }
@@ -93,7 +97,21 @@ for {set round 1} {$round <= $post_rounds} {incr round} {
 
   # Repair slew and load
   global_route -start_incremental
-  repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
+  if {$post_case_ports} {
+    # Lift the case analysis, under which the held nets carry constants and
+    # show no slew, and put it back once they are repaired
+    foreach mode {func shift} {
+      set_mode $mode
+      foreach port $case_ports {
+        unset_case_analysis [get_ports $port]
+      }
+    }
+    set_mode func
+    repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin -case_ports
+    read_constraints_again
+  } else {
+    repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
+  }
 
   # Split the nets that still break a slew limit with a buffer at the middle
   # of their routes. Repair sees the short path between their pins, but the

@@ -71,6 +71,8 @@ set post_cap_margin   10
 set post_rounds       3
 # own: the loop of post_route.tcl; routed: the router's repair of routed timing
 set post_route_repair own
+# 1: a round of slew repair also on the nets of ports held by case analysis
+set post_case_ports 0
 set hold_buffer      BUFx2_ASAP7_75t_R
 set slew_buffer      BUFx4f_ASAP7_75t_R
 

@@ -56,3 +56,10 @@ set post_route_repair routed
 # which sign-off's port buffer check then failed (attempt 5): each input's
 # port buffer is held from its insertion on.
 set hold_port_buffers 1
+
+# Slew on the nets that the modes hold constant. Under case analysis a net
+# of test_mode carries a constant and shows no slew, so every repair passed
+# over one whose far end sign-off read at 402 ps at SS against 320 (attempts
+# 6 and 7): after the routed repair, one round repairs slew and load with the
+# case analysis lifted and routes what changed.
+set post_case_ports 1
