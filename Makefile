@@ -156,10 +156,14 @@ $(FUNCTION_STAMP): $(SRC_STAMP)
 .PHONY: function-checks
 function-checks: $(FUNCTION_STAMP)
 
-# Continuous integration, also the test command
-.PHONY: ci test
-ci: function-checks synth place equiv-place early-place floorplan-check
+# Continuous integration, also the test command: the 1.05 GHz grade's checks
+# above, and each other grade's early sign-off and floorplan check at
+# placement
+.PHONY: ci test grade-ci
+ci: function-checks synth place equiv-place early-place floorplan-check grade-ci
 test: ci
+grade-ci:
+	$(if $(GRADE),,for grade in $(GRADES); do $(MAKE) GRADE=$$grade early-place floorplan-check; done)
 
 # Whole sign-off of the revisions, the base first, and the project's own
 # scripts beside each: for the 1.05 GHz grade the base, ECO and metal
@@ -190,6 +194,7 @@ all: synth equiv layout views
 GRADE_TARGETS ?= all
 ifeq ($(GRADE),)
 all: grades
+views: grade-views
 grades:
 	for grade in $(GRADES); do $(MAKE) GRADE=$$grade $(GRADE_TARGETS); done
 grade-signoff:
