@@ -408,3 +408,114 @@ definition and are answered in the documents.
        cells from placement on and is signed off again, with the ECO
        revision made again on it.
      - the sign-off runs of the three revisions
+
+1.15 GHz grade
+--------------
+
+The grade's plan (Intrados-PDR plan, section 1.15 GHz grade) answers three
+cases that were known from its budgets before any layout, G1 to G3. A
+reviewer who had no part in the plan then read the statement of work and the
+grade's whole section, worked its budgets through with numbers, and reported
+the faults G4 to G11. Each fix is in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The change order took 136 of its 150 cells on release 1.1's base, and
+       at 869 ps its changed paths start about 58 ps short with placement
+       and the tree frozen outside the arbiters, where repair has no cells
+       to spend.
+     - serious
+     - The ECO is tried on the grade's first routed base before the base is
+       closed, and a base is closed only once the change order on it passes.
+       The first trial ended at -27.1 ps on clock gate enables that the near
+       flags feed, so every clock gate of the base is SLVT, and the
+       post-route repair keeps 20 ps of setup margin.
+     - run ``grade-115`` (trial and attempt 5); the ECO revision's sign-off
+   * - G2
+     - From release 1.1's timing view, a 380 ps ready input has -17.4 ps at
+       869 ps against the W, AW and reissue load enables.
+     - serious
+     - The ready inputs are a path class with their own budgets (423 ps to a
+       register, 280 ps to a clock gate), and their clock gates are SLVT.
+     - sign-off's port budgets (slack) on the grade; ``make
+       views-summary`` on its views
+   * - G3
+     - SLVT takes 9 to 14 ps off a scan flip-flop's clock to output at FF,
+       against a hold margin of +7.1 ps.
+     - serious
+     - No flip-flop is SLVT in synthesis or repair (flip-flops stay RVT, or
+       LVT where repair sizes one), and hold is repaired at FF at each
+       stage.
+     - sign-off's hold at FF; ``scripts/slvt_share.py``
+   * - G4
+     - The plan answered G1 with the 1.05 GHz grade's 20 ps margin alone,
+       though the trial on the grade's first base had ended at -27.1 ps with
+       135 cells.
+     - serious
+     - The plan quotes the trial and the gate that follows from it (G1), and
+       the change order's figures on the closed base.
+     - run ``grade-115``
+   * - G5
+     - Only ``reissue_ready`` and the fill inputs have ends under 100 ps on
+       release 1.1's base at 869 ps, so the view's 122.4 ps setup cannot be
+       another input's: view and layout disagree by 28.4 ps, and the chip
+       times the grade from its view.
+     - serious
+     - The 122.4 ps is ``reissue_ready``'s own, read at the corner of its
+       setup table: a clock transition of 0 ps and a data transition of 319
+       ps. At the transitions of the specified driver (20 to 40 ps) the same
+       table gives 77 to 86 ps, which agrees with the layout's +11.0 ps. The
+       plan says so, and the grade's own view is read the same way.
+     - ``make views-summary``; run ``grade-115``
+   * - G6
+     - The budget of a ready input to its clock gate read 292 ps against a
+       derivation of 280 ps, and the 1.05 GHz figure of 375 ps should be 321
+       ps.
+     - minor
+     - Derived once, 280 and 321 ps.
+     - document change
+   * - G7
+     - F3 to F6 and the same-row bypass had no margins at 869 ps.
+     - minor
+     - A table of the estimates' margins at 952 and 869 ps.
+     - document change
+   * - G8
+     - The claim that the estimates bear out the order of the paths is
+       false: F5 fails at 869 ps on release 1.1 while F4 and F6 meet, and the
+       three worst classes have no estimate.
+     - minor
+     - The claim is dropped. Those classes are budgeted at 839 ps and
+       judged on the layout.
+     - run ``grade-115``
+   * - G9
+     - The drop was scaled on the wrong basis (2.15% is of 0.70 V, so the
+       scaled 16.5 mV is 2.62% of 0.63 V, not 2.4%), and the grade's leakage
+       had no figure.
+     - minor
+     - Both given in mV against both bases, and the leakage of the grade's
+       SLVT cells estimated.
+     - sign-off's ir and power checks on the grade
+   * - G10
+     - Repair may size a flip-flop to LVT, which launches 6.9 to 8.7 ps
+       earlier at FF, and the 25 ps skew bound is a target; hold rests on the
+       fast corner's repair, and the change order has few cells left for it.
+     - minor
+     - The plan says that hold rests on the repair and quotes the measured
+       figure. The change order's repair keeps LVT flip-flops open, since
+       its hold ended at +8.3 ps within its 150 cells.
+     - sign-off's hold on both revisions
+   * - G11
+     - The grade's ECO configuration named release 1.1's frozen exceptions,
+       which are generated cells of another base.
+     - minor
+     - ``make GRADE=115 eco-frozen-list`` writes the list for the grade's
+       base, and the configuration takes it.
+     - ``make GRADE=115 eco-check``

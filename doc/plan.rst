@@ -641,6 +641,238 @@ link, so that its coverage stays. The changed nets are routed on the lowest
 layers that serve them. Every layer that the change leaves untouched saves a
 mask and is listed in the revision's frozen comparison.
 
+1.15 GHz grade
+--------------
+
+The grade is the same block at a core clock of 869 ps, as a new set of base
+layers in the 1.05 GHz grade's outline, pins and abstract, so that the chip
+takes either grade in the same place. Its limits are those of the 1.05 GHz
+grade but for the period and the macro power estimates.
+
+Clock
+~~~~~
+
+The GPU's next part runs four HBM3E stacks at 9.2 Gb/s a pin:
+4 x 1,024 bits x 9.2 Gb/s is 37,683 Gb/s, or 4,710 GB/s. Shared by 64 compute
+units this is 73.6 GB/s each, which is 64 bytes a cycle at 1.150 GHz
+(869.6 ps). The grade's period is 869 ps (1.151 GHz), a whole number of
+picoseconds just under it. The scan shift clock stays at 10 ns.
+
+What the grade is made of
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new set of masks takes every functional change since the freeze: the
+grade's RTL is the frozen RTL with the metal revision's error code change
+(``eco/error_code_rtl.patch``), and its bench is the bench with that
+change's runs (``eco/error_code_tb.patch``). The arbiter change ships as the
+grade's ECO revision, made on the grade's routed base as in the 1.05 GHz
+grade, with ``eco/grade_eco_tb.patch`` (the change order's bench patch made
+again on the error code bench). No other RTL change is made for timing: each
+path class below is closed in the layout. ``make GRADE=115`` builds the grade
+under ``build/g115`` from the same scripts, with its settings in
+``flow/grade_115.mk`` (synthesis, constraints, patches) and
+``flow/settings_115.tcl`` (layout); ``constraints/func_115.sdc`` creates the
+869 ps clock and reads the same port budgets as ``constraints/func.sdc``.
+
+The macros stay where the 1.05 GHz grade has them. The pins and the
+abstract are fixed, the staging row's order follows the bank arbiters'
+pairing and the change order's frozen placement, and no path class below
+was found to need a macro moved; the classes that crossed the staging row
+were closed by routing capacity instead (see Failing classes and their
+levers).
+
+Budgets at 869 ps
+~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 869 less 30 ps of setup uncertainty, 839 ps,
+against 922 ps in the 1.05 GHz grade: every path loses 83 ps. A port path
+has that less its external delay, counted from the mean clock arrival at the
+registers.
+
+=============================================  ======  ======  ============
+Path                                           Delay   Budget  1.05 GHz
+                                                               budget
+=============================================  ======  ======  ============
+fill input to port register                    430     409     492
+other inputs to port register                  380     459     542
+ready input to the W, AW and reissue output    380     423     506
+registers and skid buffers (less 36 ps of
+setup)
+ready input to their clock gates (less the     380     about   about 321
+gate's setup and its lead over its leaves)             280
+port register to image output                  475     364     447
+port register to other outputs                 380     459     542
+=============================================  ======  ======  ============
+
+A clock gate's clock pin arrives before its leaves by the gate and its gated
+subtree, about 130 ps with an SLVT tree and 153 ps with the LVT tree, and its
+enable setup at SS is 49 ps in SLVT and 67.6 ps in RVT. An enable from a
+ready input therefore has about 459 - 130 - 49 = 280 ps with an SLVT gate
+under an SLVT tree, against 542 - 153 - 68 = 321 ps for the 1.05 GHz
+grade's RVT gates under its LVT tree, and 238 ps if the grade kept those.
+
+The internal stages of the fill pipeline each have 839 ps. The estimates of
+section Timing budgets give these margins, with 5% derate on the estimate:
+
+=============================================  =====  ===========  ==========
+Path                                           Est.   Margin at    Margin at
+                                                      952 ps       869 ps
+=============================================  =====  ===========  ==========
+F1 tag register to tracker address             270    638          556
+F2 tracker read, pair select, register         340    565          482
+F3 lane map broadcast, 16:1 mux                530    365          282
+F3 classification select                       400    502          419
+F4 request, arbiter, grant to the farthest     505    392          309
+macro, address mux, macro setup
+F5 staging read to the merge register          470    428          346
+F5 same-row bypass across the half array       280    628          545
+F6 request, arbiter, grant and write enable    505    392          309
+=============================================  =====  ===========  ==========
+
+These estimates are too kind, and they do not give the order either: on
+release 1.1's routed base at 869 ps (below), F5 misses while F4 and F6 meet,
+and the three worst classes, the image patch to the W output registers, the
+control paths to clock gate enables and the save port's writes into the
+staging macros, have no line here. Those classes are budgeted from the
+layout: each has the 839 ps of a register path, and the grade's levers below
+are chosen by their measured misses.
+
+Release 1.1's base at 869 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/grade_paths.tcl`` times a routed database under the grade's
+constraints, on OpenROAD's extraction of its wires, and
+``scripts/path_classes.py`` counts and sizes its failing ends by path class.
+On release 1.1's base (a fresh build of commit 3b3fa75, run ``grade-115``):
+
+=========================================================  =======  ======  =========
+Class                                                      Failing  Worst   TNS (ps)
+                                                                    (ps)
+=========================================================  =======  ======  =========
+ready inputs to load enables and skid gates                0        +11.0   0
+fill inputs to the port registers                          0        +42.0   0
+image outputs                                              1        -35.9   -35.9
+save port to the staging macros (F6 save write)            24       -36.0   -324.2
+arbitration to the staging macros (F4, F6)                 0        +8.3    0
+staging read to the merge registers (F5)                   1        -22.0   -22.0
+tracker entry to the lane map and crossbar registers (F3)  54       -39.0   -878.7
+image patch to the W output registers                      174      -60.7   -2,754.1
+control to clock gate enables                              57       -60.1   -985.8
+other register paths                                       9        -42.9   -127.3
+all                                                        320      -60.7   -5,128.0
+=========================================================  =======  ======  =========
+
+Three cases were known before the grade was laid out, from its budgets
+against release 1.1's figures:
+
+1. The change order. Its patch took 136 of its 150 cells on release 1.1's
+   base, and at 869 ps its changed paths start about 58 ps short with the
+   placement and tree frozen outside the arbiters, where repair has no
+   cells to spend. The grade's base must therefore close the paths that the
+   change touches with the margin the ECO needs, and a base is only closed
+   once the change order on it passes within its 150 cells. The ECO was
+   tried on the grade's first routed base: its changed paths started at
+   -120.8 ps and ended at -27.1 ps after repair (135 cells added), on the
+   enables of the tracker, patch and F4 clock gates, which the near flags
+   feed. The grade's base therefore makes every clock gate SLVT, and its
+   post-route repair keeps 20 ps of setup margin as in the 1.05 GHz grade. On
+   the closed base the change order's paths started at -72.5 ps and ended at
+   +6.0 ps with 145 cells added (design review, case G1).
+2. The ready inputs. From the timing view, release 1.1's largest input setup
+   at SS (122.4 ps) against a mean clock arrival of about 354 ps leaves a
+   380 ps input +65.6 ps at 952 ps and -17.4 ps at 869 ps. That figure is
+   ``reissue_ready``'s, read at the corner of its setup table (a clock
+   transition of 0 ps and a data transition of 319 ps); at the transitions
+   of the specified driver, 20 to 40 ps, the same table gives 77 to 86 ps,
+   and the layout timed at 869 ps met with 11.0 ps. The ready inputs still
+   lose the most when their clock gates' pins come early, so they are a
+   path class of their own with the budgets above, and their gates take
+   SLVT with the others (case G2).
+3. Launching flip-flops. SLVT takes 9 to 14 ps off a scan flip-flop's clock
+   to output at FF, against release 1.1's hold margin of +7.1 ps. No
+   flip-flop takes SLVT: synthesis uses RVT flip-flops, repair may size one
+   to LVT on a setup path as in the 1.05 GHz grade, and hold repair at FF
+   covers what that takes (case G3).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+=============================  =================  =========================================
+Cells                          Threshold          Why
+=============================  =================  =========================================
+logic, at synthesis            RVT, LVT and SLVT  synthesis picks per path; 3.2% SLVT and
+                                                  5.1% LVT of its 52,796 cells
+logic, at repair               RVT, LVT and SLVT  on the failing classes only, where repair
+                                                  sizes
+flip-flops                     RVT, or LVT        no SLVT (case 3); LVT only where repair
+                                                  sizes one on a setup path
+clock gates (311)              SLVT               enable setup and a later clock pin (case 2)
+clock tree buffers             SLVT               insertion 408 to 361 ps: less derated
+                                                  clock path, later gate clock pins
+=============================  =================  =========================================
+
+The SLVT share is held to at most 32% of cells by ``scripts/slvt_share.py``
+on the final netlist. The closed base of run ``grade-115`` (attempt 8) has
+7.28% SLVT and 11.47% LVT of 67,648 cells; the release's figures are in the
+README's targets table.
+
+Hold at FF
+~~~~~~~~~~
+
+Faster logic shortens the early paths too. The fast corner's hold repair runs
+at each stage as in the 1.05 GHz grade (5 ps at the tree, 8 ps after global
+routing, 5 ps after detailed routing, on top of the 8 ps uncertainty), and
+the macros keep their clock lead of 20 ps so that their inputs need fewer
+hold buffers. No flip-flop is SLVT, but repair may size one to LVT on a
+setup path, which at FF launches 6.9 to 8.7 ps earlier than RVT (SDFHx1), as
+much as release 1.1's margin; and the tree's 25 ps skew bound is a target,
+not a limit (release 1.1's registers spread 35.2 ps at SS). Hold therefore
+rests on the fast corner's repair at each stage, and it is judged on the
+measured figure: +9.3 ps at FF in sign-off's timing of the grade's routed
+base (README, targets table).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock (x 1.095) and with the cells that
+repair adds. Leakage grows with LVT and SLVT, about ten and a hundred times
+an RVT cell's at TT (an INVx2 leaks 98, 971 and 10,128 pW), but from a small
+base: the grade's 4,928 SLVT cells at 5 to 40 nW each leak 0.02 to 0.2 mW,
+and even a 32% SLVT share of 70,000 cells would leak well under 1 mW, under
+1% of the block's power. The macro power estimates scale with the clock to
+4.4, 3.3 and 1.65 mW. Release 1.1's base drew 148.6 mW at TT at the
+workload, 115.7 mW of it in the macros (estimate), and its worse rail
+dropped 15.06 mV, which sign-off gives as 2.15% of the 0.70 V supply.
+Scaled to 869 ps this is about 163 mW and 16.5 mV, 2.36% of 0.70 V, within
+the limit of 3% (21 mV), and within 18.9 mV at the slow corner's 0.63 V too.
+The measured figures are in the README's targets table.
+
+Failing classes and their levers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade was judged at placement and global route first, and each lever was
+taken in the order of its cost; ``runs/grade-115.rst`` records each attempt
+with its cause and fix:
+
+* threshold voltage: SLVT clock gates and tree, SLVT repair on the failing
+  classes (attempts 2 and 5);
+* routing capacity over the staging row: the F5 read and image read bank
+  selects cross each staging pair on M6, the only horizontal layer over the
+  macros, and the router sent the nets that did not fit the long way (up to
+  227 ps on one net). The grade's global route keeps 10% of M6 and 15% of
+  the other layers in hand instead of 25%, and holds the nets of late paths
+  to 1.3 times their span (attempts 3 and 4);
+* repair after detailed routing by the router's own repair of routed timing,
+  which takes back a round that loses (attempt 5);
+* electrical limits on every net: the port buffers are held against later
+  repair, and the nets that the modes hold by case analysis get their slew
+  repaired with the case analysis lifted (attempts 6 to 8).
+
+The closed base met 869 ps with 24.5 ps of setup and 11.0 ps of hold in
+sign-off's timing (attempt 8). Placement of the grant and lane-map
+registers, useful skew and the staging row's macro order were not needed,
+and no RTL change was made for timing.
+
 Protocol models
 ---------------
 

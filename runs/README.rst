@@ -177,4 +177,31 @@ release-1.1        2026-12-22 release     +22.3      0.0       +7.1       none  
 release-1.1        2026-12-22 views       n/a        n/a       n/a        n/a      n/a   n/a        n/a    make views-summary: LEF pins equal in
                                                                                                            the three revisions and with 1.0's;
                                                                                                            timing views moved against 1.0
+grade-115          2026-12-22 sign-off    -60.7      -5.13     n/a        n/a      n/a   12,998     70,757 release 1.1's routed base timed at
+                                                                                                           869 ps by scripts/grade_paths.tcl:
+                                                                                                           320 failing ends; see grade-115.rst
+grade-115          2026-12-22 synthesis   -121.8     -1.80     not timed  n/a      n/a   n/a        52,796 1.15 GHz grade, RVT, LVT and SLVT;
+                                                                                                           SLVT 3.18%
+grade-115 1        2026-12-22 route       -115.9     n/a       n/a        none     n/a   n/a        n/a    the 1.05 GHz flow; tree -59.5 on
+                                                                                                           ready gate enables, detours at global
+                                                                                                           route; stopped
+grade-115 2        2026-12-22 route       -152.7     n/a       n/a        none     n/a   n/a        n/a    SLVT gates, tree and repair: tree
+                                                                                                           +51.5, grt -133.7 after detours;
+                                                                                                           stopped
+grade-115 3        2026-12-22 global rt.  -75.9      n/a       n/a        none     n/a   n/a        n/a    late nets held to their length in
+                                                                                                           rounds, one taken back
+grade-115 4        2026-12-22 GDS         -18.7      -0.02     +10.9      none     0     12,713.6   67,966 adjustment 0.15, M6 0.10: routed
+                                                                                                           +49.8, post-route loop -18.7; ECO
+                                                                                                           trial -27.1 with 135 cells
+grade-115 5        2026-12-22 GDS         +43.9      0.0       +8.3       none     0     12,427.6   66,031 SLVT gates, routed repair; slack
+                                                                                                           +44.2, port buffer of img_wready
+                                                                                                           lost; ECO +21.3 with 142 cells
+grade-115 6        2026-12-22 GDS         +43.4      0.0       +11.0      none     0     12,517.3   67,204 port buffers held; sign-off slew 402
+                                                                                                           ps on a test_mode net; ECO +7.3, 146
+                                                                                                           cells
+grade-115 7        2026-12-22 GDS         +24.1      0.0       +11.0      none     0     12,518.1   67,214 slew round with -case_ports missed
+                                                                                                           the held net
+grade-115 8        2026-12-22 GDS         +24.1      0.0       +11.0      none     0     12,518.5   67,215 case analysis lifted for slew repair:
+                                                                                                           slack and electrical pass (+24.5,
+                                                                                                           +11.0); ECO +6.0, 145 cells
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
