@@ -501,8 +501,9 @@ the faults G4 to G11. Each fix is in the plan.
        had no figure.
      - minor
      - Both given in mV against both bases, and the leakage of the grade's
-       SLVT cells estimated.
-     - sign-off's ir and power checks on the grade
+       SLVT cells estimated. Sign-off then read 16.44 mV and 2.32 mW of
+       leakage (1.45% of 160.1 mW), ten times the estimate.
+     - sign-off's ir and power checks on the grade (run ``signoff-115``)
    * - G10
      - Repair may size a flip-flop to LVT, which launches 6.9 to 8.7 ps
        earlier at FF, and the 25 ps skew bound is a target; hold rests on the

@@ -83,6 +83,44 @@ against 1.1's views again. ``make views-summary`` prints these figures for
 each revision and the pins that differ from the base's; the comparison
 with 1.0 is in the record of run ``release-1.1``, section Views.
 
+Speed grades
+------------
+
+The block also ships as a 1.15 GHz grade, a new set of base layers with its
+own base and ECO revisions, built by ``make GRADE=115``. Its RTL is the base
+RTL with the metal revision's error code change, so its base revision
+behaves as the 1.05 GHz grade's metal revision does, and its ECO revision as
+the metal revision with the arbiter change as well.
+
+==============  ============  ====================================================
+Grade           Clock         Revisions and their views
+==============  ============  ====================================================
+1.05 GHz        952 ps        base ``build/layout/views``, ECO
+                              ``build/eco/layout/views``, metal
+                              ``build/metal/layout/views``
+1.15 GHz        869 ps        base ``build/g115/layout/views``, ECO
+                              ``build/g115/eco/layout/views``
+==============  ============  ====================================================
+
+Each folder holds the same files as above. Both grades have the same ports,
+pin order, outline, supply pins and port budgets in picoseconds, and their
+LEF abstracts agree on every pin's name, direction, layers and shapes (``make
+views-summary``), so the chip takes either grade in the same place with the
+same floorplan and routes.
+
+To move a chip from one grade to the other, take the other grade's GDS,
+netlist, SPEF and timing views, and time the top again: the 1.15 GHz grade's
+views differ from the 1.05 GHz base's on about 6,090 pin figures per corner.
+Its clock tree is shorter, 206.3 to 292.9 ps at SS against 297.2 to 369.2 ps,
+so the latest clock to output at SS is 539.1 ps against 647.0 ps and the
+largest input hold 253.0 ps against 343.3 ps, and the largest input setup
+is 156.2 ps (``img_wready``) against 122.4 ps (``reissue_ready``), both at
+the corner of their tables (at the driver's transition of 20 to 40 ps about
+95 to 103 ps). The top's own clock tree balances against the grade's
+latency, and its power and drop budgets take the grade's figures (section
+Power). The limits of the top stay as they are: the grade takes the whole
+cut of the cycle, with the same input and output budgets in picoseconds.
+
 Clocks and modes
 ----------------
 
@@ -270,3 +308,9 @@ straps under each pad (run ``signoff-base``). Release 1.0's runs (run
 115.8 mW of it in the macros, and 2.15% (15.06 mV) on the worse rail. These
 figures are estimates, because the SRAMs' power comes only from their
 Liberty views and the specification's estimates.
+
+The 1.15 GHz grade draws more: sign-off measured 160.1 mW at TT on the
+workload run of its base, 126.5 mW of it in the macros (their estimates
+scaled with the clock) and 2.32 mW of leakage, and a static drop of 2.01% on
+VDD and 2.35% (16.44 mV) on VSS from the same feed points (run
+``signoff-115``). Budget the chip's supply for the grade it takes.

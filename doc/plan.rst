@@ -828,7 +828,7 @@ setup path, which at FF launches 6.9 to 8.7 ps earlier than RVT (SDFHx1), as
 much as release 1.1's margin; and the tree's 25 ps skew bound is a target,
 not a limit (release 1.1's registers spread 35.2 ps at SS). Hold therefore
 rests on the fast corner's repair at each stage, and it is judged on the
-measured figure: +9.3 ps at FF in sign-off's timing of the grade's routed
+measured figure: +11.0 ps at FF in sign-off's timing of the grade's routed
 base (README, targets table).
 
 Power and drop
@@ -837,15 +837,19 @@ Power and drop
 Dynamic power scales with the clock (x 1.095) and with the cells that
 repair adds. Leakage grows with LVT and SLVT, about ten and a hundred times
 an RVT cell's at TT (an INVx2 leaks 98, 971 and 10,128 pW), but from a small
-base: the grade's 4,928 SLVT cells at 5 to 40 nW each leak 0.02 to 0.2 mW,
-and even a 32% SLVT share of 70,000 cells would leak well under 1 mW, under
-1% of the block's power. The macro power estimates scale with the clock to
+base: the grade's 4,928 SLVT cells at 5 to 40 nW each leak 0.02 to 0.2 mW
+by this estimate. Sign-off's power check read 2.32 mW of leakage on the
+grade's base (run ``signoff-115``), 1.45% of its power, so the estimate
+from one cell's figure is low by about ten times; leakage still stays a small
+share. The macro power estimates scale with the clock to
 4.4, 3.3 and 1.65 mW. Release 1.1's base drew 148.6 mW at TT at the
 workload, 115.7 mW of it in the macros (estimate), and its worse rail
 dropped 15.06 mV, which sign-off gives as 2.15% of the 0.70 V supply.
 Scaled to 869 ps this is about 163 mW and 16.5 mV, 2.36% of 0.70 V, within
 the limit of 3% (21 mV), and within 18.9 mV at the slow corner's 0.63 V too.
-The measured figures are in the README's targets table.
+Sign-off measured 160.1 mW at TT at the workload, 126.5 mW of it in the
+macros (estimate), and 16.44 mV (2.35%) on the worse rail (run
+``signoff-115``).
 
 Failing classes and their levers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -204,4 +204,11 @@ grade-115 7        2026-12-22 GDS         +24.1      0.0       +11.0      none  
 grade-115 8        2026-12-22 GDS         +24.1      0.0       +11.0      none     0     12,518.5   67,215 case analysis lifted for slew repair:
                                                                                                            slack and electrical pass (+24.5,
                                                                                                            +11.0); ECO +6.0, 145 cells
+grade-115 eco      2026-12-22 sign-off    +6.0       0.0       +11.0      none     n/a   12,529.4   67,312 change order on attempt 8: frozen
+                                                                                                           passes, equivalence fails on 21
+                                                                                                           registers (PARTIAL run)
+signoff-115        2026-12-22 sign-off    +24.5      0.0       +11.0      none     0     12,537.5   67,648 whole run of pdr_115 on commit
+                                                                                                           c64449d's build: 28 checks pass,
+                                                                                                           record has no row yet; see
+                                                                                                           signoff-115.rst
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================

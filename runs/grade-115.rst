@@ -270,3 +270,28 @@ grade's three revisions, and ``make views`` on a fresh clone of commit
 b0bc8c99bca3ccdd and 3356ccb49b841bb3 for the base, ECO and metal
 revisions). The files of run ``release-1.1`` itself were not kept, so the
 comparison is with a rebuild of its commit.
+
+The change order fails equivalence on the closed base
+-----------------------------------------------------
+
+``make GRADE=115 eco-check`` passed the frozen comparison and failed
+equivalence against the patched RTL's synthesis::
+
+    fail registers: 21 of 20331 registers' next states differ from the synthesised netlist:
+    u_image.image_row_ready, u_image.masks_ready_q[0], u_image.masks_ready_q[1],
+    u_image.masks_ready_q[2], u_image.masks_ready_q[3] and 16 more
+
+The others are the near flags, ``u_staging.rd_ptr[0]``, ``row_bank_q``,
+``row_valid``, ``window_count_q`` and ``window_full_q``: every register that
+the image read grant loads. The database right after the patch's edit
+(stage ``2_place``, before the change's clocks, scan links and repair) fails
+the same way, so the fault is in the patch that ``eco/patch.py`` writes, not
+in the repair or the scan links. The patch's own check, a simulation of
+4,096 vectors of every register, port and macro output, finds no difference
+(patch seeds 1 and 2 give the same patch), and 23 more runs of 4,096
+vectors each, of the final ECO netlist (22) and of sign-off's netlist read
+from its DEF (1) against the patched synthesis, found none either. So the patch takes a routed net for the image read grant, or
+moves a load onto the new grant, where the two differ only in a state that
+random vectors do not reach. The equivalence check's counterexamples were
+not traced back to a net. This is open: the ECO revision of the grade is not
+signed off, and release 1.2 waits for it.
