@@ -292,6 +292,24 @@ in the repair or the scan links. The patch's own check, a simulation of
 vectors each, of the final ECO netlist (22) and of sign-off's netlist read
 from its DEF (1) against the patched synthesis, found none either. So the patch takes a routed net for the image read grant, or
 moves a load onto the new grant, where the two differ only in a state that
-random vectors do not reach. The equivalence check's counterexamples were
-not traced back to a net. This is open: the ECO revision of the grade is not
-signed off, and release 1.2 waits for it.
+random vectors do not reach.
+
+A SAT miter of the two cones of ``u_staging.row_valid``'s input (the image
+read, 246 cells in the patched synthesis and 373 in the ECO netlist, 96
+register and port leaves, cell functions from the kit's Liberty) found the
+state: a save write request to bank set 3 yields to a near merge read in F4
+of that bank set (``near4_q`` set, the read row's low bits 3, no merge
+write), and the image read asks for bank set 3 in the same cycle. The
+patched RTL denies the image read, because the save request stands; the ECO
+netlist grants it. The copied arbiters compute the same values as the
+synthesis in that state, so the fault is in the logic around them. The
+likely cause: placement and routing repair had rebuilt part of the
+arbiters' logic outside their cells (``remap21186``, for instance, computes
+arbiter 3's image read grant), and in the base the save write grant has the
+same function as its request, so the patch, which hands every net with a
+grant's base function to the new grant, gave the new save grant to loads
+that need the request. The release 1.1 base had no such rebuilt cells on
+these paths. This is open: the ECO revision of the grade is not signed off,
+and release 1.2 waits for it. A fix must tell a request from its grant
+where the base cannot, for instance by simulating with the near flags set
+while the patch is chosen, and be shown on the base by equivalence.
