@@ -743,7 +743,7 @@ index 0000000..784200e
 +    end
 +  endtask
 diff --git a/tb/pdr_model.sv b/tb/pdr_model.sv
-index 827c932..f04186b 100644
+index 0c0ebf7..e6e7688 100644
 --- a/tb/pdr_model.sv
 +++ b/tb/pdr_model.sv
 @@ -1,6 +1,8 @@
@@ -756,7 +756,7 @@ index 827c932..f04186b 100644
    input logic         clk,
    input logic         rst_n,
    input logic         test_mode,
-@@ -694,6 +696,8 @@ module pdr_model (
+@@ -665,6 +667,8 @@ module pdr_model (
      end
    endfunction
  
@@ -765,7 +765,7 @@ index 827c932..f04186b 100644
    // Check the status outputs against the expected state
    function automatic void check_status();
      int s;
-@@ -726,7 +730,9 @@ module pdr_model (
+@@ -697,7 +701,9 @@ module pdr_model (
        done_early = 0;
      end
  
@@ -776,7 +776,7 @@ index 827c932..f04186b 100644
        int found;
        found = -1;
        for (int n = 0; n < error_q.size(); n++) begin
-@@ -818,6 +824,7 @@ module pdr_model (
+@@ -789,6 +795,7 @@ module pdr_model (
          resets_seen++;
        end
        reset_unit();
@@ -785,10 +785,10 @@ index 827c932..f04186b 100644
      end else if (judging) begin
        live_edges++;
 diff --git a/tb/pdr_tb.sv b/tb/pdr_tb.sv
-index d62823f..2dcb5c8 100644
+index c9dba60..0b3dae8 100644
 --- a/tb/pdr_tb.sv
 +++ b/tb/pdr_tb.sv
-@@ -100,7 +100,7 @@ module pdr_tb;
+@@ -95,7 +95,7 @@ module pdr_tb;
      .stat_error_code (stat_error_code)
    );
  
@@ -797,7 +797,7 @@ index d62823f..2dcb5c8 100644
      .clk             (clk),
      .rst_n           (rst_n),
      .test_mode       (test_mode),
-@@ -880,6 +880,7 @@ module pdr_tb;
+@@ -875,6 +875,7 @@ module pdr_tb;
  
    // Include the runs
    `include "pdr_tests.svh"
@@ -805,7 +805,7 @@ index d62823f..2dcb5c8 100644
  
    // Set up and start the run
    initial begin
-@@ -985,6 +986,7 @@ module pdr_tb;
+@@ -980,6 +981,7 @@ module pdr_tb;
        "xcheck":       test_xcheck();
        default:        fatal($sformatf("unknown test %s", test));
      endcase

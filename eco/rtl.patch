@@ -58,7 +58,7 @@
  
 --- a/rtl/pdr_staging.sv
 +++ b/rtl/pdr_staging.sv
-@@ -80,6 +80,15 @@
+@@ -83,6 +83,15 @@
    logic         f6_free;
  
    logic [1:0]   row_bank_q;
@@ -74,7 +74,7 @@
  
    // Save write request
    // The window is full when the save stream is 256 rows ahead of the image
-@@ -119,13 +128,17 @@
+@@ -122,13 +131,17 @@
      assign image_read_request[bank]  = image_request & (read_bank == 2'(bank));
    end
  
@@ -93,7 +93,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -135,13 +148,17 @@
+@@ -138,13 +151,17 @@
      .image_read_grant    (image_read_grant[0])
    );
  
@@ -112,7 +112,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -151,13 +168,17 @@
+@@ -154,13 +171,17 @@
      .image_read_grant    (image_read_grant[1])
    );
  
@@ -131,7 +131,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -167,13 +188,17 @@
+@@ -170,13 +191,17 @@
      .image_read_grant    (image_read_grant[2])
    );
  
@@ -150,7 +150,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -255,6 +280,53 @@
+@@ -267,6 +292,53 @@
      end
    end
  
@@ -204,7 +204,7 @@
    // F4 stage
    assign advance4 = valid4_q & f5_free & (bypass4 | (~wait4 & merge_read_grant[bank4]));
    assign f4_free  = ~valid4_q | advance4;
-@@ -278,6 +350,7 @@
+@@ -306,6 +378,7 @@
  
    always_ff @(posedge f4_clk) begin
      row4_q  <= f3_row;
@@ -212,7 +212,7 @@
      mask4_q <= f3_mask;
      data4_q <= f3_lanes;
    end
-@@ -369,6 +442,7 @@
+@@ -397,6 +470,7 @@
  
    always_ff @(posedge f6_clk) begin
      row6_q  <= row5_q;

@@ -233,6 +233,9 @@ module pdr #(
   logic [15:0]  f3_mask;
   logic [511:0] f3_lanes;
   logic         f4_free;
+  logic         merge_valid;
+  logic [12:0]  merge_row;
+  logic [15:0]  merge_lanes;
   logic         read_advance;
   logic         save_advance;
   logic [13:0]  rd_ptr;
@@ -286,6 +289,9 @@ module pdr #(
     .patch_room,
     .lookup_valid,
     .lookup_row,
+    .merge_valid,
+    .merge_row,
+    .merge_lanes,
     .lookup_done,
     .lookup_mask,
     .tags_busy,
@@ -327,6 +333,9 @@ module pdr #(
     .f3_mask,
     .f3_lanes,
     .f4_free,
+    .merge_valid,
+    .merge_row,
+    .merge_lanes,
     .read_advance,
     .save_advance,
     .save_ptr,
@@ -355,6 +364,9 @@ module pdr #(
     .lookup_row,
     .lookup_done,
     .lookup_mask,
+    .merge_valid,
+    .merge_row,
+    .merge_lanes,
     .image_row_ready,
     .image_read,
     .row_valid,

@@ -15,6 +15,9 @@ module pdr_image (
   output logic [12:0]  lookup_row,
   input  logic         lookup_done,
   input  logic [15:0]  lookup_mask,
+  input  logic         merge_valid,
+  input  logic [12:0]  merge_row,
+  input  logic [15:0]  merge_lanes,
 
   output logic         image_row_ready,
   input  logic         image_read,
@@ -51,7 +54,9 @@ module pdr_image (
   logic [13:0]  lookup_ptr_q;
   logic [3:0]   lookups_held_q;
   logic [15:0]  mask_queue [MASK_DEPTH];
-  logic [2:0]   mask_write_q;
+  logic [13:0]  mask_count_q;
+  logic [2:0]   mask_write;
+  logic         queue_merged;
   logic [2:0]   mask_read_q;
   logic [3:0]   masks_ready_q;
   logic [3:0]   masks_ready_next;
@@ -109,7 +114,7 @@ module pdr_image (
       lookup_ptr_q     <= '0;
       lookups_held_q   <= '0;
       lookup_allowed_q <= 1'b0;
-      mask_write_q     <= '0;
+      mask_count_q     <= '0;
       mask_read_q      <= '0;
       masks_ready_q    <= '0;
     end else begin
@@ -117,15 +122,25 @@ module pdr_image (
       lookups_held_q   <= lookups_held_next;
       lookup_allowed_q <= (lookup_ptr_next < save_ptr) & (lookup_ptr_next < {1'b0, image_rows})
                         & (lookups_held_next < 4'(MASK_DEPTH));
-      mask_write_q     <= mask_write_q + {2'd0, lookup_done};
+      mask_count_q     <= mask_count_q + {13'd0, lookup_done};
       mask_read_q      <= mask_read_q + {2'd0, row_valid};
       masks_ready_q    <= masks_ready_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_done) begin
-      mask_queue[mask_write_q] <= lookup_mask;
+  // Queue the masks, each row's in slot row mod 8
+  // A merge into a row whose mask is already queued clears its lanes there,
+  // because the merged fill is newer than the early patch.
+  assign mask_write   = mask_count_q[2:0];
+  assign queue_merged = merge_valid & ({1'b0, merge_row} < mask_count_q);
+
+  for (genvar slot = 0; slot < MASK_DEPTH; slot++) begin : gen_mask_slot
+    always_ff @(posedge clk) begin
+      if (lookup_done && mask_write == 3'(slot)) begin
+        mask_queue[slot] <= lookup_mask;
+      end else if (queue_merged && merge_row[2:0] == 3'(slot)) begin
+        mask_queue[slot] <= mask_queue[slot] & ~merge_lanes;
+      end
     end
   end
 

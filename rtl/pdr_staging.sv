@@ -19,6 +19,9 @@ module pdr_staging (
   input  logic [15:0]  f3_mask,
   input  logic [511:0] f3_lanes,
   output logic         f4_free,
+  output logic         merge_valid,
+  output logic [12:0]  merge_row,
+  output logic [15:0]  merge_lanes,
   output logic         read_advance,
   output logic         save_advance,
   output logic [13:0]  save_ptr,
@@ -228,8 +231,17 @@ module pdr_staging (
   end
 
   // Advance the pointers on their grants
-  assign save_grant   = save_write_grant[save_bank];
-  assign image_read   = image_read_grant[read_bank];
+  // Keep each selected grant as a net of its own, so that a change of the
+  // arbiters reaches the pointers and counters through that one net. A save
+  // grant equals its request here, and synthesis would otherwise build them
+  // from the request.
+  (* keep *) logic save_selected;
+  (* keep *) logic read_selected;
+
+  assign save_selected = save_write_grant[save_bank];
+  assign read_selected = image_read_grant[read_bank];
+  assign save_grant    = save_selected;
+  assign image_read    = read_selected;
   assign save_advance = save_grant;
   assign read_advance = image_read;
 
@@ -258,6 +270,22 @@ module pdr_staging (
   // F4 stage
   assign advance4 = valid4_q & f5_free & (bypass4 | (~wait4 & merge_read_grant[bank4]));
   assign f4_free  = ~valid4_q | advance4;
+
+  // Repeat each cycle's F4 fill for the early-lane clear
+  // The copy keeps the clear's wide fanout off the F4 row that the bank
+  // arbiters compare. The row is read no earlier than two cycles later.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= valid4_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_row   <= row4_q;
+    merge_lanes <= mask4_q;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -400,7 +428,8 @@ module pdr_staging (
                     | (valid6_q & save_write_grant[bank6]);
 
   a_back_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    ($past(f4_free && f3_merge, 3) && !$past(back_stall, 2) && !$past(back_stall, 1) && !back_stall)
+    ($past(reset_n === 1'b1, 1) && $past(reset_n === 1'b1, 2) && $past(reset_n === 1'b1, 3)
+     && $past(f4_free && f3_merge, 3) && !$past(back_stall, 2) && !$past(back_stall, 1) && !back_stall)
     |-> (valid6_q && merge_write_grant[bank6] && row6_q == $past(f3_row, 3)));
 
   // Check the interlock, the window and the bypass

@@ -45,6 +45,9 @@ module pdr_tracker #(
 
   input  logic         lookup_valid,
   input  logic [12:0]  lookup_row,
+  input  logic         merge_valid,
+  input  logic [12:0]  merge_row,
+  input  logic [15:0]  merge_lanes,
   output logic         lookup_done,
   output logic [15:0]  lookup_mask,
 
@@ -55,7 +58,9 @@ module pdr_tracker #(
   output logic         error_tag_overflow
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH   = 4;
+  localparam int SPARES  = 4;
+  localparam int RECORDS = TAGS + SPARES;
 
   logic [TAGS-1:0] count_up;
   logic [TAGS-1:0] count_down;
@@ -110,10 +115,17 @@ module pdr_tracker #(
   logic         early_set;
 
   logic [TAGS-1:0] early_valid;
-  logic [TAGS-1:0] lookup_hit;
-  logic [TAGS-1:0] lookup_hit_q;
+  logic [SPARES-1:0] spare_valid;
+  logic [SPARES-1:0] spare_pick;
+  logic         spare_free;
+  logic         wait3;
+  logic [RECORDS-1:0] lookup_hit;
+  logic [RECORDS-1:0] lookup_hit_q;
   logic         lookup_stage_q;
-  logic [15:0]  hit_mask [TAGS];
+  logic [12:0]  stage_row_q;
+  logic [12:0]  done_row_q;
+  logic [15:0]  lookup_mask_q;
+  logic [15:0]  hit_mask [RECORDS];
   logic [15:0]  lookup_or;
 
   // Check the record's tag range
@@ -363,13 +375,26 @@ module pdr_tracker #(
   assign early3    = save_advance ? (row3_wide > save_pointer) : (row3_wide >= save_pointer);
   assign merge3    = ~late3 & ~early3;
   assign place3    = valid3_q & ~discard3_q & ~range3;
-  assign patch_go  = place3 & ~merge3 & patch_room & ~(early3 & busy3);
+  assign patch_go  = place3 & ~merge3 & patch_room & ~wait3;
   assign early_set = patch_go & early3;
 
-  // F3: an early patch waits while its tag still holds an older early record
+  // F3: an early patch of a tag that still holds an older early record
+  // takes a spare record, and waits only while every spare is in use.
   // Merges and late patches never wait, so a waiting fill always has a row
   // above the save pointer and cannot hold the image read that clears it.
-  assign busy3 = early_valid[tag3_q];
+  assign busy3      = early_valid[tag3_q];
+  assign spare_free = ~&spare_valid;
+  assign wait3      = early3 & busy3 & ~spare_free;
+
+  // Pick the lowest free spare
+  always_comb begin
+    spare_pick = '0;
+    for (int spare = SPARES - 1; spare >= 0; spare--) begin
+      if (!spare_valid[spare]) begin
+        spare_pick = SPARES'(1) << spare;
+      end
+    end
+  end
 
   always_comb begin
     if (discard3_q | range3) begin
@@ -377,7 +402,7 @@ module pdr_tracker #(
     end else if (merge3) begin
       advance3 = valid3_q & f4_free;
     end else begin
-      advance3 = valid3_q & patch_room & ~(early3 & busy3);
+      advance3 = valid3_q & patch_room & ~wait3;
     end
   end
 
@@ -395,14 +420,28 @@ module pdr_tracker #(
   // Early records and the row lookup
   // The lookup compares every record in its first cycle and ORs the hit
   // masks in its second. A hit record is cleared as the mask is formed.
-  for (genvar tag = 0; tag < TAGS; tag++) begin : gen_early
+  // Records 0 to TAGS-1 belong to their tags, the rest are spares.
+  for (genvar record = 0; record < RECORDS; record++) begin : gen_early
     logic        valid_q;
     logic [12:0] row_q;
     logic [15:0] mask_q;
     logic        set;
+    logic        merged;
     logic        record_clk;
+    logic        mask_clk;
 
-    assign set = early_set & (tag3_q == 8'(tag));
+    if (record < TAGS) begin : gen_tag
+      assign set = early_set & ~busy3 & (tag3_q == 8'(record));
+      assign early_valid[record] = valid_q;
+    end else begin : gen_spare
+      assign set = early_set & busy3 & spare_pick[record - TAGS];
+      assign spare_valid[record - TAGS] = valid_q;
+    end
+
+    // Take a merge's lanes out of an early record of its row
+    // The merged fill is newer than the early patch, so its lanes must be
+    // written with the row.
+    assign merged = merge_valid & valid_q & (row_q == merge_row);
 
     pdr_clock_gate u_gate (
       .clk         (clk),
@@ -411,9 +450,19 @@ module pdr_tracker #(
       .gated_clk   (record_clk)
     );
 
+    pdr_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (set | merged),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
     always_ff @(posedge record_clk) begin
-      row_q  <= row3_q;
-      mask_q <= mask3_q;
+      row_q <= row3_q;
+    end
+
+    always_ff @(posedge mask_clk) begin
+      mask_q <= set ? mask3_q : (mask_q & ~merge_lanes);
     end
 
     always_ff @(posedge clk) begin
@@ -421,14 +470,13 @@ module pdr_tracker #(
         valid_q <= 1'b0;
       end else if (set) begin
         valid_q <= 1'b1;
-      end else if (lookup_stage_q & lookup_hit_q[tag]) begin
+      end else if (lookup_stage_q & lookup_hit_q[record]) begin
         valid_q <= 1'b0;
       end
     end
 
-    assign early_valid[tag] = valid_q;
-    assign lookup_hit[tag]  = valid_q & (row_q == lookup_row);
-    assign hit_mask[tag]    = {16{lookup_hit_q[tag]}} & mask_q;
+    assign lookup_hit[record] = valid_q & (row_q == lookup_row);
+    assign hit_mask[record]   = {16{lookup_hit_q[record]}} & mask_q;
   end
 
   logic hit_clk;
@@ -442,12 +490,13 @@ module pdr_tracker #(
 
   always_ff @(posedge hit_clk) begin
     lookup_hit_q <= lookup_hit;
+    stage_row_q  <= lookup_row;
   end
 
   always_comb begin
     lookup_or = '0;
-    for (int tag = 0; tag < TAGS; tag++) begin
-      lookup_or = lookup_or | hit_mask[tag];
+    for (int record = 0; record < RECORDS; record++) begin
+      lookup_or = lookup_or | hit_mask[record];
     end
   end
 
@@ -461,11 +510,21 @@ module pdr_tracker #(
     end
   end
 
+  // Clear a merge's lanes from a mask that the lookup has already formed
+  logic stage_merged;
+  logic done_merged;
+
+  assign stage_merged = merge_valid & (stage_row_q == merge_row);
+  assign done_merged  = merge_valid & (done_row_q == merge_row);
+
   always_ff @(posedge clk) begin
     if (lookup_stage_q) begin
-      lookup_mask <= lookup_or;
+      lookup_mask_q <= lookup_or & ~({16{stage_merged}} & merge_lanes);
+      done_row_q    <= stage_row_q;
     end
   end
+
+  assign lookup_mask = lookup_mask_q & ~({16{done_merged}} & merge_lanes);
 
   // Report errors one cycle later
   always_ff @(posedge clk) begin
@@ -488,7 +547,8 @@ module pdr_tracker #(
   assign front_stall = valid3_q & ~advance3;
 
   a_front_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    ($past(head_pop && !skid_valid_q && !front_stall, 2) && !$past(front_stall, 1) && !front_stall)
+    ($past(reset_n === 1'b1, 1) && $past(reset_n === 1'b1, 2)
+     && $past(head_pop && !skid_valid_q && !front_stall, 2) && !$past(front_stall, 1) && !front_stall)
     |-> (valid3_q && advance3 && entry3_q == $past(head_entry, 2)));
 
   // Check classification, holds and early records
@@ -499,7 +559,10 @@ module pdr_tracker #(
     (head_pop && !head_taken && !save_active) |-> head_stray);
 
   a_early_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    early_set |-> !busy3);
+    early_set |-> (!busy3 || spare_free));
+
+  a_spare_one: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (early_set && busy3) |-> ($countones(spare_pick) == 1));
 
   // Check that busy3 is used only for tags below TAGS
   // A fill with a larger tag matches no counter, so it is stray and F3
