@@ -1,6 +1,6 @@
 # Protocol models
 
-MODEL_DIR := build/model
+MODEL_DIR := $(BUILD)/model
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
 MODEL_RUNS := messages messages_wide messages_reset pipeline pipeline_eco pipeline_eco_one_bank
@@ -48,6 +48,8 @@ $(MODEL_DIR)/pipeline_eco_one_bank.m: model/pdr_pipeline.m
 $(MODEL_DIR)/messages.pass $(MODEL_DIR)/messages_wide.pass $(MODEL_DIR)/messages_reset.pass: MODEL_DEADLOCK := stuck
 $(MODEL_DIR)/pipeline.pass $(MODEL_DIR)/pipeline_eco.pass $(MODEL_DIR)/pipeline_eco_one_bank.pass: MODEL_DEADLOCK := off
 
+# Print the count of each cover. The verifier takes a cover that is never hit
+# as an error, so a case that can no longer be reached fails the run.
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.m
 	@rm -f $@
 	@echo "model $*: generating the verifier"
@@ -61,10 +63,12 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.m
 	  seconds=$$(( $$(date +%s) - start )); \
 	  summary=$$(grep -E '^[[:space:]]*[0-9]+ states,' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*//'); \
 	  if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/$*.log; then \
-	    echo "model $*: PASS in $$seconds s, $$summary"; touch $@; \
+	    echo "model $*: PASS in $$seconds s, $$summary"; \
+	    grep -E '^[[:space:]]*cover ' $(MODEL_DIR)/$*.log | sed 's/^[[:space:]]*/model $*: /'; \
+	    touch $@; \
 	  elif [ $$status -eq 124 ]; then \
 	    echo "model $*: FAIL, time-out after $(MODEL_SECONDS) s"; exit 1; \
 	  else \
 	    echo "model $*: FAIL, see $(MODEL_DIR)/$*.log"; \
-	    grep -E 'failed|violated|deadlock' $(MODEL_DIR)/$*.log | head -3; exit 1; \
+	    grep -E 'failed|violated|deadlock|not hit' $(MODEL_DIR)/$*.log | head -3; exit 1; \
 	  fi

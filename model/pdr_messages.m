@@ -4,12 +4,14 @@ const
   ROWS: 2;
   LANES: 2;
   TAGS: 2;
+  SPARES: 1;
   REQUESTS: 2;
   PREEMPTS: 2;
   HOLD_BACK: 1;
   RESETS: 0;
   REUSE_AFTER_ACCEPT: true;
   RECORDS_BEFORE_LAST_ROW: true;
+  MERGE_CLEARS_EARLY: true;
   TAP_DEPTH: 4;
   FILL_DEPTH: 3;
   AXI_DEPTH: 5;
@@ -19,6 +21,7 @@ type
   row_count_t: 0..ROWS;
   lane_t: 0..LANES-1;
   tag_t: 0..TAGS-1;
+  record_t: 0..TAGS+SPARES-1;
   request_t: 1..REQUESTS;
   value_t: 0..REQUESTS;
   mask_t: array[lane_t] of boolean;
@@ -105,10 +108,10 @@ var
   reissue: value_t;
   done_pulse: done_t;
 
-  -- unit
+  -- unit; early records 0 to TAGS-1 belong to their tags, the rest are spares
   state: unit_state_t;
   tags: array[tag_t] of tag_entry_t;
-  early: array[tag_t] of early_t;
+  early: array[record_t] of early_t;
   save_pointer: row_count_t;
   read_pointer: row_count_t;
   staging: image_t;
@@ -224,6 +227,50 @@ begin
   push_tap(beat);
 end;
 
+function spare_free(): boolean;
+begin
+  for e: record_t do
+    if e >= TAGS & !early[e].valid then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function lowest_free_spare(): record_t;
+begin
+  for e: record_t do
+    if e >= TAGS & !early[e].valid then
+      return e;
+    endif;
+  endfor;
+  error "no free spare record";
+end;
+
+procedure clear_early();
+begin
+  for e: record_t do
+    early[e].valid := false;
+    undefine early[e].row;
+    undefine early[e].mask;
+  endfor;
+end;
+
+-- An early patch of a tag that still holds an early record waits only while
+-- every spare record is in use. A merge or a late patch never waits.
+function fill_waits(): boolean;
+var entry: tag_entry_t;
+begin
+  if fills[0].taken | tags[fills[0].tag].uses = 0 then
+    return false;
+  endif;
+  if state != SAVE then
+    return true;
+  endif;
+  entry := tags[fills[0].tag];
+  return entry.row >= save_pointer & early[fills[0].tag].valid & !spare_free();
+end;
+
 function lowest_free_tag(): tag_t;
 begin
   for t: tag_t do
@@ -242,10 +289,8 @@ begin
     undefine tags[t].row;
     undefine tags[t].mask;
     undefine tags[t].request;
-    early[t].valid := false;
-    undefine early[t].row;
-    undefine early[t].mask;
   endfor;
+  clear_early();
   save_pointer := 0;
   read_pointer := 0;
   undefine staging;
@@ -347,6 +392,23 @@ ruleset r: request_t do
     & free_tag_count() > 0 & tap_length < TAP_DEPTH
   ==>
   begin
+    issue(r, lowest_free_tag());
+  end;
+end;
+
+-- compute unit: a load issued during the save, recorded no later than the
+-- last save row
+
+ruleset r: request_t; row: row_t; m0: boolean; m1: boolean do
+  rule "issue request during save"
+    phase = SAVING & saves_sent < ROWS & requests[r].state = FREE & !row_busy(row) & (m0 | m1)
+    & (r = 1 | requests[r-1].state != FREE)
+    & free_tag_count() > 0 & tap_length < TAP_DEPTH
+  ==>
+  begin
+    requests[r].row := row;
+    requests[r].mask[0] := m0;
+    requests[r].mask[1] := m1;
     issue(r, lowest_free_tag());
   end;
 end;
@@ -516,11 +578,7 @@ begin
       save_pointer := 0;
       read_pointer := 0;
       undefine staging;
-      for t: tag_t do
-        early[t].valid := false;
-        undefine early[t].row;
-        undefine early[t].mask;
-      endfor;
+      clear_early();
       drain_expected := beat.drain_count;
       drain_taken := 0;
     else
@@ -544,13 +602,12 @@ end;
 -- unit: fill return, one fill at the head
 
 rule "fill beat"
-  fill_length > 0
-  & !(!fills[0].taken & tags[fills[0].tag].uses > 0 & state != SAVE)
-  & !(!fills[0].taken & tags[fills[0].tag].uses > 0 & early[fills[0].tag].valid)
+  fill_length > 0 & !fill_waits()
 ==>
 var beat: fill_beat_t;
     entry: tag_entry_t;
     write: write_t;
+    target: record_t;
 begin
   beat := fills[0];
   pop_fill();
@@ -576,12 +633,23 @@ begin
       endfor;
       push_write(write);
     elsif entry.row < save_pointer then
-      -- merge
+      -- merge, which takes its lanes out of the early records of its row
       for lane: lane_t do
         if entry.mask[lane] then
           staging[entry.row][lane] := beat.request;
         endif;
       endfor;
+      if MERGE_CLEARS_EARLY then
+        for e: record_t do
+          if early[e].valid & early[e].row = entry.row then
+            for lane: lane_t do
+              if entry.mask[lane] then
+                early[e].mask[lane] := false;
+              endif;
+            endfor;
+          endif;
+        endfor;
+      endif;
     else
       -- early patch
       undefine write;
@@ -591,9 +659,16 @@ begin
         write.data[lane] := beat.request;
       endfor;
       push_write(write);
-      early[beat.tag].valid := true;
-      early[beat.tag].row := entry.row;
-      early[beat.tag].mask := entry.mask;
+      if early[beat.tag].valid then
+        assert spare_free() "early record overwritten";
+        target := lowest_free_spare();
+        cover "early patch takes a spare record" true;
+      else
+        target := beat.tag;
+      endif;
+      early[target].valid := true;
+      early[target].row := entry.row;
+      early[target].mask := entry.mask;
     endif;
   endif;
   if tags[beat.tag].uses = 0 then
@@ -625,16 +700,16 @@ begin
   for lane: lane_t do
     write.strobe[lane] := true;
   endfor;
-  for t: tag_t do
-    if early[t].valid & early[t].row = read_pointer then
+  for e: record_t do
+    if early[e].valid & early[e].row = read_pointer then
       for lane: lane_t do
-        if early[t].mask[lane] then
+        if early[e].mask[lane] then
           write.strobe[lane] := false;
         endif;
       endfor;
-      early[t].valid := false;
-      undefine early[t].row;
-      undefine early[t].mask;
+      early[e].valid := false;
+      undefine early[e].row;
+      undefine early[e].mask;
     endif;
   endfor;
   push_write(write);

@@ -6,7 +6,8 @@ const
   WINDOW: 4;
   ROWS: 5;
   LANES: 2;
-  TAGS: 2;
+  TAGS: 1;
+  SPARES: 1;
   FILLS: 3;
   QUEUE: 2;
   HOLD_BACK: 1;
@@ -17,6 +18,8 @@ const
   BYPASS_FROM_F6: false;
   LATE_PATCH_WAITS: true;
   WRITE_BEFORE_READ: true;
+  MERGE_CLEARS_EARLY: true;
+  SPARE_RECORDS: true;
 
 type
   row_t: 0..ROWS-1;
@@ -25,6 +28,7 @@ type
   slot_t: 0..SLOTS-1;
   lane_t: 0..LANES-1;
   tag_t: 0..TAGS-1;
+  record_t: 0..TAGS+SPARES-1;
   fill_id_t: 1..FILLS;
   value_t: 0..FILLS;
   mask_t: array[lane_t] of boolean;
@@ -59,6 +63,12 @@ type
     mask: mask_t;
   end;
 
+  merge_copy_t: record
+    valid: boolean;
+    row: row_t;
+    lanes: mask_t;
+  end;
+
 var
   -- save stream and image writer
   save_pointer: pointer_t;
@@ -74,9 +84,10 @@ var
   f6: fill_t;
   fills_left: 0..FILLS;
 
-  -- tables
+  -- tables; early records 0 to TAGS-1 belong to their tags, the rest are spares
   staging: array[bank_t] of array[slot_t] of staging_row_t;
-  early: array[tag_t] of early_t;
+  early: array[record_t] of early_t;
+  merge_copy: merge_copy_t;
 
   -- image writer: row queue, patch register and memory behind the port
   pending_row: write_t;
@@ -88,7 +99,6 @@ var
 
   -- reference
   expected: array[row_t] of lanes_t;
-  early_marked: array[row_t] of mask_t;
   finished: boolean;
 
 function bank_of(row: row_t): bank_t;
@@ -132,6 +142,32 @@ begin
   w.valid := false;
 end;
 
+procedure clear_copy(var c: merge_copy_t);
+begin
+  undefine c;
+  c.valid := false;
+end;
+
+function spare_free(): boolean;
+begin
+  for r: record_t do
+    if r >= TAGS & !early[r].valid then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function lowest_free_spare(): record_t;
+begin
+  for r: record_t do
+    if r >= TAGS & !early[r].valid then
+      return r;
+    endif;
+  endfor;
+  error "no free spare record";
+end;
+
 procedure write_memory(w: write_t);
 begin
   for lane: lane_t do
@@ -154,10 +190,11 @@ begin
   clear_fill(f6);
   fills_left := FILLS;
   undefine staging;
-  for t: tag_t do
-    undefine early[t];
-    early[t].valid := false;
+  for r: record_t do
+    undefine early[r];
+    early[r].valid := false;
   endfor;
+  clear_copy(merge_copy);
   clear_write(pending_row);
   undefine rows;
   row_count := 0;
@@ -167,7 +204,6 @@ begin
   for r: row_t do
     for lane: lane_t do
       expected[r][lane] := 0;
-      early_marked[r][lane] := false;
     endfor;
   endfor;
   finished := false;
@@ -175,7 +211,8 @@ end;
 
 -- One rule is one clock cycle. The inputs are a save row arriving, a fill
 -- arriving at F3 and the L2 taking an image write. Fill n uses tag
--- (n - 1) mod TAGS, so fills 1 and 3 share a tag. Fills go to rows 0 to 3,
+-- (n - 1) mod TAGS, so with one tag the second and third fills find the
+-- tag's record taken and use the spare or wait. Fills go to rows 0 to 3,
 -- and row 4 reuses the staging slot of row 0. The lanes are alike, so the
 -- first fill takes lane 0.
 
@@ -195,7 +232,8 @@ var
   bypass, f6_match, f4_request, f4_grant, f4_advance: boolean;
   permitted, interlock, read_request, read_grant: boolean;
   patch_go, row_go, patch_free: boolean;
-  waiting, f3_advance, f3_merge, f3_patch, f3_early: boolean;
+  waiting, busy, spare, f3_advance, f3_merge, f3_patch, f3_early: boolean;
+  entry: record_t;
   save_next, read_next: pointer_t;
   read_data: lanes_t;
   new_f3, new_f4, new_f5, new_f6: fill_t;
@@ -284,12 +322,14 @@ begin
 
   -- classify F3 against the next pointer values
   waiting := false;
+  busy := false;
+  spare := SPARE_RECORDS & spare_free();
   f3_advance := false;
   f3_merge := false;
   f3_patch := false;
   f3_early := false;
-  -- A fill waits while its tag holds an early record from an earlier use,
-  -- and only when it would set a new one itself. A wait of every fill of the
+  -- An early patch of a tag that still holds an early record takes a spare
+  -- and waits only while every spare is in use. A wait of every fill of the
   -- tag can hold the read that would end it.
   if f3.valid then
     if f3.row < read_next then
@@ -300,7 +340,16 @@ begin
       f3_patch := true;
       f3_early := true;
     endif;
-    waiting := early[f3.tag].valid & (f3_early | !EARLY_WAIT_ONLY);
+    busy := early[f3.tag].valid;
+    waiting := busy & ((f3_early & !spare) | (!f3_early & !EARLY_WAIT_ONLY));
+    if waiting & f3_early then
+      cover "early patch waits with every spare record in use" !spare_free();
+    endif;
+    -- The fills behind a waiting fill wait with it, so a merge offered now
+    -- is held as well.
+    if waiting & f3_early & fill_in & fill_row >= read_next & fill_row < save_next then
+      assert !spare_free() "merge held behind an early patch while a spare record is free";
+    endif;
     if waiting then
       f3_merge := false;
       f3_patch := false;
@@ -453,26 +502,27 @@ begin
     new_f3 := f3;
   endif;
 
-  -- reference image: a merge leaves early-patched lanes alone
+  -- reference image: the later-accepted fill holds the lane
   if f3_advance then
     for lane: lane_t do
-      if f3.mask[lane] & !(f3_merge & early_marked[f3.row][lane]) then
+      if f3.mask[lane] then
         expected[f3.row][lane] := f3.id;
       endif;
     endfor;
   endif;
 
-  -- early records
+  -- early records: the tag's own, or a spare when the tag's is taken
   if f3_advance & f3_early then
-    assert !early[f3.tag].valid "early record overwritten";
-    early[f3.tag].valid := true;
-    early[f3.tag].row := f3.row;
-    early[f3.tag].mask := f3.mask;
-    for lane: lane_t do
-      if f3.mask[lane] then
-        early_marked[f3.row][lane] := true;
-      endif;
-    endfor;
+    if busy then
+      assert spare "early record overwritten";
+      entry := lowest_free_spare();
+      cover "early patch takes a spare record" true;
+    else
+      entry := f3.tag;
+    endif;
+    early[entry].valid := true;
+    early[entry].row := f3.row;
+    early[entry].mask := f3.mask;
   endif;
 
   -- row lookup, two cycles ahead of the image read
@@ -489,18 +539,53 @@ begin
     lookup_stage := 1;
     for lane: lane_t do
       lookup_mask[lane] := false;
-      for t: tag_t do
-        if early[t].valid & early[t].row = read_pointer & early[t].mask[lane] then
+      for r: record_t do
+        if early[r].valid & early[r].row = read_pointer & early[r].mask[lane] then
           lookup_mask[lane] := true;
         endif;
       endfor;
     endfor;
-    for t: tag_t do
-      if early[t].valid & early[t].row = read_pointer then
-        undefine early[t];
-        early[t].valid := false;
+    for r: record_t do
+      if early[r].valid & early[r].row = read_pointer then
+        undefine early[r];
+        early[r].valid := false;
       endif;
     endfor;
+  endif;
+
+  -- A merge clears its lanes from every early-lane mask of its row, from a
+  -- copy of F4 registered one cycle late. The row cannot have been read yet,
+  -- because the merge still holds it through the interlock.
+  if merge_copy.valid then
+    assert merge_copy.row >= read_pointer
+           & !(read_grant & merge_copy.row = read_pointer) "merge clear after its row was read";
+  endif;
+  if MERGE_CLEARS_EARLY & merge_copy.valid then
+    for r: record_t do
+      if early[r].valid & early[r].row = merge_copy.row then
+        for lane: lane_t do
+          if merge_copy.lanes[lane] then
+            cover "merge clears a lane of an early record" early[r].mask[lane];
+            early[r].mask[lane] := false;
+          endif;
+        endfor;
+      endif;
+    endfor;
+    if lookup_stage > 0 & merge_copy.row = read_pointer then
+      for lane: lane_t do
+        if merge_copy.lanes[lane] then
+          cover "merge clears a lane of a looked-up mask" lookup_mask[lane];
+          lookup_mask[lane] := false;
+        endif;
+      endfor;
+    endif;
+  endif;
+  if f4.valid then
+    merge_copy.valid := true;
+    merge_copy.row := f4.row;
+    merge_copy.lanes := f4.mask;
+  else
+    clear_copy(merge_copy);
   endif;
 
   f3 := new_f3;
