@@ -261,9 +261,10 @@ the saved image.
   map beat. A regular lane map needs one beat, so loads can be recorded one a
   cycle.
 * Preempt only when no unrestored context is in the log: never in state HELD.
-  A preempt during a restore is allowed. The requests that you take from the
-  reissue port after such a preempt must have their records on the tap no
-  later than the last save row.
+  A preempt during a restore is allowed.
+* Put the record of every request that you issue after a preempt on the tap
+  no later than the last save row, including the requests that you take from
+  the reissue port after a preempt during a restore.
 * Set the image base, the row count, the hold-back and the wave and
   shared-memory bases before the preempt command.
 
@@ -287,7 +288,8 @@ AWLOCK         0 (normal access)
 The remaining AW fields (cache, protection, QoS and region) are yours to
 choose for the image buffer. The block relies on the AXI rule that writes with
 one ID complete in order, because a patch must land after the row it corrects,
-and it keeps ``img_bready`` high whenever it is out of reset.
+and it keeps ``img_bready`` high except during a reset and the first cycles
+after it (interface, section Reset).
 
 Power
 -----

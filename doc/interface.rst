@@ -108,8 +108,8 @@ Port              Dir   Width  Description
                                ``[32i+31:32i]``
 ``img_wstrb``     out   64     byte strobes, lane ``i`` in bits ``[4i+3:4i]``
 ``img_bvalid``    in    1      write response valid
-``img_bready``    out   1      write response ready, registered, high whenever
-                               the unit is out of reset
+``img_bready``    out   1      write response ready, registered, high from E5'
+                               of a reset on (E2' in test mode, see Reset)
 ``img_bresp``     in    2      write response, any value but 0 is an error
 ================  ====  =====  ===============================================
 
@@ -217,7 +217,8 @@ record.
 A record is dropped in these cases:
 
 * its tag is ``TAGS`` or more (error 3). ``TAGS`` is 256 unless the design is
-  built with fewer tags.
+  built with fewer tags. A gather record is dropped at its lane map beat, with
+  one error 3 for both beats.
 * its tag already has two uses outstanding (error 7).
 * a beat with ``tap_first`` high arrives where the second beat of a gather
   record was due. The record is abandoned (error 3) and the new beat is
@@ -241,8 +242,9 @@ Kind    Packet         Fields
 other   ignored        error 3
 ======  =============  ========================================================
 
-A preempt whose drain beat count is above 256 is taken as 256 and reported as
-error 3.
+Bits that a packet does not define are ignored. A preempt whose drain beat
+count is above 256 is taken as 256 and reported as error 3, in the same
+``stat_error`` pulse as the preempt's own error, if any.
 
 Configuration registers
 -----------------------
@@ -300,7 +302,9 @@ The save is complete when all of the following hold:
 * No tag has a use outstanding, and no fill is left inside the unit.
 * The announced number of drain beats has been accepted.
 
-``stat_done`` then pulses and the state becomes HELD.
+``stat_done`` then pulses and the state becomes HELD. Here and at the end of a
+restore, ``stat_done`` pulses in the first cycle in which ``stat_state`` shows
+the new state.
 
 A restore plays the log back on ``reissue_data`` in the order in which it was
 drained, one entry for each accepted drain beat. When the last entry is
@@ -318,11 +322,11 @@ the log is empty, and the save does not complete before that. The replay then
 ends without a ``stat_done`` pulse of its own, and ``stat_done`` pulses once,
 when the save completes.
 
-The compute unit issues the requests that it takes from ``reissue_data`` after
-such a preempt, so their fills belong to the new save. It must put the record
-of each of them on the tap no later than it sends the last save row. The save
-can complete soon after that row, and a record that came later would find the
-unit in HELD and its fill would be lost from the image.
+The compute unit must put the record of every request that it issues after a
+preempt on the tap no later than it sends the last save row. This includes the
+requests that it takes from ``reissue_data`` after a preempt in RESTORE. The
+save can complete soon after that row, and a record that came later would find
+the unit in HELD, so its fill would be held for the next save.
 
 Tags and fills
 --------------
@@ -377,14 +381,19 @@ below the read pointer    late patch. The row has already left the window, so
 from the read pointer up  merge. The fill's lanes are merged into the row in
 to the save pointer       the window, and the row leaves with them.
 at or above the save      early patch. The fill is written as a patch at once,
-pointer                   and when the row is written later, the patched
-                          lanes have their strobes low.
+pointer                   ahead of its row (see Image writes for the row's
+                          strobes).
 ========================  ====================================================
 
-A fill that is itself an early patch, of a tag that still holds an early patch
-of its older use, waits until the image writer has looked up that older row.
-This delays the fill and nothing else. Merges and late patches never wait on an
-older early patch.
+The unit keeps the lanes of each early patch in an early record until the
+image writer has looked up the patch's row. Each tag has an early record of its
+own, and four spare records serve an early patch whose tag still holds the
+record of an older use. Such a patch takes a free spare record and is written
+at once. Only when all four spare records are in use does it wait, and the
+fills accepted after it then wait as well, so that patches keep the order of
+their fills. It waits only while it would still be an early patch. Once its
+row is saved, it is placed as a merge. A merge or a late patch never waits for
+an early record.
 
 The window holds rows ``S - 255`` to ``S`` at most, so a save row ``S`` is not
 accepted into the window until row ``S - 256`` has been read out. The image
@@ -420,17 +429,19 @@ WLAST         1, tied by integration
 The unit issues the AW and W halves of its writes in the same order on the two
 channels. Either half of a write may go first. While ``img_awvalid`` or
 ``img_wvalid`` is low, ``img_awaddr``, ``img_wdata`` and ``img_wstrb`` hold
-their last values, and so does ``reissue_data`` while ``reissue_valid`` is low. There are three kinds of
-write:
+their last values, and so does ``reissue_data`` while ``reissue_valid`` is low,
+except across a reset of the unit. There are three kinds of write:
 
 ==============  =============================================================
 Write           Strobes and data
 ==============  =============================================================
 row             every lane's strobes high, except the lanes that early patches
-                of this save have written. The row is written even when no
-                strobe is left high. Data is the saved row with its merges.
+                of this save have written and no merge has written since. The
+                row is written even when no strobe is left high. Data is the
+                saved row with its merges.
 early patch     strobes high on the fill's lanes, data the steered fill words.
-                The data of other lanes is not specified.
+                The data of other lanes is not specified. A fill with an empty
+                lane mask still writes its patch, with no strobe high.
 late patch      as an early patch
 ==============  =============================================================
 
@@ -438,8 +449,9 @@ Rows are written in row order, 0 to ``IMAGE_ROWS - 1``, and each is written
 exactly once per save. Patches are written in the order in which their fills
 were accepted, interleaved with the rows as placement demands. A write response
 with ``img_bresp`` other than 0 still completes its write and is reported as
-error 4. A response that arrives with no write outstanding is ignored and
-reported as error 5.
+error 4. A write is outstanding from the edge at which its first valid (AW or
+W) rises until its response. A response that arrives with no write outstanding
+is ignored and reported as error 5.
 
 The result in memory, once the save completes, is the saved image with every
 placed fill written into its lanes. Where two placed fills meet in one lane,
@@ -486,8 +498,11 @@ the unit alone, while the compute unit and the L2 run on, does the following:
   transfer is accepted while that logic is in reset. Count the rising edges
   of ``clk`` from E1, the first at which ``rst_n`` is sampled low, and from
   E1', the first at which it is sampled high again. Every ready, valid and
-  credit output is low at E4 and at every edge up to and including E3', and
-  the unit takes its first inputs (tap beats and handshakes) at E4'.
+  credit output is low at E4 and at every edge up to and including E3'. The
+  unit takes tap beats from E4', and its ready outputs are high at E5' at the
+  earliest (``img_bready`` at E5').
+* ``stat_done`` and ``stat_error`` are low and ``stat_error_code`` is 0 at E5
+  and at every edge up to and including E4' (E2 to E1' in test mode).
 * The state becomes IDLE. A save in progress is abandoned, and the log is
   emptied.
 * Every tag is cleared. A fill that returns later for a tag in flight before
@@ -512,12 +527,13 @@ While ``test_mode`` is high, ``rst_n`` bypasses the synchronizer, so that a
 scan test controls the reset directly. The logic and the port registers are
 reset at every rising edge at which ``rst_n`` is sampled low. Counting the
 edges as above, every ready, valid and credit output is low at E2 and at every
-edge up to and including E1', and the unit takes its first inputs (tap beats
-and handshakes) at E1'. A beat accepted at E1 is lost, because the logic behind
-the port is reset at that same edge, so assert ``rst_n`` in test mode only
-while the ports are idle. Apart from its reset, the unit works as in mode
-``func`` while ``test_mode`` is high and ``scan_en`` is low. Change
-``test_mode`` only after ``rst_n`` has been high for at least three edges.
+edge up to and including E1'. The unit takes tap beats from E1', and its ready
+outputs are high at E2' at the earliest (``img_bready`` at E2'). A beat
+accepted at E1 is lost, because the logic behind the port is reset at that same
+edge, so assert ``rst_n`` in test mode only while the ports are idle. Apart
+from its reset, the unit works as in mode ``func`` while ``test_mode`` is high
+and ``scan_en`` is low. Change ``test_mode`` only after ``rst_n`` has been high
+for at least three edges.
 
 Cycle timing
 ------------
@@ -537,8 +553,11 @@ save write of a beat      two edges after the beat is accepted, and after the
 save credit               two edges after the save write, or one edge after the
                           previous save credit if that is later
 image read of row ``R``   two edges after the save write that brings the saved
-                          rows to ``R + H``, or to ``IMAGE_ROWS``, and after the
-                          reads of all earlier rows, one an edge
+                          rows to ``R + H``, or to ``IMAGE_ROWS``, and no
+                          earlier than five edges after the save write of row
+                          ``R`` itself. It follows the reads of all earlier
+                          rows, one an edge, and is made only while fewer than
+                          three read rows wait for the image port.
 write address of a row    three edges after its image read, or one edge after
                           the previous write address if that is later, while
                           ``img_awready`` and ``img_wready`` are high and no
@@ -618,14 +637,13 @@ save of a 320 KB context must still complete within 5,632 cycles in the
 workload of the testbench.
 
 Every fill lands in its lanes of its row in both revisions, whether it is
-merged or written as a patch, so the image in memory is the same in both
-revisions when no two placed fills meet in one lane. What differs is the
-timing of the image port: which rows leave when, how many fills are written
-as patches and how many are merged, and the number of cycles that a save
-takes. A fill is placed as a merge or a patch against the pointers in the
-cycle in which it is placed, so one fill can be a merge in one revision and a
-patch in the other. Where two fills meet in one lane, Collisions applies to
-each revision's own placement, and the two images can differ in that lane.
+merged or written as a patch, and where two placed fills meet in one lane the
+image holds the later-accepted one (see Collisions). The image in memory is
+therefore the same in both revisions. What differs is the timing of the image
+port: which rows leave when, how many fills are written as patches and how
+many are merged, and the number of cycles that a save takes. A fill is placed
+as a merge or a patch against the pointers in the cycle in which it is placed,
+so one fill can be a merge in one revision and a patch in the other.
 
 A fill is written into the window within seven cycles of its acceptance in
 both revisions when, in the cycles from its entry into F4 to its write, no
@@ -664,14 +682,11 @@ is counted by the pulses on the ports: an error is in cycle ``t`` when
   with no error pulse in its window leaves the code of an earlier window, or
   0 after reset.
 * A reset of the unit starts a window. Count the edges E1 and E1' as in
-  Reset. Pulses up to E4 still belong to the window that the reset ends.
-  ``stat_done`` and ``stat_error`` are low and ``stat_error_code`` is 0 at
-  E5 and at every edge up to and including E4'. An error whose cause the unit
-  takes at E4' or later is in the new window, and its pulse sets the code.
-  In test mode, count the edges as in Test mode: pulses up to E1 belong to
-  the old window, the status outputs are low and the code is 0 from E2 to
-  E1', and an error whose cause the unit takes at E1' or later is in the new
-  window.
+  Reset. Pulses up to E4 still belong to the window that the reset ends. An
+  error whose cause the unit takes at E4' or later is in the new window, and
+  its pulse sets the code. In test mode, count the edges as in Test mode:
+  pulses up to E1 belong to the old window, and an error whose cause the unit
+  takes at E1' or later is in the new window.
 * A restore that a preempt interrupts ends without a ``stat_done`` pulse of
   its own (see States and commands), so its window runs on until the save
   completes.
@@ -710,13 +725,11 @@ here.
    * - Requests
      - Outcome
    * - Two fills to one row and lane
-     - The image holds the later-accepted fill when both are merges, both are
-       patches of any kind, or a merge is followed by a late patch. When an
-       early patch is followed by a merge of the same lane, the early patch
-       stands, because the row is written with that lane's strobes low.
+     - The image holds the later-accepted fill, whether each is a merge or a
+       patch of either kind.
    * - An early patch and its row
      - The patch is written first. The row follows with the patched lanes'
-       strobes low.
+       strobes low, unless a merge has written them since.
    * - A late patch and its row on the single AXI ID
      - The row is written first and the patch after it, so the patched lanes
        hold the fill.

@@ -85,12 +85,21 @@ the image row, lane mask, lane map and kind, written when the record completes.
 A fill reads both pairs and ``tag[7]`` selects the entry in F2.
 
 Each tag also has flip-flops for its outstanding count (0 to 2) and its early
-record (valid, row and lane mask). The early records are what the image writer
-looks up before it reads a row: it takes the OR of the masks of all early
-records of the row, clears those records, and writes the row with those lanes'
-strobes low. The lookup compares the row against all 256 early records, so it
-is split over two cycles (match bits registered, then the mask OR registered)
-and runs a few rows ahead of the reads.
+record (valid, row and lane mask), and four spare early records serve an early
+patch whose tag still holds the record of an older use. The early records are
+what the image writer looks up before it reads a row: it takes the OR of the
+masks of all early records of the row, clears those records, and writes the row
+with those lanes' strobes low. The lookup compares the row against every early
+record, so it is split over two cycles (match bits registered, then the mask OR
+registered) and runs a few rows ahead of the reads.
+
+A merge is newer than any early patch of its row, so it takes its lanes out of
+every early-lane mask of the row, wherever the mask is at the time: in the
+records, in the lookup's second stage or its result register, or in the image
+writer's mask queue, where row ``R`` has slot ``R mod 8``. The clear comes from
+a copy of F4 registered one cycle later, which keeps its fanout of about 200
+compares off the F4 row that the arbiters read. The row's image read waits for
+the merge's staging write, at least two cycles after the clear.
 
 The lookup of row ``R`` starts only once row ``R`` is in staging (save pointer
 above ``R``). An early record of ``R`` can be set only while the save pointer's
@@ -158,9 +167,10 @@ fill.
 * F4 waits for its read grant, for a write of its row in F6 alone, or for F5 to
   move on. It requests the bank only when F5 will be free in the next cycle.
 * F3 waits while F4 is full for a merge, or while the patch register is full
-  for a patch. An early patch also waits while its tag still holds an early
-  record from an earlier use. A merge or a late patch of such a tag does not
-  wait, because it sets no record.
+  for a patch. An early patch whose tag still holds an early record from an
+  earlier use takes a spare record, and waits only while all four spares are
+  in use. A merge or a late patch of such a tag does not wait, because it sets
+  no record.
 
 Staging
 -------
@@ -220,7 +230,8 @@ each pointer and the pointer plus one, and selects by this cycle's grants:
 
 * below the read pointer: late patch,
 * from the read pointer to below the save pointer: merge,
-* at or above the save pointer: early patch, and the tag's early record is set.
+* at or above the save pointer: early patch, and the tag's early record, or a
+  spare record, is set.
 
 The image writer reads row ``R`` only when the save pointer is at least ``R + H``
 or the stream has ended, when the lookup of ``R`` has finished and when no fill
@@ -345,13 +356,17 @@ cells and macros                                                   31,307
 ======================  =========================================  ==========
 
 At 48% utilization this estimate needs a core of 65,220 um2, 404 by 162 um at
-5:2. The floorplan recomputes the core from each scan netlist in the same way
-(cell area after the scan swap plus the macros, over 48%, at 5:2, the height
-rounded to whole rows), and adds a margin of 2.16 um on every side for the
-die. The first scan netlist, at 256 tags, measured 12,073 um2 of cells, 13%
-above the estimate, and gave a core of 412.56 by 164.97 um. The outline is
-frozen with the RTL. The locked cell ceiling is 96,000, and the size check
-allows 1.5 times that.
+5:2. Until the RTL freeze the floorplan recomputed the core from each scan
+netlist in the same way (cell area after the scan swap plus the macros, over
+48%, at 5:2, the height rounded to whole rows), with a margin of 2.16 um on
+every side for the die. The first scan netlist, at 256 tags, measured 12,073
+um2 of cells, 13% above the estimate, and gave a core of 412.56 by 164.97 um.
+The freeze's scan netlist gave the core of 406.08 by 162.27 um, which the
+floorplan has held since, so that the die and the abstract stay as released.
+The spare early records and the merge's lane clear added about 1,100 um2 of
+cells after the freeze, and the netlist now starts at 49.7% in that core (run
+``merge-clear``). The locked cell ceiling is 96,000, and the size check allows
+1.5 times that.
 
 Floorplan
 ---------
@@ -884,26 +899,34 @@ Two Murphi models in ``model/`` check the protocol and the pipeline. ``make
 model`` builds and runs them with rumur (C compiled with ``-O2 -mcx16``, two
 threads). They check ownership (a fill is placed by its own record, and a
 staging slot holds the row that is read or written), data (every lane of the
-image holds the value that the rules above give it), order (reissue in drain
-order, rows once each) and deadlock.
+image holds the later-accepted of the fills placed in it, or the saved value
+when none is), order (reissue in drain order, rows once each) and deadlock. The
+pipeline model also checks that the merge clear, taken from F4 one cycle late,
+reaches its row before the row is read, and that no merge waits behind an early
+patch while a spare record is free.
 
 ======================  ===========================================================
 Run                     Contents and size
 ======================  ===========================================================
-messages                save rows, fills with ``fill_taken``, tap records, preempt
-                        and restore, patches, drain and reissue, as messages on
-                        unordered channels: 2 rows, 2 lanes, 2 tags, 2 requests, 2
-                        preempts (so a preempt during a restore), hold-back 1
+messages                save rows, fills with ``fill_taken``, tap records, loads
+                        issued during the save up to the last save row, preempt
+                        and restore, patches, early records with one spare, drain
+                        and reissue, as messages on unordered channels: 2 rows, 2
+                        lanes, 2 tags, 2 requests, 2 preempts (so a preempt during
+                        a restore), hold-back 1
 messages_wide           as above with 3 requests and one preempt
 messages_reset          as messages, with one reset of the unit alone at any point
 pipeline                F3 to F6 cycle by cycle with the staging arbitration,
                         bypass, captured read data, image reads with hold-back,
-                        interlock and lookup, early records, the row queue and the
-                        patch register: 2
-                        bank sets of 2 slots (a window of 4), 5 rows, 2 lanes, 3
-                        fills to rows 0 to 3 (fills 1 and 3 share a tag, and the
-                        first takes lane 0 because the lanes are alike), hold-back 1,
-                        row queue of 2, save stream and L2 stalling at will
+                        interlock and lookup, early records with one spare record,
+                        the merge clear from a registered copy of F4, the row
+                        queue and the patch register: 2 bank sets of 2 slots (a
+                        window of 4), 5 rows, 2 lanes, 3 fills of one tag to rows
+                        0 to 3 (so the second and third early patch find the
+                        tag's record taken and take the spare or wait, and the
+                        first fill takes lane 0 because the lanes are alike),
+                        hold-back 1, row queue of 2, save stream and L2 stalling
+                        at will
 pipeline_eco            as pipeline, in the ECO order with "near" meaning the row at
                         the read pointer, each flag taken as its merge enters F4 or
                         F6 and held while it waits
@@ -916,18 +939,41 @@ Every run passes with two threads:
 ======================  =========  =====
 Run                     States     Time
 ======================  =========  =====
-messages                381,233    9 s
-messages_wide           1,022,553  30 s
-messages_reset          1,317,929  23 s
-pipeline                897,159    75 s
-pipeline_eco            885,846    113 s
-pipeline_eco_one_bank   908,599    77 s
+messages                461,310    8 s
+messages_wide           2,311,177  64 s
+messages_reset          1,529,375  24 s
+pipeline                788,567    49 s
+pipeline_eco            768,972    46 s
+pipeline_eco_one_bank   808,435    45 s
 ======================  =========  =====
+
+Each run also counts covers, and a cover that is never hit fails the run, so a
+case that a later change makes unreachable cannot pass unseen. The message runs
+cover an early patch that takes the spare record. The pipeline runs cover that
+as well, an early patch that waits with the spare in use, and a merge that
+clears a set lane of an early record and of a looked-up mask:
+
+======================  ===========  ======  =============  =============
+Run                     Spare taken  Wait    Record lane    Looked-up
+                                             cleared        lane cleared
+======================  ===========  ======  =============  =============
+messages                3,402        none    none           none
+messages_wide           58,752       none    none           none
+messages_reset          7,776        none    none           none
+pipeline                38,844       13,660  7,531          22,194
+pipeline_eco            38,888       13,660  7,307          20,437
+pipeline_eco_one_bank   39,804       13,660  10,800         16,396
+======================  ===========  ======  =============  =============
+
+In the message model the wait needs three early patches in one save, which only
+messages_wide can make. A run of messages_wide with a wait cover added reached
+it 6,210 times. That cover is not part of ``make model``, because the other two
+message runs cannot hit it.
 
 Each decision below has a constant in its model. With the decision undone, the
 model fails, which shows that the check can see the fault. These failing runs
-were made by hand from a copy with the one constant changed, and are not part
-of ``make model``.
+are made from a copy of the model with the one constant changed, and are not
+part of ``make model``.
 
 ===========================  =====================  ===============================
 Constant set to undo it      Model                  Result
@@ -940,6 +986,11 @@ Constant set to undo it      Model                  Result
                                                     completes
 ``BYPASS_FROM_F6``           pipeline               an image lane without its fill
 ``LATE_PATCH_WAITS``         pipeline               an image lane without its fill
+``MERGE_CLEARS_EARLY``       messages, pipeline     an image lane that keeps an
+                                                    early patch over a later merge
+``SPARE_RECORDS``            pipeline               a merge held behind an early
+                                                    patch while a spare record is
+                                                    free
 ``WRITE_BEFORE_READ``        pipeline_eco_one_bank  liveness fails: a near read, a
                                                     far write and a save wait on
                                                     one bank set, none is granted
@@ -963,7 +1014,11 @@ decision.
 * When every fill of a tag with an early record waited in F3, as first
   planned, a waiting fill held the image read of its own row through the
   interlock while its tag's record waited for a later row. Only an early patch
-  waits now.
+  waits now, and only while every spare record is in use.
+* A merge that cleared its lanes from the early records alone missed a row
+  whose lookup had already been made, and the row was written with those lanes'
+  strobes low over the merge. The clear also covers the lookup's stages and the
+  mask queue.
 * A bypass from F6 took the next fill's row from the merge register (second
   plan review, case 1). Only F5 is a bypass source.
 * A merge write and a merge read on one bank set in the ECO order formed a loop
@@ -972,14 +1027,20 @@ decision.
 The models leave out the following, to stay within five minutes a run: the tap
 framing, gather records and configuration packets, rows outside the image,
 the error codes (an unexpected message is a model error instead), the kinds of
-request (all behave as loads), F0 to F2 (fills reach F3 with their record),
-the AXI handshake and write responses in the pipeline model, the time between
-a fill's acceptance and the read of its record (the message model takes them
-as one step, and the testbench checks the binding at acceptance), and the window
-of 256 rows and the hold-back of 8, which are scaled to 4 rows and 1. The
-reset run takes the tap beats sent before a reset as lost and the compute unit
-as abandoning its context. It checks that no message is unexpected apart from
-stray fills and responses, and that every port keeps moving, but not the image.
+request (all behave as loads), F0 to F2 (fills reach F3 with their record, and
+a fill held behind a waiting one is the next fill offered to F3), the AXI
+handshake and write responses in the pipeline model, the time between a fill's
+acceptance and the read of its record (the message model takes them as one
+step, and the testbench checks the binding at acceptance), and the window of
+256 rows and the hold-back of 8, which are scaled to 4 rows and 1. Each model
+has one spare early record where the design has four. The pipeline model looks
+up only the row at the read pointer, so its one lookup result stands for the
+two lookup stages and the mask queue, and the queue's slots are not modelled.
+The message model places a merge, its clear and its row's lookup each in one
+step. The reset run takes the tap beats sent before a reset as lost and the
+compute unit as abandoning its context. It checks that no message is
+unexpected apart from stray fills and responses, and that every port keeps
+moving, but not the image.
 
 Estimates
 ---------
