@@ -21,9 +21,7 @@ foreach port [get_ports -filter "direction == input"] {
   }
   set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
     -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
-  if {$hold_port_buffers} {
-    set_dont_touch $buffer
-  }
+  set_dont_touch $buffer
   incr port_buffers
 }
 puts "$port_buffers input ports given a buffer"

@@ -29,10 +29,7 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$cell_area + $scan_growth}]
 puts [format "cells %.1f um2, after scan swap %.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]
 
-# Size the core for the utilization, then round the height to whole rows and the width to the placement grid
-set core_area [expr {($scan_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $placement_grid) * $placement_grid}]
+# Place the held core and report how full the netlist starts
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \

@@ -87,9 +87,9 @@ layout: $(FINAL_STAMP)
 CTS_DB := $(LAYOUT_DIR)/14_final.odb
 CTS_STAMP := $(LAYOUT_STAMP_14_final)
 
-# Hand-off views: each corner's timing view, and the shift constraints, in a
+# Hand-off views: each corner's timing view, and each mode's constraints, in a
 # session of its own
-VIEW_SESSIONS := ss tt ff shift
+VIEW_SESSIONS := ss tt ff func shift
 VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEWS_STAMP := $(VIEWS_DIR)/done.$(call layout_key,flow/views.tcl $(ROUTE_COMMON) $(LAYOUT_COMMON),$(LAYOUT_KEY_14_final))
 

@@ -43,11 +43,7 @@ foreach bterm [$block getBTerms] {
   }
   set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
   set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name -net_name ${name}_out]
-  if {$hold_port_buffers} {
-    set_dont_touch $buffer
-  } else {
-    set_dont_touch [get_cells $name]
-  }
+  set_dont_touch $buffer
   incr buffered
 }
 puts "$buffered inputs buffered ahead of their logic, $kept buffers kept"

@@ -69,8 +69,10 @@ set post_hold_margin  5
 set post_slew_margin  10
 set post_cap_margin   10
 set post_rounds       3
-# own: the loop of post_route.tcl; routed: the router's repair of routed timing
-set post_route_repair own
+# own: the loop of post_route.tcl; routed: the router's repair of routed
+# timing, which takes back a round that loses. The loop's second round took
+# one base from -54.6 to -142.6 ps with 85 slew pins (run merge-clear).
+set post_route_repair routed
 # 1: a round of slew repair also on the nets of ports held by case analysis
 set post_case_ports 0
 set hold_buffer      BUFx2_ASAP7_75t_R

@@ -20,8 +20,12 @@ set tap_master   TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* *_ASAP7_75t_SL}
 
 # Floorplan
+# The core was sized at the RTL freeze for 48% starting utilization at 5:2 and
+# is held since, so the die and the abstract stay as released.
 set core_utilization 0.48
 set core_aspect      2.5
+set core_width       406.08
+set core_height      162.27
 set row_height       0.27
 
 # Macros and channel edges stand on 0.432 um in x, a multiple of the site and
@@ -115,11 +119,6 @@ set case_ports      {scan_en test_mode}
 # Inputs
 set port_buffer      BUFx2_ASAP7_75t_R
 
-# Hold each input's port buffer against later repairs. The buffer comes back
-# from insertion under a name with a number appended, so the 1.05 GHz grade's
-# lookup by the given name finds none and holds nothing; its buffers stood
-# through repair all the same.
-set hold_port_buffers 0
 
 # Clock gates that take another threshold voltage (patterns, and the flavor
 # R, L or SL); the 1.05 GHz grade keeps every gate as synthesis left it

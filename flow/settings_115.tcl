@@ -23,7 +23,6 @@ set fast_clock_gate_vt SL
 set clock_buffer       BUFx12f_ASAP7_75t_SL
 set macro_clock_buffer BUFx4f_ASAP7_75t_SL
 
-
 # Global routing (every path class that crosses the staging row: the read
 # data of one pair's channel merged in the next, the save port's write data
 # and the image row slots). After the repair's incremental route, the router
@@ -51,11 +50,6 @@ set layer_adjustment {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.10 M7 0.15}
 # timing, which takes back a round that loses, left +50.9 ps and no slew or
 # capacitance violation on the same routed database (attempt 5).
 set post_route_repair routed
-
-# Port buffers. The repair after the tree took out the buffer of img_wready,
-# which sign-off's port buffer check then failed (attempt 5): each input's
-# port buffer is held from its insertion on.
-set hold_port_buffers 1
 
 # Slew on the nets that the modes hold constant. Under case analysis a net
 # of test_mode carries a constant and shows no slew, so every repair passed

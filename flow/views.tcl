@@ -9,7 +9,7 @@ file mkdir $views_dir
 # Load this corner alone, since a view written with several corners loaded
 # takes the slow clock-to-output into the fast one
 set_thread_count $thread_count
-set lib_corner [expr {$corner eq "shift" ? "SS" : [string toupper $corner]}]
+set lib_corner [expr {$corner in {func shift} ? "SS" : [string toupper $corner]}]
 set cell_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${lib_corner}_nldm_2{11120,20122,20123}.lib*]]
 foreach lib $cell_libs {
   read_liberty $lib
@@ -20,12 +20,12 @@ foreach macro $macro_masters {
 read_db $view_db
 set_parasitics_setup
 
-# Write the shift mode's constraints alone in a session of their own
-if {$corner eq "shift"} {
+# Write each mode's constraints as read, in a session of its own
+if {$corner in {func shift}} {
   set ::clock_tree_built 1
-  read_constraints [dict get $mode_constraints shift]
-  write_sdc $views_dir/${design_name}_shift.sdc
-  puts "view $views_dir/${design_name}_shift.sdc"
+  read_constraints [expr {$corner eq "func" ? $sdc_file : [dict get $mode_constraints shift]}]
+  write_sdc $views_dir/${design_name}_$corner.sdc
+  puts "view $views_dir/${design_name}_$corner.sdc"
   exit
 }
 
@@ -47,7 +47,6 @@ puts "view $views_dir/${design_name}_$corner.lib"
 # Write the corner-free views with the slow corner
 if {$corner eq "ss"} {
   write_abstract_lef $views_dir/$design_name.lef
-  write_sdc $views_dir/${design_name}_func.sdc
   write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $views_dir/$design_name.v
-  puts "views $views_dir/$design_name.lef, ${design_name}_func.sdc, $design_name.v"
+  puts "views $views_dir/$design_name.lef, $design_name.v"
 }
