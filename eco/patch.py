@@ -422,6 +422,27 @@ def read_places(def_path):
     return places
 
 
+def align_registers(patched, routed):
+    """Rename patched registers whose names differ from the routed ones only in
+    the suffix of their mapping (synthesis may map a register with a
+    synchronous reset either way), so that both netlists share their names"""
+    suffix = re.compile(r"\$_\w+_$")
+    routed_stems = {}
+    for name, (master, _) in routed.cells.items():
+        if not routed.combinational(master) and suffix.search(name):
+            routed_stems.setdefault(suffix.sub("", name), []).append(name)
+    renamed = []
+    for name, (master, _) in list(patched.cells.items()):
+        if patched.combinational(master) or name in routed.cells or not suffix.search(name):
+            continue
+        matches = routed_stems.get(suffix.sub("", name), [])
+        if len(matches) == 1 and matches[0] not in patched.cells:
+            patched.cells[matches[0]] = patched.cells.pop(name)
+            renamed.append(f"{name} as {matches[0]}")
+    patched.index()
+    return renamed
+
+
 def tcl(word):
     return "{" + word + "}"
 
@@ -444,6 +465,8 @@ def main():
     routed = Netlist(arguments.routed, library)
     say(f"read {len(library.outputs)} Liberty cells, {len(patched.cells)} patched and {len(routed.cells)} "
         f"routed cells ({time.time() - started:.0f} s)")
+    for line in align_registers(patched, routed):
+        say(f"register {line}")
 
     # Find the arbiters, their routed cells and the new registers
     arbiters = sorted(name for name, module in patched.hierarchy.items() if ARBITER_MODULE.match(module))
