@@ -363,8 +363,8 @@ every side for the die. The first scan netlist, at 256 tags, measured 12,073
 um2 of cells, 13% above the estimate, and gave a core of 412.56 by 164.97 um.
 The freeze's scan netlist gave the core of 406.08 by 162.27 um, which the
 floorplan has held since, so that the die and the abstract stay as released.
-The spare early records and the merge's lane clear added about 1,100 um2 of
-cells after the freeze, and the netlist now starts at 49.7% in that core (run
+The spare early records and the merge's lane clear added about 1,180 um2 of
+cells after the freeze, and the netlist now starts at 49.8% in that core (run
 ``merge-clear``). The locked cell ceiling is 96,000, and the size check allows
 1.5 times that.
 
