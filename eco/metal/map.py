@@ -165,6 +165,17 @@ def cone(arguments):
                 new_outputs[patched_values[bit]] = f"{name}/{pin}"
 
     base_registers = sequential_names(base)
+
+    # The logic reset is test_mode ? rst_n : the synchronizer's last stage.
+    # It is a function of three leaves, so a net with its value is a copy of
+    # it, however it was built.
+    last_stage = [name for name in base_registers if name.startswith("u_reset_sync.stage[2]")]
+    if len(last_stage) != 1:
+        fail(f"expected one last stage of the reset synchronizer, found {last_stage}")
+    stage_pins = base.cells[last_stage[0]][1]
+    stage_value = base_values[stage_pins["QN"]] ^ MASK if "QN" in stage_pins else base_values[stage_pins["Q"]]
+    test_mode = base_values["test_mode"]
+    reset_value = (test_mode & base_values["rst_n"]) | (~test_mode & MASK & stage_value)
     tops = top_layers(arguments.base_def, None)
 
     # Express each changed endpoint, and each new register's input, through
@@ -228,7 +239,9 @@ def cone(arguments):
             else:
                 offer(patched_values[bit], f"patched cone, depth {depth}", ("patched", bit))
 
-        # The unit's own registers, their inputs and outputs, come last
+        # The logic reset, which every register with a reset reads, then the
+        # unit's own registers, their inputs and outputs, come last
+        offer(reset_value, "logic reset")
         unit = cell.split(".")[0] + "."
         for name in sorted(base_registers):
             if name.startswith(unit):
@@ -238,16 +251,19 @@ def cone(arguments):
                         offer(base_values[bit], f"register {name}/{pin_name}", ("routed", bit))
 
         # Take the signal that leaves the fewest patterns unexplained, and of
-        # those one whose wires keep to the low layers, until the endpoint is
-        # a function of those taken, then drop any not needed
+        # those one from the endpoint's own cones before another register's
+        # pin, then one whose wires keep to the low layers, until the endpoint
+        # is a function of those taken, then drop any not needed. A register
+        # pin that only matched the random patterns had stood in for the
+        # logic reset, and equivalence found the state where it differs.
         chosen = []
         for _ in range(MOST_INPUTS):
             best = None
-            for index, (candidate_value, _, _, lowest) in enumerate(candidates):
+            for index, (candidate_value, _, origin, lowest) in enumerate(candidates):
                 if index in chosen:
                     continue
                 left = unexplained(value, [candidates[taken][0] for taken in chosen] + [candidate_value])
-                rank = (left, layer_cost(lowest), index)
+                rank = (left, origin.startswith("register "), layer_cost(lowest), index)
                 if best is None or rank < best[0]:
                     best = (rank, index)
             if best is None:
@@ -261,16 +277,19 @@ def cone(arguments):
             rest = [taken for taken in chosen if taken != index]
             if rest and consistent(value, [candidates[taken][0] for taken in rest]):
                 chosen = rest
+        # A signal is the same only where both its value and its nets are,
+        # since equal values in simulation alone are not trusted
         names = []
         for index in chosen:
             candidate_value, source, origin, _ = candidates[index]
-            if candidate_value not in signals:
-                signals[candidate_value] = {"name": f"in_{len(signals)}", "source": source, "origin": origin}
-            names.append(signals[candidate_value]["name"])
+            signal_key = (candidate_value, json.dumps(source, sort_keys=True))
+            if signal_key not in signals:
+                signals[signal_key] = {"name": f"in_{len(signals)}", "source": source, "origin": origin}
+            names.append(signals[signal_key]["name"])
         table = truth_table(value, [candidates[index][0] for index in chosen])
         entries.append({"endpoint": key, "output": f"out_{len(entries)}", "inputs": names, "table": table})
         say(f"{key} from {len(chosen)} signals: " + ", ".join(
-            f"{signals[candidates[index][0]]['name']} ({candidates[index][2]})" for index in chosen))
+            f"{name} ({candidates[index][2]})" for name, index in zip(names, chosen)))
 
     # Write the change as a module of its own for the cell mapping
     inputs = sorted(signals.values(), key=lambda signal: int(signal["name"].split("_")[1]))
