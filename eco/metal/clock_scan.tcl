@@ -25,13 +25,36 @@ proc is_flop {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"}]
 }
 
+# The clock gate or port at the head of a clock net's buffer chain
+proc clock_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # Aim at the mean arrival of the peer registers
 set peers {}
+set peer_roots {}
 foreach inst [$block getInsts] {
   if {[string match $metal_clock_peers [$inst getName]] && [is_flop $inst]} {
     lappend peers [late_arrival [$inst findITerm CLK]]
+    lappend peer_roots [clock_root [[$inst findITerm CLK] getNet]]
   }
 }
+set peer_roots [lsort -unique $peer_roots]
+puts "metal clock: the peers are clocked from [join $peer_roots {, }]"
 if {![llength $peers]} {
   error "no register matches $metal_clock_peers"
 }
@@ -59,6 +82,12 @@ foreach entry $metal_flops {
       }
     }
     if {![llength $sinks]} {
+      continue
+    }
+
+    # Only a leaf of the peers' own clock, since a leaf behind another
+    # clock gate would hold the new flop whenever that gate is off
+    if {[clock_root $net] ni $peer_roots} {
       continue
     }
     set far 1e12

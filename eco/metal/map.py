@@ -176,6 +176,21 @@ def cone(arguments):
     stage_value = base_values[stage_pins["QN"]] ^ MASK if "QN" in stage_pins else base_values[stage_pins["Q"]]
     test_mode = base_values["test_mode"]
     reset_value = (test_mode & base_values["rst_n"]) | (~test_mode & MASK & stage_value)
+
+    # Only the copies of the cell that selects it carry it, so a net that
+    # takes its value over the random patterns alone does not count
+    def selects_reset(bit):
+        start, _ = root(base, bit)
+        driver = base.driver.get(start)
+        if not driver:
+            return False
+        master, pins = base.cells[driver[0]]
+        sources = {root(base, source)[0] for pin, source in pins.items() if not base.output(master, pin)}
+        return {"test_mode", "rst_n"} <= sources
+
+    by_value[reset_value] = [bit for bit in by_value.get(reset_value, []) if selects_reset(bit)]
+    if not by_value[reset_value]:
+        fail("no routed net carries the logic reset from its select cell")
     tops = top_layers(arguments.base_def, None)
 
     # Express each changed endpoint, and each new register's input, through
