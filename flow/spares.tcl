@@ -151,9 +151,11 @@ puts "spares: [expr {[llength $clusters] - $dense}] sparse clusters"
 # Keep the clusters off the bank arbiters and the rows around them, which
 # the change order's ECO fills with its own cells. A cluster there moves
 # below the arbiters inside the middle channel, or above them outside it.
+# Only the arbiter cells in the fence count, since one that placement drew
+# out of it would stretch the keep-out over the die.
 set arbiter_edges {}
 foreach inst [$block getInsts] {
-  if {[string match $spare_arbiters [$inst getName]]} {
+  if {[string match $spare_arbiters [$inst getName]] && [in_fence [center $inst]]} {
     lassign [center $inst] x y
     if {$arbiter_edges eq ""} {
       set arbiter_edges [list $x $y $x $y]
@@ -163,7 +165,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$arbiter_edges eq ""} {
-  error "no cell matches $spare_arbiters"
+  error "no cell matches $spare_arbiters in the fence"
 }
 lassign $arbiter_edges x0 y0 x1 y1
 set keep_out [list [expr {$x0 - $spare_arbiter_margin}] [expr {$y0 - $spare_arbiter_margin}] \
