@@ -11,14 +11,17 @@ in the Intrados-PDR interface document.
 Revisions
 ---------
 
-The block ships in three revisions with the same ports, pin order, outline,
+The block has three revisions with the same ports, pin order, outline,
 supply pins and constraints, so a chip can take any of them without a change
 around it. Each is a change to the routed layout of the base revision.
+Release 1.2 ships the base and metal revisions. Its ECO revision is not made
+yet, so the latest ECO revision is release 1.1's, on the RTL before release
+1.2's mends.
 
 ==========  ==================================================================
 Revision    Change against the base revision
 ==========  ==================================================================
-base        none; the layout carries 47 clusters of spare cells (1,222 cells)
+base        none; the layout carries 59 clusters of spare cells (1,534 cells)
             for later metal-only fixes (plan, section Spare cells)
 ECO         the staging window's bank sets order a merge against a save write
             by its distance from the image writer (interface, section ECO
@@ -42,9 +45,9 @@ pulses outside the block that firmware reads and clears with the code, so
 that it can tell a window with an error from one without.
 
 ``make views`` writes each revision's hand-off views into a folder of its own,
-``build/layout/views`` for the base revision, ``build/eco/layout/views``
-for the ECO revision and ``build/metal/layout/views`` for the metal
-revision:
+``build/layout/views`` for the base revision and ``build/metal/layout/views``
+for the metal revision (``make eco-views`` writes ``build/eco/layout/views``
+for the ECO revision where it is made):
 
 =========================  ====================================================
 File                       Contents
@@ -62,64 +65,28 @@ File                       Contents
 ``pdr_shift.sdc``
 =========================  ====================================================
 
-The three revisions' views have the same ports, pins, outline and supply
-pins, so the LEF abstracts agree on every pin. The ECO revision's GDS,
-netlist, SPEF and timing models differ from the base's in the middle channel
-of the staging row and on the paths through the bank arbiters. The metal
-revision's differ only in the metal wires of the 25 nets that the change
-routed again, on M1 to M3 around spare cluster 15, in the twelve spare cells
-that its netlist connects, and on the paths into ``stat_error_code``. Its
-base layers, and its M4 to M9, are the base's.
+The revisions' views have the same ports, pins, outline and supply pins, so
+the LEF abstracts agree on every pin. The metal revision's GDS, netlist,
+SPEF and timing models differ from the base's only in the metal wires of the
+28 nets that the change routed again, all on M1 to M3 around spare
+clusters 1, 10, 16 and 20, in its twelve spare cells, and on the paths into
+``stat_error_code``. Six of those nets (three spare clusters' tie nets, the
+clock leaf that the flag joins and two signal nets) had wires on M4 to M6
+that the change removed. Its base layers, and its M7 to M9, are the base's.
 
-Release 1.1's abstracts agree with release 1.0's on every pin's name,
-direction, layers and shapes, for the base and the ECO revision, so a top
-floorplanned and routed against 1.0 needs no change there. Its timing views
-and parasitics do differ, because the spare cells moved the placement and
-the clock tree: the latest clock to output at SS is 647.0 ps against 1.0's
-643.7 ps, the largest input setup 122.4 ps against 185.3 ps and the largest
-input hold 343.3 ps against 339.0 ps (210.3 against 203.2 ps at FF), with
-about 6,000 pin figures per corner moved by more than 0.5 ps. Time the top
-against 1.1's views again. ``make views-summary`` prints these figures for
-each revision and the pins that differ from the base's; the comparison
-with 1.0 is in the record of run ``release-1.1``, section Views.
+Release 1.2 keeps release 1.1's outline, pin order (``doc/pin_order.txt``,
+held by the floorplan check), supply pins and port budgets, but its cells,
+placement, clock tree and routes are all new, so time the top against its
+views again. Its abstracts and timing views were not compared with release
+1.1's. ``make views-summary`` prints the figures of each revision's views
+and the pins whose figures differ from the base's.
 
 Speed grades
 ------------
 
-The block also ships as a 1.15 GHz grade, a new set of base layers with its
-own base and ECO revisions, built by ``make GRADE=115``. Its RTL is the base
-RTL with the metal revision's error code change, so its base revision
-behaves as the 1.05 GHz grade's metal revision does, and its ECO revision as
-the metal revision with the arbiter change as well.
-
-==============  ============  ====================================================
-Grade           Clock         Revisions and their views
-==============  ============  ====================================================
-1.05 GHz        952 ps        base ``build/layout/views``, ECO
-                              ``build/eco/layout/views``, metal
-                              ``build/metal/layout/views``
-1.15 GHz        869 ps        base ``build/g115/layout/views``, ECO
-                              ``build/g115/eco/layout/views``
-==============  ============  ====================================================
-
-Each folder holds the same files as above. Both grades have the same ports,
-pin order, outline, supply pins and port budgets in picoseconds, and their
-LEF abstracts agree on every pin's name, direction, layers and shapes (``make
-views-summary``), so the chip takes either grade in the same place with the
-same floorplan and routes.
-
-To move a chip from one grade to the other, take the other grade's GDS,
-netlist, SPEF and timing views, and time the top again: the 1.15 GHz grade's
-views differ from the 1.05 GHz base's on about 6,090 pin figures per corner.
-Its clock tree is shorter, 206.3 to 292.9 ps at SS against 297.2 to 369.2 ps,
-so the latest clock to output at SS is 539.1 ps against 647.0 ps and the
-largest input hold 253.0 ps against 343.3 ps, and the largest input setup
-is 156.2 ps (``img_wready``) against 122.4 ps (``reissue_ready``), both at
-the corner of their tables (at the driver's transition of 20 to 40 ps about
-95 to 103 ps). The top's own clock tree balances against the grade's
-latency, and its power and drop budgets take the grade's figures (section
-Power). The limits of the top stay as they are: the grade takes the whole
-cut of the cycle, with the same input and output budgets in picoseconds.
+A 1.15 GHz grade (869 ps), with the same ports, pin order, outline, supply
+pins and port budgets in picoseconds, is in preparation (``make GRADE=115``).
+It is not released, so take the 1.05 GHz grade's views.
 
 Clocks and modes
 ----------------
@@ -136,31 +103,29 @@ shift    10 ns        1             1
 =======  ===========  ============  ===========
 
 The chip's clock tree drives ``clk`` at the pin, and the block's own tree
-adds its insertion delay behind it. On the base layout of release 1.1
-(run ``release-1.1``) the registers are clocked 341.0 to 376.2 ps after the pin at
-SS (205.4 to 233.9 ps at FF) and the SRAM macros 318.8 to 353.1 ps (199.3 to
-222.9 ps), from the project's clock tree script (``scripts/clock_tree.tcl``).
-Balance the chip's tree to a block latency of about 354 ps at SS and 217 ps
-at FF, the mean over the registers. The port budgets assume that the
-registers behind the ports see the mean. The spare flip-flops' clocks are
-tied low and are on no tree. The ECO and metal revisions keep the base's
-tree. The ECO revision's two near flags hang on existing leaves at 349.0 and
-353.7 ps at SS, and the metal revision's flag on the status registers' leaf
-at 341.0 ps against their 341.3 to 343.8 ps, on extracted wires (the same
-script, run ``release-1.1``).
+adds its insertion delay behind it. On the base layout of release 1.2 (run
+``release-1.2``) the registers are clocked 336.5 to 378.6 ps after the pin
+at SS (195.2 to 224.7 ps at FF) and the SRAM macros 287.8 to 340.7 ps (171.7
+to 215.9 ps), from the project's clock tree script
+(``scripts/clock_tree.tcl``). Balance the chip's tree to a block latency of
+about 352 ps at SS and 207 ps at FF, the mean over the registers. The port
+budgets assume that the registers behind the ports see the mean. The spare
+flip-flops' clocks are tied low and are on no tree. The metal revision keeps
+the base's tree, and its flag hangs on the existing ungated leaf
+``clknet_leaf_110_clk``, at 341.8 ps at SS beside the status registers'
+338.8 to 342.6 ps (the same script, run ``release-1.2``).
 
-Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,270 or
-1,271 flip-flops each in the base revision; in the ECO revision chain 4 holds
-1,272, with the two near flags, and in the metal revision chain 15 holds
-1,272, with the flag. The 94 spare flip-flops of the base are on no chain
-until a change uses them. ``test_mode`` bypasses the reset synchronizer, so
+Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,282 or
+1,283 flip-flops each in the base revision, and in the metal revision chain
+15 holds 1,284, with the flag. The 118 spare flip-flops of the base are on
+no chain until a change uses them. ``test_mode`` bypasses the reset synchronizer, so
 in shift ``rst_n`` acts on the flip-flops directly.
 
 Pins
 ----
 
 The block is a rectangle of 410.40 by 166.59 um with a core of 406.08 by 162.27
-um (5:2) and its long edge north. All three revisions have this outline. All buses
+um (5:2) and its long edge north. Every revision has this outline. All buses
 and the clock are on the north edge, on M5 and M7 alternately, at an average
 pitch of about 137 nm. Reset and scan are on the south edge. Signals use M1 to M7,
 and M8 and M9 carry power only.
@@ -189,7 +154,7 @@ same lane order, so that no bus crosses another above the block.
 
 ``doc/pin_order.txt`` lists every signal pin with its edge, position, layer
 and x coordinate. The pin stage of the layout (``flow/pins.tcl``) writes it,
-and the floorplan check holds the layout to it. All three revisions have these
+and the floorplan check holds the layout to it. Every revision has these
 pins.
 
 Port timing
@@ -302,17 +267,10 @@ at the chip level. The block is planned at about 93 mW, 53 mW of it in the
 macros (an estimate from the macros' figures and the plan's logic estimate).
 
 The M9 straps are 2.0 um wide, with VDD and VSS pairs every 6.25 um, so each
-16 um bump pad covers three straps of its net. Sign-off measured 148.4 mW at
-TT on the workload run of the base revision, 115.8 mW of it in the macros,
-and a static drop of 1.85% on VDD and 2.15% on VSS with the feed points on the
-straps under each pad (run ``signoff-base``). Release 1.0's runs (run
-``release-1.0``) gave the same for the base, and for the ECO revision 148.4 mW,
-115.8 mW of it in the macros, and 2.15% (15.06 mV) on the worse rail. These
-figures are estimates, because the SRAMs' power comes only from their
-Liberty views and the specification's estimates.
+16 um bump pad covers three straps of its net. Sign-off measured 148.3 mW at
+TT on the workload run of release 1.2's base revision, 115.8 mW of it in the
+macros and 2.23 mW of leakage, and a static drop of 1.84% on VDD and 2.15%
+(15.1 mV) on VSS with the feed points on the straps under each pad (run
+``release-1.2``). These figures are estimates, because the SRAMs' power comes
+only from their Liberty views and the specification's estimates.
 
-The 1.15 GHz grade draws more: sign-off measured 160.1 mW at TT on the
-workload run of its base, 126.5 mW of it in the macros (their estimates
-scaled with the clock) and 2.32 mW of leakage, and a static drop of 2.01% on
-VDD and 2.35% (16.44 mV) on VSS from the same feed points (run
-``signoff-115``). Budget the chip's supply for the grade it takes.

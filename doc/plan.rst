@@ -291,7 +291,7 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop except the three of the synchronizer is scanned, in 16 chains
-of 1,270 or 1,271 flip-flops. The chains are first stitched by placement after
+of 1,282 or 1,283 flip-flops (release 1.2's base). The chains are first stitched by placement after
 the first global placement, and once the clock tree is built each chain is
 stitched again with its flip-flops grouped by clock gate and then by leaf
 buffer, so that a shift link rarely crosses between gates. Links across gates
@@ -606,7 +606,10 @@ stage stops when a control register is farther than 25 um from every
 cluster. In run ``spare-base`` it placed 40 dense and 7 sparse clusters,
 1,222 cells, with every control register within 17.6 um of a cluster and
 60.1 um of a second, so a change that needs more of one cell type than a
-cluster holds takes the rest from a cluster within about 60 um.
+cluster holds takes the rest from a cluster within about 60 um. On release
+1.2's base (run ``release-1.2``) it placed 55 dense and 4 sparse clusters,
+1,534 cells, within 21.5 um of every control register and 54.9 um of a
+second.
 
 ECO revision
 ------------
