@@ -7,8 +7,9 @@ corner. A synthesis run has no hold, overflow or DRC figure, because none of
 them is timed or routed there. Cell area excludes the 17 SRAM macros
 (20,594.8 um2). Overflow counts gcell edges short of real tracks; the
 router's count against its derated capacity is in each run's record.
-``signoff.csv`` holds the figures that sign-off wrote with ``--record`` in the
-run ``release-1.1``, for the three configurations.
+``signoff.csv`` holds the figures that sign-off wrote with ``--record``: for
+the base and metal revisions in run ``release-1.2``, and for the ECO revision
+in run ``release-1.1``.
 
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run                Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
@@ -211,4 +212,21 @@ signoff-115        2026-12-22 sign-off    +24.5      0.0       +11.0      none  
                                                                                                            c64449d's build: 28 checks pass,
                                                                                                            record has no row yet; see
                                                                                                            signoff-115.rst
+merge-clear 1      2026-12-23 GDS         +22.2      0.0       +7.6       none     0     14,198.5   84,142 mended RTL, release 1.1's flow; sign-off
+                                                                                                           slack +24.9/+9.8, port buffer of
+                                                                                                           img_wready lost
+merge-clear 2      2026-12-23 GDS         +20.8      0.0       +10.7      none     0     n/a        82,667 port buffers held; arbiter patch 179
+                                                                                                           cells
+merge-clear 3      2026-12-23 GDS         -134.0     -0.67     +10.4      none     0     n/a        85,865 grant nets kept; post-route loop
+                                                                                                           diverged (-54.6, -142.6, -134.0)
+merge-clear 4      2026-12-23 GDS         +32.4      0.0       +10.4      none     0     14,251.2   84,624 router's own post-route repair; sign-off
+                                                                                                           slack +32.6/+10.4; ECO 144 cells,
+                                                                                                           -52.7 setup; the released base
+merge-clear 5      2026-12-23 GDS         -3.5       -0.004    +12.1      none     0     n/a        85,190 trial: early record written after F3;
+                                                                                                           W gate enable -3.5; patch 156 cells
+release-1.2        2026-12-23 sign-off    +32.6      0.0       +10.4      none     0     14,270.7   85,069 whole run of pdr with --record:
+                                                                                                           SIGNOFF PASS, 28 checks; see
+                                                                                                           release-1.2.rst
+release-1.2 metal  2026-12-23 sign-off    +32.6      0.0       +10.4      none     0     14,270.7   85,069 whole run of pdr_metal with --record:
+                                                                                                           SIGNOFF PASS, 29 checks
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
