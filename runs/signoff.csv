@@ -1,17 +1,17 @@
 name,figure,value
 pdr,bench_save_cycles,5370
-pdr,cell_area_um2,12998.3
+pdr,cell_area_um2,14270.7
 pdr,core_area_um2,65894.6
 pdr,die_area_um2,68368.5
 pdr,excepted_endpoints,0
 pdr,exceptions,4
-pdr,hold_slack_ns,0.00707
+pdr,hold_slack_ns,0.010402
 pdr,period_ns,0.952
-pdr,power_mw,148.566
-pdr,setup_slack_ns,0.022335
-pdr,synth_cells,52533
-pdr,timed_endpoints,90596
-pdr,wire_length_um,1.37101e+06
+pdr,power_mw,148.331
+pdr,setup_slack_ns,0.032553
+pdr,synth_cells,65980
+pdr,timed_endpoints,91760
+pdr,wire_length_um,1.4784e+06
 pdr_eco,bench_save_cycles,5370
 pdr_eco,cell_area_um2,13003.5
 pdr_eco,core_area_um2,65894.6
@@ -26,15 +26,15 @@ pdr_eco,synth_cells,53377
 pdr_eco,timed_endpoints,90604
 pdr_eco,wire_length_um,1.37141e+06
 pdr_metal,bench_save_cycles,5370
-pdr_metal,cell_area_um2,12998.3
+pdr_metal,cell_area_um2,14270.7
 pdr_metal,core_area_um2,65894.6
 pdr_metal,die_area_um2,68368.5
 pdr_metal,excepted_endpoints,0
 pdr_metal,exceptions,4
-pdr_metal,hold_slack_ns,0.00707
+pdr_metal,hold_slack_ns,0.010402
 pdr_metal,period_ns,0.952
-pdr_metal,power_mw,148.568
-pdr_metal,setup_slack_ns,0.022335
-pdr_metal,synth_cells,52456
-pdr_metal,timed_endpoints,90600
-pdr_metal,wire_length_um,1.37127e+06
+pdr_metal,power_mw,148.333
+pdr_metal,setup_slack_ns,0.032553
+pdr_metal,synth_cells,64853
+pdr_metal,timed_endpoints,91764
+pdr_metal,wire_length_um,1.47882e+06
