@@ -272,10 +272,10 @@ the statement of work, the plan and the interface document.
      - minor
      - The plan names the added logic in ``pdr_staging``. The distance is
        eight bits wide, which is exact because a merge row lies less than
-       256 rows above the read pointer. Since the pointer's next value
-       follows this cycle's image read grant, each flag compares its row
-       with both values from registers and the grant selects the outcome,
-       which keeps the compare off the arbitration path.
+       256 rows above the read pointer. Each flag compares its row with the
+       pointer's next value, which follows this cycle's image read grant,
+       and is a register, so the compare ends at the flag and not on the
+       arbitration path.
      - ECO record (``runs/eco-arbiters.rst``), equivalence of the ECO
        netlist, ECO bench ``eco_pointer`` and ``eco_wrap``
    * - E5

@@ -620,19 +620,21 @@ save write. Would-be patches near the read pointer then merge in place. The
 change is about 80 gates and two flip-flops, which hold the near flags of the
 merges in F4 and F6. Each flag is loaded with its stage's row, from the
 distance between that row and the read pointer's next value, and is held while
-the merge waits. The next value depends on this cycle's image read grant, so
-both outcomes are compared from registers (a distance of 0 to 7 from this
-cycle's pointer, and of 1 to 8) and the grant only selects one; the compare
-then stays off the arbitration path (design review, case E4). Eight bits of
-distance suffice, because a merge row is never below the read pointer and
-always less than 256 rows above it. It is made on
-the routed database, with the clock tree and the placement outside the arbiters
-frozen, at most 150 cells added and 400 moved. Besides the two flags, the
-change adds a bank parameter and two inputs to each arbiter (the two near
-flags, the F4 flag qualified by ``valid4_q``), and a small subtraction of the
-F3 and F5 rows from the read pointer in ``pdr_staging``, written as plain
-logic, since a subtraction became a chain of full adders in synthesis. The base RTL needs
-nothing more for it, because the save path already waits for its grant. The
+the merge waits (design review, case E4). The next value follows this cycle's
+image read grant, which the change leaves as it is, and the flags are
+registers, so the compare has the rest of the cycle. Eight bits of distance
+suffice, because a merge row is never below the read pointer and always less
+than 256 rows above it. It is made on the routed database, with the clock tree
+and the placement outside the arbiters frozen, at most 150 cells added and 400
+moved. Besides the two flags, the change adds a bank parameter and two inputs
+to each arbiter (the two near flags, the F4 flag qualified by ``valid4_q``),
+the compare of the F3 and F5 rows with the read pointer's next value in
+``pdr_staging``, written as plain logic, since a subtraction became a chain of
+full adders in synthesis, and the save grant formed there again from
+registers. The save grant selects the early records' clock gate enables in
+the tracker, so it must not wait behind the arbiters' bank grants, which drive
+the staging macros. The base RTL needs nothing more for it, because the save
+path already waits for its grant. The
 image in memory is the same in both revisions when no two placed fills meet in
 one lane; otherwise Collisions in the interface applies to each revision's own
 placement. The timing, the number of patches and the save's length differ.

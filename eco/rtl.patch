@@ -58,23 +58,22 @@
  
 --- a/rtl/pdr_staging.sv
 +++ b/rtl/pdr_staging.sv
-@@ -83,6 +83,15 @@
+@@ -83,6 +83,14 @@
    logic         f6_free;
  
    logic [1:0]   row_bank_q;
-+  (* keep *) logic near3_stay;
-+  (* keep *) logic near3_read;
-+  (* keep *) logic near5_stay;
-+  (* keep *) logic near5_read;
++  logic [7:0]   read_next;
 +  logic         near3;
 +  logic         near5;
 +  logic         near4_q;
 +  logic         near6_q;
 +  logic         near4_valid;
++  logic         save_write_wait;
++  logic         save_yield;
  
    // Save write request
    // The window is full when the save stream is 256 rows ahead of the image
-@@ -122,13 +131,17 @@
+@@ -122,13 +130,17 @@
      assign image_read_request[bank]  = image_request & (read_bank == 2'(bank));
    end
  
@@ -93,7 +92,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -138,13 +151,17 @@
+@@ -138,13 +150,17 @@
      .image_read_grant    (image_read_grant[0])
    );
  
@@ -112,7 +111,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -154,13 +171,17 @@
+@@ -154,13 +170,17 @@
      .image_read_grant    (image_read_grant[1])
    );
  
@@ -131,7 +130,7 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -170,13 +191,17 @@
+@@ -170,13 +190,17 @@
      .image_read_grant    (image_read_grant[2])
    );
  
@@ -150,20 +149,33 @@
      .merge_write_row     (row6_q),
      .merge_read_row      (row4_q),
      .read_pointer        (read_row),
-@@ -267,6 +292,53 @@
+@@ -232,13 +256,12 @@
+ 
+   // Advance the pointers on their grants
+   // Keep each selected grant as a net of its own, so that a change of the
+-  // arbiters reaches the pointers and counters through that one net. A save
+-  // grant equals its request here, and synthesis would otherwise build them
+-  // from the request.
++  // arbiters reaches the pointers and counters through that one net. The
++  // save grant is formed apart from the arbiters (see its yield below).
+   (* keep *) logic save_selected;
+   (* keep *) logic read_selected;
+ 
+-  assign save_selected = save_write_grant[save_bank];
++  assign save_selected = save_request & ~save_yield;
+   assign read_selected = image_read_grant[read_bank];
+   assign save_grant    = save_selected;
+   assign image_read    = read_selected;
+@@ -267,6 +290,47 @@
      end
    end
  
 +  // Near flags of the merges entering F4 and F6
 +  // Each flag compares its row with the read pointer of the merge's first
-+  // cycle in the stage, which is this cycle's pointer plus this cycle's image
-+  // read. A merge row is never below that pointer and less than 256 rows
-+  // above it, so eight bits of the distance suffice. Both outcomes are
-+  // compared from registers, the distance 0 to 7 when no row is read and
-+  // 1 to 8 when one is, and the image read grant only selects between them,
-+  // so that the compare does not wait for the arbitration. The kept nets
-+  // hold that order through synthesis. The compares are written as plain
-+  // logic, since a subtraction became a chain of full adders.
++  // cycle in the stage, which is the pointer's next value. A merge row is
++  // never below that pointer and less than 256 rows above it, so eight bits
++  // of the distance suffice. The compare is written as plain logic, since a
++  // subtraction became a chain of full adders.
 +
 +  // The five high bits of a row number plus one
 +  function automatic logic [4:0] high_plus_one(input logic [4:0] high);
@@ -186,25 +198,23 @@
 +    return borrow ? (row[7:3] == high_plus_one(base[7:3])) : (row[7:3] == base[7:3]);
 +  endfunction
 +
-+  // (row - base) modulo 256 is 1 to 8
-+  function automatic logic ahead_1_to_8(input logic [7:0] row, input logic [7:0] base);
-+    return (ahead_0_to_7(row, base) & (row != base))
-+         | ((row[2:0] == base[2:0]) & (row[7:3] == high_plus_one(base[7:3])));
-+  endfunction
-+
-+  assign near3_stay = ahead_0_to_7(f3_row[7:0], read_row[7:0]);
-+  assign near3_read = ahead_1_to_8(f3_row[7:0], read_row[7:0]);
-+  assign near5_stay = ahead_0_to_7(row5_q[7:0], read_row[7:0]);
-+  assign near5_read = ahead_1_to_8(row5_q[7:0], read_row[7:0]);
-+  assign near3      = image_read ? near3_read : near3_stay;
-+  assign near5      = image_read ? near5_read : near5_stay;
++  assign read_next = read_row[7:0] + {7'd0, image_read};
++  assign near3     = ahead_0_to_7(f3_row[7:0], read_next);
++  assign near5     = ahead_0_to_7(row5_q[7:0], read_next);
 +
 +  assign near4_valid = valid4_q & near4_q;
++
++  // Save yield of the save's bank set
++  // This repeats the yield of that bank set's arbiter from registers, so
++  // that the save grant, which selects the early records' clock gate
++  // enables, does not wait behind the bank grants that drive the macros.
++  assign save_write_wait = valid6_q & (bank6 == save_bank);
++  assign save_yield      = save_write_wait ? near6_q : (near4_valid & (row4_q[1:0] == save_bank));
 +
    // F4 stage
    assign advance4 = valid4_q & f5_free & (bypass4 | (~wait4 & merge_read_grant[bank4]));
    assign f4_free  = ~valid4_q | advance4;
-@@ -306,6 +378,7 @@
+@@ -306,6 +370,7 @@
  
    always_ff @(posedge f4_clk) begin
      row4_q  <= f3_row;
@@ -212,7 +222,7 @@
      mask4_q <= f3_mask;
      data4_q <= f3_lanes;
    end
-@@ -397,6 +470,7 @@
+@@ -397,6 +462,7 @@
  
    always_ff @(posedge f6_clk) begin
      row6_q  <= row5_q;
@@ -220,3 +230,14 @@
      data6_q <= merged5;
    end
  
+@@ -432,6 +498,10 @@
+      && $past(f4_free && f3_merge, 3) && !$past(back_stall, 2) && !$past(back_stall, 1) && !back_stall)
+     |-> (valid6_q && merge_write_grant[bank6] && row6_q == $past(f3_row, 3)));
+ 
++  // Check the save grant against its arbiter
++  a_save_yield: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
++    save_grant == save_write_grant[save_bank]);
++
+   // Check the interlock, the window and the bypass
+   a_interlock: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+     image_read |-> !((valid4_q && row4_q == read_row) || (valid5_q && row5_q == read_row)
