@@ -48,16 +48,32 @@ ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_BASE_DB := $(LAYOUT_DIR)/14_final.odb
 ECO_LIBRARIES = $(wildcard $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(foreach macro,fakeram7_64x256 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-ECO_PATCH_KEY := $(call layout_key,eco/patch.py,$(ECO_SRC_KEY) $(SYNTH_KEY) $(LAYOUT_KEY_14_final))
+ECO_PATCH_KEY := $(call layout_key,eco/patch.py eco/counterexample.py tools/patch_equiv.sh,$(ECO_SRC_KEY) $(SYNTH_KEY) $(LAYOUT_KEY_14_final))
 ECO_PATCH_STAMP := $(ECO_LAYOUT)/patch.done.$(ECO_PATCH_KEY)
+ECO_MATCH_ROUNDS := 6
+ECO_PATTERNS := $(ECO_LAYOUT)/patch_patterns.json
 
+# Match the patch, prove the changed netlist equal to the patched synthesis,
+# and match again with each counterexample among the patterns
 $(ECO_PATCH_STAMP): $(ECO_SYNTH_STAMP) $(LAYOUT_STAMP_14_final)
 	mkdir -p $(ECO_LAYOUT)
-	rm -f $(ECO_LAYOUT)/patch.done.*
-	$(PYTHON) eco/patch.py --patched-synth $(ECO_SYNTH_NETLIST) \
-	  --routed $(LAYOUT_DIR)/final.v --routed-def $(LAYOUT_DIR)/final.def \
-	  --libraries $(ECO_LIBRARIES) --out $(ECO_LAYOUT)/patch.tcl 2>&1 | tee $(ECO_LAYOUT)/patch.log
-	touch $@
+	rm -f $(ECO_LAYOUT)/patch.done.* $(ECO_PATTERNS) $(ECO_LAYOUT)/patch.log
+	echo '[]' > $(ECO_PATTERNS)
+	set -o pipefail; for round in $$(seq 1 $(ECO_MATCH_ROUNDS)); do \
+	  echo "eco patch: proof round $$round" | tee -a $(ECO_LAYOUT)/patch.log; \
+	  $(PYTHON) eco/patch.py --patched-synth $(ECO_SYNTH_NETLIST) \
+	    --routed $(LAYOUT_DIR)/final.v --routed-def $(LAYOUT_DIR)/final.def \
+	    --libraries $(ECO_LIBRARIES) --patterns $(ECO_PATTERNS) --out $(ECO_LAYOUT)/patch.tcl \
+	    --netlist-out $(ECO_LAYOUT)/patch_changed.v 2>&1 | tee -a $(ECO_LAYOUT)/patch.log || exit 1; \
+	  status=0; tools/patch_equiv.sh $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/patch_changed.v $(ECO_LAYOUT)/patch_equiv \
+	    2>&1 | tee -a $(ECO_LAYOUT)/patch.log || status=$$?; \
+	  if [ $$status -eq 0 ]; then touch $@; exit 0; fi; \
+	  if [ $$status -ne 1 ]; then exit 1; fi; \
+	  $(PYTHON) eco/counterexample.py --trace $(ECO_LAYOUT)/patch_equiv/diff.vcd --patched-synth $(ECO_SYNTH_NETLIST) \
+	    --routed $(LAYOUT_DIR)/final.v --libraries $(ECO_LIBRARIES) --patterns $(ECO_PATTERNS) \
+	    2>&1 | tee -a $(ECO_LAYOUT)/patch.log || exit 1; \
+	done; \
+	echo "eco patch: FAIL, the changed netlist still differs after $(ECO_MATCH_ROUNDS) proof rounds"; exit 1
 
 # Stages on the base's routed database, each keyed like the layout's
 ECO_COMMON := eco/common.tcl tools/eco.tcl $(LAYOUT_COMMON) $(ROUTE_COMMON)
