@@ -166,12 +166,11 @@ grade-ci:
 	$(if $(GRADE),,for grade in $(GRADES); do $(MAKE) GRADE=$$grade early-place floorplan-check; done)
 
 # Whole sign-off of the revisions, the base first, and the project's own
-# scripts beside each: for the 1.05 GHz grade the base and metal revisions,
-# then each other grade's base and ECO revision (grade-signoff). The 1.05 GHz
-# grade's ECO revision is not made on this base (make eco runs it as a trial).
+# scripts beside each: for the 1.05 GHz grade the base, ECO and metal
+# revisions, then each other grade's base and ECO revision (grade-signoff)
 .PHONY: signoff signoff-run slvt-final
 ifeq ($(GRADE),)
-signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS) metal-signoff
+signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS) eco-signoff metal-signoff
 else
 signoff: signoff-run slvt-final $(SIGNOFF_SCRIPTS) eco-signoff
 endif

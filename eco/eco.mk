@@ -132,9 +132,7 @@ $(ECO_VIEWS_STAMP): $(ECO_GDS_STAMP)
 	touch $@
 
 eco-views: $(ECO_VIEWS_STAMP)
-ifneq ($(GRADE),)
 views: eco-views
-endif
 
 # Slack of the arbiters' paths in the base layout, for the record
 eco-paths: $(LAYOUT_STAMP_14_final)

@@ -86,12 +86,12 @@ clock-tree-unbuilt: $(PLACE_STAMP)
 	  echo "PASS  clock tree fails on the placed design: $$(grep -m1 'no clock tree is built' $(CLOCK_DIR)/unbuilt.log)"; \
 	fi
 
-# Figures of each revision's hand-off views, and how the metal revision's
-# differ from the base's (a report, not a check)
+# Figures of each revision's hand-off views, and how the ECO and metal
+# revisions' differ from the base's (a report, not a check)
 .PHONY: views-summary
 views-summary: views
 	@mkdir -p $(SCRIPTS_BUILD)
-	$(PYTHON) scripts/views_summary.py base=$(VIEWS_DIR) metal=$(METAL_VIEWS_DIR) \
+	$(PYTHON) scripts/views_summary.py base=$(VIEWS_DIR) eco=$(ECO_VIEWS_DIR) metal=$(METAL_VIEWS_DIR) \
 	  > $(SCRIPTS_BUILD)/views_summary.txt
 	@cat $(SCRIPTS_BUILD)/views_summary.txt
 
