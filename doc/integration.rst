@@ -14,9 +14,8 @@ Revisions
 The block has three revisions with the same ports, pin order, outline,
 supply pins and constraints, so a chip can take any of them without a change
 around it. Each is a change to the routed layout of the base revision.
-Release 1.2 ships the base and metal revisions. Its ECO revision is not made
-yet, so the latest ECO revision is release 1.1's, on the RTL before release
-1.2's mends.
+Release 1.3 ships all three. Its base and metal layouts are release 1.2's,
+and its ECO revision is made on that base.
 
 ==========  ==================================================================
 Revision    Change against the base revision
@@ -26,8 +25,8 @@ base        none; the layout carries 59 clusters of spare cells (1,534 cells)
 ECO         the staging window's bank sets order a merge against a save write
             by its distance from the image writer (interface, section ECO
             revision). The four arbiters between the staging macros are
-            replaced, new cells are added and a few base cells are resized
-            or moved, in the base layers and the metal above them.
+            replaced, 136 cells are added, 94 base cells are resized and 17
+            moved, in the base layers and the metal above them.
 metal       ``stat_error_code`` holds the first error of each window
             instead of the latest (interface, section Metal revision). Made
             on spare cells in the metal layers alone: every cell, its place
@@ -45,9 +44,8 @@ pulses outside the block that firmware reads and clears with the code, so
 that it can tell a window with an error from one without.
 
 ``make views`` writes each revision's hand-off views into a folder of its own,
-``build/layout/views`` for the base revision and ``build/metal/layout/views``
-for the metal revision (``make eco-views`` writes ``build/eco/layout/views``
-for the ECO revision where it is made):
+``build/layout/views`` for the base revision, ``build/eco/layout/views`` for
+the ECO revision and ``build/metal/layout/views`` for the metal revision:
 
 =========================  ====================================================
 File                       Contents
@@ -73,12 +71,17 @@ clusters 1, 10, 16 and 20, in its twelve spare cells, and on the paths into
 ``stat_error_code``. Six of those nets (three spare clusters' tie nets, the
 clock leaf that the flag joins and two signal nets) had wires on M4 to M6
 that the change removed. Its base layers, and its M7 to M9, are the base's.
+The ECO revision's views differ from the base's on the paths through the
+staging buffer and the image writer: on 130 pin figures at SS by more than
+0.5 ps, by up to 6.5 ps in clock to output (``reissue_data``, ``img_wdata``)
+and 3.9 ps in setup (``save_data``), from ``make views-summary`` on this
+release's views.
 
-Release 1.2 keeps release 1.1's outline, pin order (``doc/pin_order.txt``,
+Release 1.2 kept release 1.1's outline, pin order (``doc/pin_order.txt``,
 held by the floorplan check), supply pins and port budgets, but its cells,
-placement, clock tree and routes are all new, so time the top against its
-views again. Its abstracts and timing views were not compared with release
-1.1's. ``make views-summary`` prints the figures of each revision's views
+placement, clock tree and routes were all new, so time the top against its
+views again. Release 1.3's base and metal views are release 1.2's. Its
+abstracts and timing views were not compared with release 1.1's. ``make views-summary`` prints the figures of each revision's views
 and the pins whose figures differ from the base's.
 
 Speed grades
@@ -113,11 +116,15 @@ budgets assume that the registers behind the ports see the mean. The spare
 flip-flops' clocks are tied low and are on no tree. The metal revision keeps
 the base's tree, and its flag hangs on the existing ungated leaf
 ``clknet_leaf_110_clk``, at 341.8 ps at SS beside the status registers'
-338.8 to 342.6 ps (the same script, run ``release-1.2``).
+338.8 to 342.6 ps (the same script, run ``release-1.2``). The ECO revision
+keeps the base's tree too, and its two near flags hang on existing leaves of
+the F4 and F6 clock gates, at 362.9 and 372.7 ps at SS beside those gates'
+means of 360.4 and 369.4 ps (the ECO's clock stage).
 
 Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,282 or
-1,283 flip-flops each in the base revision, and in the metal revision chain
-15 holds 1,284, with the flag. The 118 spare flip-flops of the base are on
+1,283 flip-flops each in the base revision. In the ECO revision chain 5
+holds 1,284, with the two near flags, and in the metal revision chain 15
+holds 1,284, with the flag. The 118 spare flip-flops of the base are on
 no chain until a change uses them. ``test_mode`` bypasses the reset synchronizer, so
 in shift ``rst_n`` acts on the flip-flops directly.
 

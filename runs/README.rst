@@ -9,7 +9,7 @@ them is timed or routed there. Cell area excludes the 17 SRAM macros
 router's count against its derated capacity is in each run's record.
 ``signoff.csv`` holds the figures that sign-off wrote with ``--record``: for
 the base and metal revisions in run ``release-1.2``, and for the ECO revision
-in run ``release-1.1``.
+in run ``release-1.3``.
 
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run                Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
@@ -229,4 +229,15 @@ release-1.2        2026-12-23 sign-off    +32.6      0.0       +10.4      none  
                                                                                                            release-1.2.rst
 release-1.2 metal  2026-12-23 sign-off    +32.6      0.0       +10.4      none     0     14,270.7   85,069 whole run of pdr_metal with --record:
                                                                                                            SIGNOFF PASS, 29 checks
+eco-save-yield 1   2026-12-23 ECO GDS     -43.5      -1.08     +8.3       none     0     14,259.3   84,705 near flags from the pointer's next
+                                                                                                           value; patch 106, 124 cells added
+eco-save-yield 2   2026-12-23 ECO GDS     +28.4      0.0       +6.1       none     0     14,259.9   84,715 save grant formed from registers;
+                                                                                                           134 cells added; not equivalent
+eco-save-yield 3   2026-12-23 ECO GDS     +26.7      0.0       +10.3      none     0     14,260.6   84,722 fresh-pattern rematch; 141 cells;
+                                                                                                           not equivalent (32 registers)
+eco-save-yield 4   2026-12-23 ECO GDS     +7.9       0.0       +8.9       none     0     14,258.3   84,695 proved patch, 116 cells, 136 added;
+                                                                                                           equivalence and frozen pass
+release-1.3 eco    2026-12-23 sign-off    +8.0       0.0       +9.0       none     0     14,277.8   85,140 whole run of pdr_eco with --record:
+                                                                                                           SIGNOFF PASS, 29 checks; see
+                                                                                                           release-1.3.rst
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================

@@ -13,18 +13,18 @@ pdr,synth_cells,65980
 pdr,timed_endpoints,91760
 pdr,wire_length_um,1.4784e+06
 pdr_eco,bench_save_cycles,5370
-pdr_eco,cell_area_um2,13003.5
+pdr_eco,cell_area_um2,14277.8
 pdr_eco,core_area_um2,65894.6
 pdr_eco,die_area_um2,68368.5
 pdr_eco,excepted_endpoints,0
 pdr_eco,exceptions,4
-pdr_eco,hold_slack_ns,0.007221
+pdr_eco,hold_slack_ns,0.008987
 pdr_eco,period_ns,0.952
-pdr_eco,power_mw,148.55
-pdr_eco,setup_slack_ns,0.022995
-pdr_eco,synth_cells,53377
-pdr_eco,timed_endpoints,90604
-pdr_eco,wire_length_um,1.37141e+06
+pdr_eco,power_mw,148.266
+pdr_eco,setup_slack_ns,0.008009
+pdr_eco,synth_cells,65722
+pdr_eco,timed_endpoints,91768
+pdr_eco,wire_length_um,1.47478e+06
 pdr_metal,bench_save_cycles,5370
 pdr_metal,cell_area_um2,14270.7
 pdr_metal,core_area_um2,65894.6
