@@ -40,8 +40,12 @@ module pdr_fill_port (
   logic         ready_q;
   logic         arrived;
   logic [1:0]   slot_q;
+  logic [1:0]   next_slot;
   logic [1:0]   capture_slot;
   logic [1:0]   head_q;
+  logic [1:0]   order_q [DEPTH];
+  logic [1:0]   tail_q;
+  logic [DEPTH-1:0] busy_q;
   logic [2:0]   queued_q;
   logic [2:0]   used_q;
   logic [2:0]   occupied;
@@ -59,8 +63,32 @@ module pdr_fill_port (
     arrival_tag <= fill_tag;
   end
 
-  assign arrived      = valid_q & ready_q;
-  assign capture_slot = slot_q + {1'b0, arrived};
+  assign arrived = valid_q & ready_q;
+
+  // Write the next beat into the lowest free entry
+  // A fill that waits for an early record keeps its entry while later fills
+  // release theirs, so entries are taken and freed in any order. The entry
+  // of a beat that arrives in this cycle is not free, and an entry released
+  // in this cycle is not offered until the next, which the ready count
+  // already allows for. With no entry free, ready is low and the slot holds.
+  logic [DEPTH-1:0] slot_free;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      slot_free[entry] = ~busy_q[entry] & ~(arrived & (slot_q == 2'(entry)));
+    end
+  end
+
+  always_comb begin
+    next_slot = slot_q;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (slot_free[entry]) begin
+        next_slot = 2'(entry);
+      end
+    end
+  end
+
+  assign capture_slot = next_slot;
 
   // Announce the accepted beat for its tag count and payload read
   assign arrival_valid = arrived;
@@ -107,24 +135,38 @@ module pdr_fill_port (
     if (!reset_n) begin
       slot_q   <= '0;
       head_q   <= '0;
+      tail_q   <= '0;
       queued_q <= '0;
       used_q   <= '0;
+      busy_q   <= '0;
     end else begin
       slot_q   <= capture_slot;
       head_q   <= head_pop ? head_q + 2'd1 : head_q;
+      tail_q   <= arrived ? tail_q + 2'd1 : tail_q;
       queued_q <= head_pop ? queued_popped : queued_kept;
       used_q   <= entry_release ? used_freed : occupied;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        busy_q[entry] <= (busy_q[entry] | (arrived & (slot_q == 2'(entry))))
+                       & ~(entry_release & (read_entry == 2'(entry)));
+      end
+    end
+  end
+
+  // Keep the entries in arrival order for F1
+  always_ff @(posedge clk) begin
+    if (arrived) begin
+      order_q[tail_q] <= slot_q;
     end
   end
 
   // Present the head to F1
   assign head_valid = (queued_q != 0) | arrived;
   assign head_fresh = (queued_q == 0) & arrived;
-  assign head_entry = head_q;
-  assign head_tag   = entry_tag[head_q];
-  assign head_taken = entry_taken[head_q];
+  assign head_entry = (queued_q == 0) ? slot_q : order_q[head_q];
+  assign head_tag   = entry_tag[head_entry];
+  assign head_taken = entry_taken[head_entry];
 
-  // Read the entry of the fill in F3
+  // Read the entry of the fill in F3, which is also the entry it releases
   assign read_data  = entry_data[read_entry];
   assign fill_empty = (occupied == 0);
 
@@ -175,5 +217,14 @@ module pdr_fill_port (
 
   a_fresh_beat_at_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (arrived && queued_q == 0) |-> (head_entry == slot_q));
+
+  a_release_busy: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    entry_release |-> busy_q[read_entry]);
+
+  a_capture_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    fill_ready |-> slot_free[capture_slot]);
+
+  a_busy_count: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    $countones(busy_q) == used_q);
 
 endmodule

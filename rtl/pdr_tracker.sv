@@ -119,6 +119,27 @@ module pdr_tracker #(
   logic [SPARES-1:0] spare_pick;
   logic         spare_free;
   logic         wait3;
+  logic         behind3;
+  logic         park3;
+  logic         row_match3;
+
+  logic [DEPTH-1:0] parked_q;
+  logic [DEPTH-1:0] older_q [DEPTH];
+  logic [DEPTH-1:0] older_column [DEPTH];
+  logic [7:0]   parked_tag_q [DEPTH];
+  logic [DEPTH-1:0] ahead3;
+  logic [DEPTH-1:0] park_head;
+  logic [DEPTH-1:0] park_in_f3;
+  logic [DEPTH-1:0] park_eligible;
+  logic [DEPTH-1:0] park_pick;
+  logic [1:0]   park_pick_entry;
+  logic [1:0]   park_entry_q;
+  logic [7:0]   park_tag;
+  logic         head_record_free;
+  logic         park_ready_q;
+  logic         park_go;
+  logic         from_park3_q;
+  logic [1:0]   payload_entry;
   logic [RECORDS-1:0] lookup_hit;
   logic [RECORDS-1:0] lookup_hit_q;
   logic         lookup_stage_q;
@@ -316,22 +337,31 @@ module pdr_tracker #(
     end
   end
 
-  assign payload2 = fresh2_q ? ram_payload : stored_payload[entry2_q];
+  // With F2 empty, the store is read for the parked fill that is tried again
+  assign payload_entry = valid2_q ? entry2_q : park_entry_q;
+  assign payload2      = fresh2_q ? ram_payload : stored_payload[payload_entry];
 
   // F3 entry: a main register and a skid register
   // F2 moves on a registered ready, so the stall chain from the bank
-  // arbiters ends at F3 and never reaches the fill port.
+  // arbiters ends at F3 and never reaches the fill port. A parked fill
+  // enters F3 again only when the skid and F2 are empty, so that it never
+  // delays a later fill on its way to F3.
   assign ready3    = ~skid_valid_q;
   assign take2     = valid2_q & ready3;
   assign main_free = ~valid3_q | advance3;
+  assign park_go   = main_free & park_ready_q & ~skid_valid_q & ~valid2_q & ~early_set;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       skid_valid_q <= 1'b0;
       valid3_q     <= 1'b0;
+      from_park3_q <= 1'b0;
     end else begin
       skid_valid_q <= skid_valid_q ? ~main_free : (take2 & ~main_free);
-      valid3_q     <= main_free ? (skid_valid_q | take2) : 1'b1;
+      valid3_q     <= main_free ? (skid_valid_q | take2 | park_go) : 1'b1;
+      if (main_free) begin
+        from_park3_q <= park_go;
+      end
     end
   end
 
@@ -347,7 +377,7 @@ module pdr_tracker #(
 
   pdr_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_free & (skid_valid_q | valid2_q)),
+    .enable      (main_free & (skid_valid_q | valid2_q | park_ready_q)),
     .test_enable (scan_en),
     .gated_clk   (main_clk)
   );
@@ -360,9 +390,9 @@ module pdr_tracker #(
   end
 
   always_ff @(posedge main_clk) begin
-    tag3_q                   <= skid_valid_q ? skid_tag_q : tag2_q;
-    entry3_q                 <= skid_valid_q ? skid_entry_q : entry2_q;
-    discard3_q               <= skid_valid_q ? skid_discard_q : discard2_q;
+    tag3_q                   <= skid_valid_q ? skid_tag_q : (valid2_q ? tag2_q : parked_tag_q[park_entry_q]);
+    entry3_q                 <= skid_valid_q ? skid_entry_q : (valid2_q ? entry2_q : park_entry_q);
+    discard3_q               <= skid_valid_q ? skid_discard_q : (valid2_q & discard2_q);
     {map3_q, mask3_q, row3_q} <= skid_valid_q ? skid_payload_q : payload2;
   end
 
@@ -375,16 +405,34 @@ module pdr_tracker #(
   assign early3    = save_advance ? (row3_wide > save_pointer) : (row3_wide >= save_pointer);
   assign merge3    = ~late3 & ~early3;
   assign place3    = valid3_q & ~discard3_q & ~range3;
-  assign patch_go  = place3 & ~merge3 & patch_room & ~wait3;
+  assign patch_go  = place3 & ~merge3 & patch_room & ~park3;
   assign early_set = patch_go & early3;
 
   // F3: an early patch of a tag that still holds an older early record
-  // takes a spare record, and waits only while every spare is in use.
-  // Merges and late patches never wait, so a waiting fill always has a row
-  // above the save pointer and cannot hold the image read that clears it.
+  // takes a spare record. With every spare in use it is parked. A patch
+  // behind an older parked fill is parked too, to keep the patch order, and
+  // so is a merge into an older parked fill's row, so that the later fill
+  // lands last. Other merges and discards pass the parked fills, so a fill
+  // that waits for a record never holds them.
   assign busy3      = early_valid[tag3_q];
   assign spare_free = ~&spare_valid;
   assign wait3      = early3 & busy3 & ~spare_free;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      ahead3[entry] = parked_q[entry] & (~from_park3_q | older_q[entry][entry3_q]);
+    end
+  end
+
+  always_comb begin
+    row_match3 = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      row_match3 |= ahead3[entry] & (stored_payload[entry][12:0] == row3_q);
+    end
+  end
+
+  assign behind3 = (ahead3 != '0) & (~merge3 | row_match3);
+  assign park3   = place3 & (wait3 | behind3);
 
   // Pick the lowest free spare
   always_comb begin
@@ -397,25 +445,104 @@ module pdr_tracker #(
   end
 
   always_comb begin
-    if (discard3_q | range3) begin
+    if (discard3_q | range3 | park3) begin
       advance3 = valid3_q;
     end else if (merge3) begin
       advance3 = valid3_q & f4_free;
     end else begin
-      advance3 = valid3_q & patch_room & ~wait3;
+      advance3 = valid3_q & patch_room;
     end
   end
 
-  assign entry_release = advance3;
+  // A parked fill keeps its buffer entry
+  assign entry_release = advance3 & ~park3;
   assign f3_entry      = entry3_q;
   assign f3_map        = map3_q;
   assign f3_row        = row3_q;
   assign f3_mask       = mask3_q;
   assign f3_placed     = valid3_q & ~discard3_q;
-  assign f3_merge      = place3 & merge3;
+  assign f3_merge      = place3 & merge3 & ~park3;
   assign patch_valid   = patch_go;
   assign patch_late    = late3;
-  assign tracker_idle  = ~valid2_q & ~skid_valid_q & ~valid3_q;
+  assign tracker_idle  = ~valid2_q & ~skid_valid_q & ~valid3_q & (parked_q == '0);
+
+  // Parked fills
+  // A parked fill keeps its buffer entry and its payload in the store, and
+  // older_q[a][b] marks entry a as parked before entry b. The oldest goes
+  // back to F3 once a record is free or its row is saved, and any other
+  // once its row is saved and not yet read, unless an older parked fill has
+  // the same row. That choice is registered, so it can be out of date in
+  // F3: a fill whose row was read meanwhile is parked again, in its place.
+  // The oldest fill's record cannot be taken meanwhile, because the choice
+  // is dropped for a cycle after each record is set, and no fill is tried
+  // in a cycle that sets one.
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int other = 0; other < DEPTH; other++) begin
+        older_column[entry][other] = older_q[other][entry];
+      end
+    end
+  end
+
+  always_comb begin
+    park_tag         = '0;
+    park_pick_entry  = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      logic [12:0] row;
+      logic        saved;
+      logic        unread;
+      logic        same_row;
+
+      row      = stored_payload[entry][12:0];
+      saved    = ({1'b0, row} < save_pointer);
+      unread   = ({1'b0, row} >= read_pointer);
+      same_row = 1'b0;
+      for (int other = 0; other < DEPTH; other++) begin
+        same_row |= parked_q[other] & older_q[other][entry] & (stored_payload[other][12:0] == row);
+      end
+
+      park_head[entry]     = parked_q[entry] & ((parked_q & older_column[entry]) == '0);
+      park_in_f3[entry]    = valid3_q & from_park3_q & (entry3_q == 2'(entry));
+      park_eligible[entry] = parked_q[entry] & ~park_in_f3[entry] & ~same_row
+                           & ((saved & unread) | (park_head[entry] & (saved | head_record_free)));
+      if (park_head[entry]) begin
+        park_tag = parked_tag_q[entry];
+      end
+    end
+
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      park_pick[entry] = park_eligible[entry] & ((park_eligible & older_column[entry]) == '0);
+      if (park_pick[entry]) begin
+        park_pick_entry = 2'(entry);
+      end
+    end
+  end
+
+  assign head_record_free = ~early_valid[park_tag] | spare_free;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      parked_q     <= '0;
+      park_ready_q <= 1'b0;
+    end else begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        parked_q[entry] <= (parked_q[entry] | (park3 & ~from_park3_q & (entry3_q == 2'(entry))))
+                         & ~(advance3 & ~park3 & from_park3_q & (entry3_q == 2'(entry)));
+      end
+      park_ready_q <= (park_eligible != '0) & ~park_go & ~early_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_entry_q <= park_pick_entry;
+    if (park3 & ~from_park3_q) begin
+      parked_tag_q[entry3_q] <= tag3_q;
+      older_q[entry3_q]      <= '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        older_q[entry][entry3_q] <= parked_q[entry];
+      end
+    end
+  end
 
   // Early records and the row lookup
   // The lookup compares every record in its first cycle and ORs the hit
@@ -541,7 +668,8 @@ module pdr_tracker #(
 
   // Check the front half of the seven-cycle bound
   // A fill that leaves F1 into an idle skid reaches F3 and leaves it two
-  // cycles later when F3 never stalls meanwhile.
+  // cycles later when F3 never stalls meanwhile. A parked fill never takes
+  // its place in F3.
   logic front_stall;
 
   assign front_stall = valid3_q & ~advance3;
@@ -560,6 +688,22 @@ module pdr_tracker #(
 
   a_early_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     early_set |-> (!busy3 || spare_free));
+
+  // Check the parked fills
+  a_park_room: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (park3 && !from_park3_q) |-> !parked_q[entry3_q]);
+
+  a_park_tried: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (valid3_q && from_park3_q) |-> parked_q[entry3_q]);
+
+  a_park_oldest_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (place3 && from_park3_q && !behind3) |-> !wait3);
+
+  a_merge_passes: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (place3 && merge3 && !row_match3) |-> !park3);
+
+  a_wait_never_holds: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (place3 && wait3) |-> advance3);
 
   a_spare_one: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (early_set && busy3) |-> ($countones(spare_pick) == 1));
