@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index 3571f27..3af6d54 100644
 --- a/design.json
 +++ b/design.json
 @@ -51,7 +51,7 @@
@@ -11,9 +9,6 @@ index 3571f27..3af6d54 100644
        "+test=fills +tags=192",
        "+test=random +seed=1 +tags=192",
        "+test=random +seed=2 +tags=192",
-diff --git a/tb/pdr_metal_status.svh b/tb/pdr_metal_status.svh
-new file mode 100644
-index 0000000..905c48f
 --- /dev/null
 +++ b/tb/pdr_metal_status.svh
 @@ -0,0 +1,190 @@
@@ -207,9 +202,6 @@ index 0000000..905c48f
 +    shared_at.delete();
 +    absorbed_q.delete();
 +  endfunction
-diff --git a/tb/pdr_metal_tests.svh b/tb/pdr_metal_tests.svh
-new file mode 100644
-index 0000000..784200e
 --- /dev/null
 +++ b/tb/pdr_metal_tests.svh
 @@ -0,0 +1,529 @@
@@ -742,8 +734,6 @@ index 0000000..784200e
 +      end
 +    end
 +  endtask
-diff --git a/tb/pdr_model.sv b/tb/pdr_model.sv
-index 0c0ebf7..e6e7688 100644
 --- a/tb/pdr_model.sv
 +++ b/tb/pdr_model.sv
 @@ -1,6 +1,8 @@
@@ -756,7 +746,7 @@ index 0c0ebf7..e6e7688 100644
    input logic         clk,
    input logic         rst_n,
    input logic         test_mode,
-@@ -665,6 +667,8 @@ module pdr_model (
+@@ -665,6 +667,8 @@
      end
    endfunction
  
@@ -765,7 +755,7 @@ index 0c0ebf7..e6e7688 100644
    // Check the status outputs against the expected state
    function automatic void check_status();
      int s;
-@@ -697,7 +701,9 @@ module pdr_model (
+@@ -697,7 +701,9 @@
        done_early = 0;
      end
  
@@ -776,7 +766,7 @@ index 0c0ebf7..e6e7688 100644
        int found;
        found = -1;
        for (int n = 0; n < error_q.size(); n++) begin
-@@ -789,6 +795,7 @@ module pdr_model (
+@@ -789,6 +795,7 @@
          resets_seen++;
        end
        reset_unit();
@@ -784,11 +774,9 @@ index 0c0ebf7..e6e7688 100644
        live_edges = 0;
      end else if (judging) begin
        live_edges++;
-diff --git a/tb/pdr_tb.sv b/tb/pdr_tb.sv
-index c9dba60..0b3dae8 100644
 --- a/tb/pdr_tb.sv
 +++ b/tb/pdr_tb.sv
-@@ -95,7 +95,7 @@ module pdr_tb;
+@@ -95,7 +95,7 @@
      .stat_error_code (stat_error_code)
    );
  
@@ -797,7 +785,7 @@ index c9dba60..0b3dae8 100644
      .clk             (clk),
      .rst_n           (rst_n),
      .test_mode       (test_mode),
-@@ -875,6 +875,7 @@ module pdr_tb;
+@@ -875,6 +875,7 @@
  
    // Include the runs
    `include "pdr_tests.svh"
@@ -805,7 +793,7 @@ index c9dba60..0b3dae8 100644
  
    // Set up and start the run
    initial begin
-@@ -980,6 +981,7 @@ module pdr_tb;
+@@ -988,6 +989,7 @@
        "xcheck":       test_xcheck();
        default:        fatal($sformatf("unknown test %s", test));
      endcase
