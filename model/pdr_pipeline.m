@@ -8,7 +8,7 @@ const
   LANES: 2;
   TAGS: 1;
   SPARES: 1;
-  FILLS: 3;
+  FILLS: 4;
   QUEUE: 2;
   HOLD_BACK: 1;
   NEAR: 1;
@@ -30,6 +30,8 @@ type
   tag_t: 0..TAGS-1;
   record_t: 0..TAGS+SPARES-1;
   fill_id_t: 1..FILLS;
+  park_index_t: 0..FILLS-1;
+  arrival_t: enum {no_fill, placed_fill, discarded_fill};
   value_t: 0..FILLS;
   mask_t: array[lane_t] of boolean;
   lanes_t: array[lane_t] of value_t;
@@ -83,6 +85,14 @@ var
   f5: fill_t;
   f6: fill_t;
   fills_left: 0..FILLS;
+  f3_from_park: boolean;
+
+  -- parked fills, oldest first, and the registered choice
+  -- A tried fill keeps its place while it is in F3.
+  parked: array[park_index_t] of fill_t;
+  park_count: 0..FILLS;
+  park_ready: boolean;
+  park_choice: fill_id_t;
 
   -- tables; early records 0 to TAGS-1 belong to their tags, the rest are spares
   staging: array[bank_t] of array[slot_t] of staging_row_t;
@@ -95,6 +105,7 @@ var
   row_count: 0..QUEUE;
   rows_sent: pointer_t;
   patch: write_t;
+  patch_last: value_t;
   memory: array[row_t] of lanes_t;
 
   -- reference
@@ -168,6 +179,64 @@ begin
   error "no free spare record";
 end;
 
+function row_parked(row: row_t; older: 0..FILLS): boolean;
+begin
+  for i: park_index_t do
+    if i < older then
+      if parked[i].row = row then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function park_index(id: fill_id_t): park_index_t;
+begin
+  for i: park_index_t do
+    if i < park_count then
+      if parked[i].id = id then
+        return i;
+      endif;
+    endif;
+  endfor;
+  error "fill is not parked";
+end;
+
+-- The oldest parked fill can go back to F3 once a record is free or its row
+-- is saved, and any other once its row is saved and not yet read, unless an
+-- older parked fill has the same row.
+function park_eligible(i: park_index_t; spare: boolean): boolean;
+var
+  row: row_t;
+  saved: boolean;
+begin
+  if i >= park_count then
+    return false;
+  endif;
+  if f3.valid & f3_from_park & f3.id = parked[i].id then
+    return false;
+  endif;
+  row := parked[i].row;
+  if row_parked(row, i) then
+    return false;
+  endif;
+  saved := row < save_pointer;
+  return (saved & row >= read_pointer)
+         | (i = 0 & (saved | !early[parked[i].tag].valid | spare));
+end;
+
+function park_possible(): boolean;
+begin
+  if park_count > 0 then
+    return true;
+  elsif f3.valid then
+    return early[f3.tag].valid & !(SPARE_RECORDS & spare_free());
+  else
+    return false;
+  endif;
+end;
+
 procedure write_memory(w: write_t);
 begin
   for lane: lane_t do
@@ -189,6 +258,11 @@ begin
   clear_fill(f5);
   clear_fill(f6);
   fills_left := FILLS;
+  f3_from_park := false;
+  undefine parked;
+  park_count := 0;
+  park_ready := false;
+  undefine park_choice;
   undefine staging;
   for r: record_t do
     undefine early[r];
@@ -200,6 +274,7 @@ begin
   row_count := 0;
   rows_sent := 0;
   clear_write(patch);
+  patch_last := 0;
   undefine memory;
   for r: row_t do
     for lane: lane_t do
@@ -210,18 +285,25 @@ begin
 end;
 
 -- One rule is one clock cycle. The inputs are a save row arriving, a fill
--- arriving at F3 and the L2 taking an image write. Fill n uses tag
--- (n - 1) mod TAGS, so with one tag the second and third fills find the
--- tag's record taken and use the spare or wait. Fills go to rows 0 to 3,
--- and row 4 reuses the staging slot of row 0. The lanes are alike, so the
--- first fill takes lane 0.
+-- or a discarded fill arriving at F3 and the L2 taking an image write. Fill
+-- n uses tag (n - 1) mod TAGS, so with one tag the later fills find the
+-- tag's record taken and take the spare or are parked. Fills go to rows 0
+-- to 3, and row 4 reuses the staging slot of row 0. The lanes are alike, so
+-- the first fill takes lane 0. The last fill is offered only while a fill
+-- is parked or may wait for its record, and takes lane 0, to keep the run
+-- short. A discarded fill (taken or stray) passes F3 without a placement
+-- and only holds back the try of a parked fill, so it is offered only while
+-- the chosen fill is not the oldest, where the delay can leave the choice
+-- out of date.
 
-ruleset save_in: boolean; l2_ready: boolean; fill_in: boolean; fill_row: 0..ROWS-2;
+ruleset save_in: boolean; l2_ready: boolean; arrival: arrival_t; fill_row: 0..ROWS-2;
         lane_in: lane_t do
 rule "cycle"
-  !finished & (fill_in | (fill_row = 0 & lane_in = 0))
-  & (!fill_in | fills_left > 0)
-  & (!fill_in | fills_left < FILLS | lane_in = 0)
+  !finished & (arrival = placed_fill | (fill_row = 0 & lane_in = 0))
+  & (arrival = discarded_fill -> (park_ready & park_choice != parked[0].id))
+  & (arrival != placed_fill | fills_left > 0)
+  & (arrival != placed_fill | fills_left < FILLS | lane_in = 0)
+  & (arrival != placed_fill | fills_left > 1 | (park_possible() & lane_in = 0))
   & (l2_ready -> (row_count > 0 | patch.valid))
   & (save_in -> (!save_valid & save_pointer < ROWS))
 ==>
@@ -233,7 +315,12 @@ var
   permitted, interlock, read_request, read_grant: boolean;
   patch_go, row_go, patch_free: boolean;
   waiting, busy, spare, f3_advance, f3_merge, f3_patch, f3_early: boolean;
+  matched, behind, park, early_set, park_go, arriving, new_from_park: boolean;
+  older: 0..FILLS;
+  choice_ready: boolean;
+  choice: fill_id_t;
   entry: record_t;
+  index: park_index_t;
   save_next, read_next: pointer_t;
   read_data: lanes_t;
   new_f3, new_f4, new_f5, new_f6: fill_t;
@@ -323,14 +410,14 @@ begin
   -- classify F3 against the next pointer values
   waiting := false;
   busy := false;
+  matched := false;
+  behind := false;
+  park := false;
   spare := SPARE_RECORDS & spare_free();
   f3_advance := false;
   f3_merge := false;
   f3_patch := false;
   f3_early := false;
-  -- An early patch of a tag that still holds an early record takes a spare
-  -- and waits only while every spare is in use. A wait of every fill of the
-  -- tag can hold the read that would end it.
   if f3.valid then
     if f3.row < read_next then
       f3_patch := true;
@@ -340,28 +427,85 @@ begin
       f3_patch := true;
       f3_early := true;
     endif;
+
+    -- An early patch of a tag that still holds an early record takes a spare,
+    -- or is parked while every spare is in use. A patch behind an older
+    -- parked fill is parked too, to keep patches in fill order, and so is a
+    -- merge into an older parked fill's row, so that the later fill lands
+    -- last. A tried fill counts only the parked fills ahead of it as older,
+    -- and is parked again in its place.
+    if f3_from_park then
+      older := park_index(f3.id);
+    else
+      older := park_count;
+    endif;
     busy := early[f3.tag].valid;
     waiting := busy & ((f3_early & !spare) | (!f3_early & !EARLY_WAIT_ONLY));
+    matched := row_parked(f3.row, older);
+    behind := older > 0 & (!f3_merge | matched);
+    park := waiting | behind;
+    if park then
+      f3_advance := true;
+    elsif f3_merge then
+      f3_advance := !f4.valid | f4_advance;
+    else
+      f3_advance := patch_free;
+    endif;
+
+    -- check and cover the parked fills
+    assert !(f3_from_park & older = 0 & waiting) "tried fill with no older parked fill waits for its record";
+    if f3_merge & park then
+      assert matched "merge held behind a parked fill of another row";
+    endif;
     if waiting & f3_early then
       cover "early patch waits with every spare record in use" !spare_free();
     endif;
-    -- The fills behind a waiting fill wait with it, so a merge offered now
-    -- is held as well.
-    if waiting & f3_early & fill_in & fill_row >= read_next & fill_row < save_next then
-      assert !spare_free() "merge held behind an early patch while a spare record is free";
+    if f3_merge & !park & older > 0 then
+      cover "merge passes a parked fill" !f3_from_park;
+      cover "parked fill that is not the oldest enters F3 again as a merge" f3_from_park;
     endif;
-    if waiting then
+    if f3_from_park then
+      cover "parked fill enters F3 again as a merge" f3_merge;
+      cover "tried fill is parked again in its place" park;
+    endif;
+    if behind & !waiting then
+      cover "merge waits behind a parked fill of its row" f3_merge;
+      cover "patch waits behind a parked fill" !f3_merge;
+    endif;
+
+    if park then
       f3_merge := false;
       f3_patch := false;
       f3_early := false;
-    else
-      if f3_merge then
-        f3_advance := !f4.valid | f4_advance;
-      else
-        f3_advance := patch_free;
-      endif;
     endif;
   endif;
+
+  -- Take the last fill only while a fill is parked or waits for its record,
+  -- because it serves only to meet such a fill.
+  arriving := arrival = placed_fill & (fills_left > 1 | park_count > 0 | waiting);
+
+  -- A merge offered while a fill waits for its record must find F3 free,
+  -- unless the fill in F3 is held by F4 or the patch register.
+  if arriving & fill_row >= read_next & fill_row < save_next & (waiting | park_count > 0) then
+    assert !f3.valid | f3_advance | (f3_merge & f4.valid & !f4_advance) | (f3_patch & !patch_free)
+      "merge held behind a fill that waits for its record";
+  endif;
+
+  -- try the chosen fill when nothing arrives and no record is set
+  early_set := f3_advance & f3_early;
+  park_go := park_ready & (!f3.valid | f3_advance) & !arriving & arrival != discarded_fill & !early_set;
+  if park_ready then
+    assert !(f3_from_park & f3.id = park_choice) "chosen fill is already in F3";
+  endif;
+
+  -- choose the oldest eligible parked fill for the next cycle
+  choice_ready := false;
+  for i: park_index_t do
+    if !choice_ready & park_eligible(i, spare) then
+      choice_ready := true;
+      choice := parked[i].id;
+    endif;
+  endfor;
 
   -- at most one access a cycle on each bank set
   for b: bank_t do
@@ -397,6 +541,9 @@ begin
     else
       assert patch.row >= rows_sent "early patch after its row";
     endif;
+    -- check the patch order by fill number
+    assert patch.data[0] > patch_last "patch ahead of an older fill's patch";
+    patch_last := patch.data[0];
     write_memory(patch);
     clear_write(patch);
   endif;
@@ -484,7 +631,7 @@ begin
     new_f4 := f4;
   endif;
   clear_fill(incoming);
-  if fill_in then
+  if arriving then
     incoming.valid := true;
     incoming.tag := (FILLS - fills_left) % TAGS;
     incoming.row := fill_row;
@@ -493,22 +640,55 @@ begin
     endfor;
     incoming.id := FILLS - fills_left + 1;
   endif;
-  if !f3.valid | f3_advance then
+  if f3.valid & !f3_advance then
+    new_f3 := f3;
+    new_from_park := f3_from_park;
+  elsif park_go then
+    new_f3 := parked[park_index(park_choice)];
+    new_from_park := true;
+  else
     new_f3 := incoming;
+    new_from_park := false;
     if incoming.valid then
       fills_left := fills_left - 1;
     endif;
-  else
-    new_f3 := f3;
   endif;
 
   -- reference image: the later-accepted fill holds the lane
-  if f3_advance then
+  if (!f3.valid | f3_advance) & incoming.valid then
     for lane: lane_t do
-      if f3.mask[lane] then
-        expected[f3.row][lane] := f3.id;
+      if incoming.mask[lane] then
+        expected[incoming.row][lane] := incoming.id;
       endif;
     endfor;
+  endif;
+
+  -- remove a tried fill that goes on
+  if f3_from_park & f3_advance & !park then
+    index := park_index(f3.id);
+    for i := 0 to FILLS-2 do
+      if i >= index & i + 1 < park_count then
+        parked[i] := parked[i+1];
+      endif;
+    endfor;
+    park_count := park_count - 1;
+    undefine parked[park_count];
+  endif;
+
+  -- park a new fill as the youngest
+  if park & !f3_from_park then
+    parked[park_count] := f3;
+    park_count := park_count + 1;
+  endif;
+
+  -- Register the choice, and drop it for a cycle after a fill is tried,
+  -- because the choice can still name that fill, and after a record is set,
+  -- because the oldest fill can have counted on that record.
+  park_ready := choice_ready & !park_go & !early_set;
+  if park_ready then
+    park_choice := choice;
+  else
+    undefine park_choice;
   endif;
 
   -- early records: the tag's own, or a spare when the tag's is taken
@@ -589,6 +769,7 @@ begin
   endif;
 
   f3 := new_f3;
+  f3_from_park := new_from_park;
   f4 := new_f4;
   f5 := new_f5;
   f6 := new_f6;
@@ -603,8 +784,10 @@ begin
 end;
 end;
 
+-- The last fill is optional, because it comes only to meet a waiting fill.
 rule "image complete"
-  !finished & fills_left = 0 & !f3.valid & !f4.valid & !f5.valid & !f6.valid
+  !finished & fills_left <= 1 & park_count = 0
+  & !f3.valid & !f4.valid & !f5.valid & !f6.valid
   & save_pointer = ROWS & read_pointer = ROWS
   & !pending_row.valid & !patch.valid & row_count = 0
 ==>
