@@ -114,6 +114,98 @@ foreach name [array names touched] {
   }
 }
 puts "eco edit: $emptied empty nets removed"
+
+# Pull each new cell to the middle of the nets that it joins, a few times
+# over, since new cells also pull on each other. The arbiters' old cells sat
+# in the fence, but the base's repair had moved much of their function out to
+# where the save request and the grants' loads are, and a start in the fence
+# alone sent the save grant across the staging row and back.
+set added_insts {}
+foreach entry $eco_cells {
+  lappend added_insts [$block findInst [lindex $entry 0]]
+}
+
+# Take along the base's repair buffers that the new cells now drive, up to
+# four deep, since their trees were laid out for the old drivers
+set moved_insts {}
+set frontier $added_insts
+for {set depth 0} {$depth < 4} {incr depth} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|INV)x} $master] && [regexp {^(rebuffer|load_slew|split)} [$cell getName]]
+            && $cell ni $added_insts && $cell ni $moved_insts && $cell ni $next} {
+          lappend next $cell
+        }
+      }
+    }
+  }
+  set moved_insts [concat $moved_insts $next]
+  set frontier $next
+}
+foreach inst $moved_insts {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+set handle [open $layout_dir/1_edit.moved w]
+foreach inst $moved_insts {
+  puts $handle [$inst getName]
+}
+close $handle
+puts "eco edit: [llength $moved_insts] repair buffers of the moved loads go with the new cells"
+set added_insts [concat $added_insts $moved_insts]
+for {set pass 0} {$pass < 8} {incr pass} {
+  set moves {}
+  foreach inst $added_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq $scan_enable || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set others {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend others [$other getInst]
+        }
+      }
+      if {[llength $others] == 0} {
+        continue
+      }
+      set net_x 0.0
+      set net_y 0.0
+      foreach other $others {
+        lassign [center $other] x y
+        set net_x [expr {$net_x + $x}]
+        set net_y [expr {$net_y + $y}]
+      }
+      set sum_x [expr {$sum_x + $net_x / [llength $others]}]
+      set sum_y [expr {$sum_y + $net_y / [llength $others]}]
+      incr nets
+    }
+    if {$nets > 0} {
+      lappend moves $inst [expr {round($sum_x / $nets)}] [expr {round($sum_y / $nets)}]
+    }
+  }
+  foreach {inst x y} $moves {
+    $inst setLocation $x $y
+  }
+}
+set xs {}
+foreach inst $added_insts {
+  lappend xs [um [lindex [center $inst] 0]]
+}
+puts [format "eco edit: new cells start within x %.2f to %.2f um" [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 global_connect
 
 write_touched_nets 1_edit [array names touched]

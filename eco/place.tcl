@@ -5,6 +5,15 @@ open_stage 1_edit
 set block [ord::get_db_block]
 set added [new_cells]
 
+# Legalize the repair buffers that the edit took along with the new cells
+set handle [open $layout_dir/1_edit.moved]
+foreach name [split [string trim [read $handle]] "\n"] {
+  if {$name ne ""} {
+    lappend added [$block findInst $name]
+  }
+}
+close $handle
+
 # Take out the fill, which goes back after routing
 remove_fillers
 
