@@ -389,11 +389,18 @@ The unit keeps the lanes of each early patch in an early record until the
 image writer has looked up the patch's row. Each tag has an early record of its
 own, and four spare records serve an early patch whose tag still holds the
 record of an older use. Such a patch takes a free spare record and is written
-at once. Only when all four spare records are in use does it wait, and the
-fills accepted after it then wait as well, so that patches keep the order of
-their fills. It waits only while it would still be an early patch. Once its
-row is saved, it is placed as a merge. A merge or a late patch never waits for
-an early record.
+at once. When all four spare records are in use, the patch is set aside until
+a record is free or its row has been saved, and it is then placed against the
+pointers of that cycle, as an early patch, a merge or a late patch. A merge or
+a late patch never waits for an early record.
+
+While fills are set aside, a later fill is set aside behind them when it is a
+patch, so that patches keep the order of their fills, and when it is a merge
+into the row of a fill set aside before it, so that the later-accepted fill
+lands last. Every other merge, and every discarded fill, goes past the fills
+set aside without waiting for them. A fill set aside behind others is placed
+as a merge ahead of them once its row has been saved and while it is still in
+the window, unless a fill set aside before it has the same row.
 
 The window holds rows ``S - 255`` to ``S`` at most, so a save row ``S`` is not
 accepted into the window until row ``S - 256`` has been read out. The image
@@ -648,9 +655,12 @@ so one fill can be a merge in one revision and a patch in the other.
 A fill is written into the window within seven cycles of its acceptance in
 both revisions when, in the cycles from its entry into F4 to its write, no
 access other than its own takes its bank set or the bank set of any fill
-ahead of it in F4 to F6. In the ECO revision a near merge loses its bank set
-to a save write only when a merge write that is not near waits there, so the
-bound is met at least as often as in the base revision.
+ahead of it in F4 to F6, and no patch accepted before it waits for the image
+port. Fills that wait for an early record are set aside (see Placement), so
+they hold no merge into another row, however many of them wait. In the ECO
+revision a near merge loses its bank set to a save write only when a merge
+write that is not near waits there, so the bound is met at least as often as
+in the base revision.
 
 Metal revision
 --------------

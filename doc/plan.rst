@@ -119,9 +119,11 @@ Fill pipeline
 
 A fill is written into staging within seven cycles of its acceptance when, in
 the cycles from its entry into F4 to its write, no access other than its own
-takes its bank set or the bank set of any fill ahead of it in F4 to F6. The
-neighbor sizes its hold-back window on this bound, and an RTL assertion
-checks it.
+takes its bank set or the bank set of any fill ahead of it in F4 to F6, and no
+patch ahead of it waits for the patch register. The neighbor sizes its
+hold-back window on this bound, and an RTL assertion checks it. A fill that
+waits for an early record is parked beside F3 and holds no merge into another
+row.
 
 =====  ===============================================================  ======
 Stage  Work                                                             Budget
@@ -168,9 +170,9 @@ fill.
   move on. It requests the bank only when F5 will be free in the next cycle.
 * F3 waits while F4 is full for a merge, or while the patch register is full
   for a patch. An early patch whose tag still holds an early record from an
-  earlier use takes a spare record, and waits only while all four spares are
-  in use. A merge or a late patch of such a tag does not wait, because it sets
-  no record.
+  earlier use takes a spare record. With all four spares in use it is parked
+  and F3 moves on (see Placement of fills). A merge or a late patch of such a
+  tag is never parked for the record, because it sets none.
 
 Staging
 -------
@@ -235,9 +237,24 @@ each pointer and the pointer plus one, and selects by this cycle's grants:
 
 The image writer reads row ``R`` only when the save pointer is at least ``R + H``
 or the stream has ended, when the lookup of ``R`` has finished and when no fill
-of ``R`` is between F3 and its staging write. Only an early patch waits in F3
-on its tag's record, and its row is at or above the save pointer, where no read
-is allowed, so the interlock never holds the read that would end such a wait.
+of ``R`` is between F3 and its staging write.
+
+An early patch that finds its tag's record and every spare record in use is
+parked. It leaves F3 but keeps its fill buffer entry, and its payload stays in
+the tracker's store. While fills are parked, F3 parks every later patch, to
+keep the patch order, and every later merge into a parked fill's row, so that
+the later fill lands last in each lane. Other merges and discards pass the
+parked fills. A parked fill goes back to F3 only in a cycle in which the skid
+and F2 are empty, so it never delays a newer fill. The oldest goes back once a
+record is free or its row is saved, and any other once its row is saved and
+not yet read, unless an older parked fill has the same row. The choice is
+registered a cycle ahead, and a fill whose row was read meanwhile is parked
+again in its place. The fill buffer frees its entries in any order. Parked
+fills hold their entries, so with four parked ``fill_ready`` stays low until
+one of them is placed.
+A parked fill is not between F3 and its staging write, so the interlock never
+holds an image read for it. When its row is read before it goes back, it is
+placed as a late patch.
 
 Image writer
 ~~~~~~~~~~~~
@@ -907,8 +924,10 @@ staging slot holds the row that is read or written), data (every lane of the
 image holds the later-accepted of the fills placed in it, or the saved value
 when none is), order (reissue in drain order, rows once each) and deadlock. The
 pipeline model also checks that the merge clear, taken from F4 one cycle late,
-reaches its row before the row is read, and that no merge waits behind an early
-patch while a spare record is free.
+reaches its row before the row is read, that no merge waits behind a fill that
+waits for its record or behind a parked fill of another row, that a fill tried
+again without an older parked fill never waits for its record, and that
+patches reach the image port in the order of their fills.
 
 ======================  ===========================================================
 Run                     Contents and size
@@ -924,14 +943,17 @@ messages_reset          as messages, with one reset of the unit alone at any poi
 pipeline                F3 to F6 cycle by cycle with the staging arbitration,
                         bypass, captured read data, image reads with hold-back,
                         interlock and lookup, early records with one spare record,
-                        the merge clear from a registered copy of F4, the row
-                        queue and the patch register: 2 bank sets of 2 slots (a
-                        window of 4), 5 rows, 2 lanes, 3 fills of one tag to rows
-                        0 to 3 (so the second and third early patch find the
-                        tag's record taken and take the spare or wait, and the
-                        first fill takes lane 0 because the lanes are alike),
-                        hold-back 1, row queue of 2, save stream and L2 stalling
-                        at will
+                        parked fills in age order with the registered choice of
+                        the fill tried again, the merge clear from a registered
+                        copy of F4, the row queue and the patch register: 2 bank
+                        sets of 2 slots (a window of 4), 5 rows, 2 lanes, 4
+                        fills of one tag to rows 0 to 3 (so the later early
+                        patches find the tag's record taken and take the spare
+                        or are parked, the first fill takes lane 0 because the
+                        lanes are alike, and the fourth comes only while a fill
+                        is parked or waits, on lane 0), a discarded fill that
+                        holds back a try, hold-back 1, row queue of 2, save
+                        stream and L2 stalling at will
 pipeline_eco            as pipeline, in the ECO order with "near" meaning the row at
                         the read pointer, each flag taken as its merge enters F4 or
                         F6 and held while it waits
@@ -944,12 +966,12 @@ Every run passes with two threads:
 ======================  =========  =====
 Run                     States     Time
 ======================  =========  =====
-messages                461,310    8 s
-messages_wide           2,311,177  64 s
-messages_reset          1,529,375  24 s
-pipeline                788,567    49 s
-pipeline_eco            768,972    46 s
-pipeline_eco_one_bank   808,435    45 s
+messages                461,310    9 s
+messages_wide           2,311,177  67 s
+messages_reset          1,529,375  26 s
+pipeline                1,946,846  165 s
+pipeline_eco            1,876,666  154 s
+pipeline_eco_one_bank   1,948,333  153 s
 ======================  =========  =====
 
 Each run also counts covers, and a cover that is never hit fails the run, so a
@@ -958,17 +980,37 @@ cover an early patch that takes the spare record. The pipeline runs cover that
 as well, an early patch that waits with the spare in use, and a merge that
 clears a set lane of an early record and of a looked-up mask:
 
-======================  ===========  ======  =============  =============
-Run                     Spare taken  Wait    Record lane    Looked-up
-                                             cleared        lane cleared
-======================  ===========  ======  =============  =============
-messages                3,402        none    none           none
-messages_wide           58,752       none    none           none
-messages_reset          7,776        none    none           none
-pipeline                38,844       13,660  7,531          22,194
-pipeline_eco            38,888       13,660  7,307          20,437
-pipeline_eco_one_bank   39,804       13,660  10,800         16,396
-======================  ===========  ======  =============  =============
+======================  ===========  =======  =============  =============
+Run                     Spare taken  Wait     Record lane    Looked-up
+                                              cleared        lane cleared
+======================  ===========  =======  =============  =============
+messages                3,402        none     none           none
+messages_wide           58,752       none     none           none
+messages_reset          7,776        none     none           none
+pipeline                72,560       119,652  36,589         110,120
+pipeline_eco            72,768       119,872  33,001         99,218
+pipeline_eco_one_bank   77,344       120,112  47,448         82,360
+======================  ===========  =======  =============  =============
+
+The pipeline runs also cover the parked fills: a merge that passes one, a
+merge that waits behind a parked fill of its row, a patch that waits behind a
+parked fill, a parked fill that goes back to F3 as a merge (the oldest or
+another), and a fill tried again that is parked again in its place:
+
+======================  ======  ==========  ==========  ==========  =========  =========
+Run                     Merge   Same-row    Patch       Back as     Not the    Parked
+                        passes  merge       behind      a merge     oldest     again
+                                waits
+======================  ======  ==========  ==========  ==========  =========  =========
+pipeline                26,988  16,248      67,096      248,091     9,664      10,288
+pipeline_eco            26,988  16,248      67,096      237,627     9,664      10,288
+pipeline_eco_one_bank   26,988  15,752      65,352      243,747     9,664      9,376
+======================  ======  ==========  ==========  ==========  =========  =========
+
+A fill is parked again only when a discard holds back its try long enough
+for its row to be read, which is why the model has a discarded fill. With
+four fills no state has three fills parked, so two parked fills of one row
+behind an older one are not reached.
 
 In the message model the wait needs three early patches in one save, which only
 messages_wide can make. A run of messages_wide with a wait cover added reached
@@ -987,15 +1029,18 @@ Constant set to undo it      Model                  Result
                                                     request's record
 ``RECORDS_BEFORE_LAST_ROW``  messages               an image lane without its fill
 ``LOOKUP_AFTER_SAVE``        pipeline               an image lane without its fill
-``EARLY_WAIT_ONLY``          pipeline               liveness fails: the image never
-                                                    completes
+``EARLY_WAIT_ONLY``          pipeline               a merge held behind a parked
+                                                    fill of another row
 ``BYPASS_FROM_F6``           pipeline               an image lane without its fill
 ``LATE_PATCH_WAITS``         pipeline               an image lane without its fill
 ``MERGE_CLEARS_EARLY``       messages, pipeline     an image lane that keeps an
                                                     early patch over a later merge
-``SPARE_RECORDS``            pipeline               a merge held behind an early
-                                                    patch while a spare record is
-                                                    free
+``SPARE_RECORDS``            pipeline               the covers of the spare record
+                                                    are never hit. No check of the
+                                                    image fails, because without
+                                                    spares a patch is parked and
+                                                    holds no merge, so the spares
+                                                    only shorten the waits
 ``WRITE_BEFORE_READ``        pipeline_eco_one_bank  liveness fails: a near read, a
                                                     far write and a save wait on
                                                     one bank set, none is granted
@@ -1019,7 +1064,8 @@ decision.
 * When every fill of a tag with an early record waited in F3, as first
   planned, a waiting fill held the image read of its own row through the
   interlock while its tag's record waited for a later row. Only an early patch
-  waits now, and only while every spare record is in use.
+  waits for a record now, only while every spare record is in use, and it is
+  parked beside F3, so that it holds no other merge.
 * A merge that cleared its lanes from the early records alone missed a row
   whose lookup had already been made, and the row was written with those lanes'
   strobes low over the merge. The clear also covers the lookup's stages and the
