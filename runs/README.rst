@@ -7,9 +7,8 @@ corner. A synthesis run has no hold, overflow or DRC figure, because none of
 them is timed or routed there. Cell area excludes the 17 SRAM macros
 (20,594.8 um2). Overflow counts gcell edges short of real tracks; the
 router's count against its derated capacity is in each run's record.
-``signoff.csv`` holds the figures that sign-off wrote with ``--record``: for
-the base and metal revisions in run ``release-1.2``, and for the ECO revision
-in run ``release-1.3``.
+``signoff.csv`` holds the figures that sign-off wrote with ``--record``, for
+all three revisions in run ``release-1.4``.
 
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run                Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
@@ -240,4 +239,22 @@ eco-save-yield 4   2026-12-23 ECO GDS     +7.9       0.0       +8.9       none  
 release-1.3 eco    2026-12-23 sign-off    +8.0       0.0       +9.0       none     0     14,277.8   85,140 whole run of pdr_eco with --record:
                                                                                                            SIGNOFF PASS, 29 checks; see
                                                                                                            release-1.3.rst
+park-fills 1       2026-12-23 post-route  +14.2      0.0       +10.4      none     n/a   n/a        n/a    parked fills in fill order; flow
+                                                                                                           figures; ECO stopped in repair
+park-fills 2       2026-12-23 GDS         +26.6      0.0       +10.4      none     0     14,311.4   84,756 age order; ECO -130.0, -117.2 with
+                                                                                                           its cells at their nets; see
+                                                                                                           park-fills.rst
+park-fills 3       2026-12-23 GDS         +43.4      0.0       +7.5       none     0     14,297.2   85,651 bits written by entry; the released
+                                                                                                           base
+park-fills 3 eco   2026-12-23 ECO GDS     +5.2       0.0       +11.0      none     0     14,307.8   85,735 repair buffers moved with the new
+                                                                                                           cells; 137 cells added
+release-1.4        2026-12-23 sign-off    +43.4      0.0       +7.5       none     0     14,317     85,651 whole run of pdr with --record:
+                                                                                                           SIGNOFF PASS, 28 checks; see
+                                                                                                           release-1.4.rst
+release-1.4 eco    2026-12-23 sign-off    +5.5       0.0       +10.9      none     0     14,328     85,735 whole run of pdr_eco with --record:
+                                                                                                           SIGNOFF PASS, 29 checks; 137 added,
+                                                                                                           109 moved
+release-1.4 metal  2026-12-23 sign-off    +43.4      0.0       +5.0       none     0     14,317     85,651 whole run of pdr_metal with --record:
+                                                                                                           SIGNOFF PASS, 29 checks; one mutant
+                                                                                                           survived
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
