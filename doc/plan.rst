@@ -381,8 +381,9 @@ um2 of cells, 13% above the estimate, and gave a core of 412.56 by 164.97 um.
 The freeze's scan netlist gave the core of 406.08 by 162.27 um, which the
 floorplan has held since, so that the die and the abstract stay as released.
 The spare early records and the merge's lane clear added about 1,180 um2 of
-cells after the freeze, and the netlist now starts at 49.8% in that core (run
-``merge-clear``). The locked cell ceiling is 96,000, and the size check allows
+cells after the freeze (run ``merge-clear``), and with the parked fills of run
+``park-fills`` the scan netlist (12,260.5 um2 of cells) now starts at 49.9% in
+that core. The locked cell ceiling is 96,000, and the size check allows
 1.5 times that.
 
 Floorplan
