@@ -128,14 +128,12 @@ module pdr_tracker #(
   logic [DEPTH-1:0] older_column [DEPTH];
   logic [7:0]   parked_tag_q [DEPTH];
   logic [DEPTH-1:0] ahead3;
-  logic [DEPTH-1:0] park_head;
+  logic [DEPTH-1:0] record_free;
   logic [DEPTH-1:0] park_in_f3;
   logic [DEPTH-1:0] park_eligible;
   logic [DEPTH-1:0] park_pick;
   logic [1:0]   park_pick_entry;
   logic [1:0]   park_entry_q;
-  logic [7:0]   park_tag;
-  logic         head_record_free;
   logic         park_ready_q;
   logic         park_go;
   logic         from_park3_q;
@@ -409,11 +407,11 @@ module pdr_tracker #(
   assign early_set = patch_go & early3;
 
   // F3: an early patch of a tag that still holds an older early record
-  // takes a spare record. With every spare in use it is parked. A patch
-  // behind an older parked fill is parked too, to keep the patch order, and
-  // so is a merge into an older parked fill's row, so that the later fill
-  // lands last. Other merges and discards pass the parked fills, so a fill
-  // that waits for a record never holds them.
+  // takes a spare record. With every spare in use it is parked. A fill of an
+  // older parked fill's row is parked too, so that the later fill lands last
+  // in each lane. Every fill of another row passes the parked fills and
+  // frees its buffer entry, so a fill that waits for a record holds no fill
+  // that needs none.
   assign busy3      = early_valid[tag3_q];
   assign spare_free = ~&spare_valid;
   assign wait3      = early3 & busy3 & ~spare_free;
@@ -431,7 +429,7 @@ module pdr_tracker #(
     end
   end
 
-  assign behind3 = (ahead3 != '0) & (~merge3 | row_match3);
+  assign behind3 = row_match3;
   assign park3   = place3 & (wait3 | behind3);
 
   // Pick the lowest free spare
@@ -468,14 +466,13 @@ module pdr_tracker #(
 
   // Parked fills
   // A parked fill keeps its buffer entry and its payload in the store, and
-  // older_q[a][b] marks entry a as parked before entry b. The oldest goes
-  // back to F3 once a record is free or its row is saved, and any other
-  // once its row is saved and not yet read, unless an older parked fill has
-  // the same row. That choice is registered, so it can be out of date in
-  // F3: a fill whose row was read meanwhile is parked again, in its place.
-  // The oldest fill's record cannot be taken meanwhile, because the choice
-  // is dropped for a cycle after each record is set, and no fill is tried
-  // in a cycle that sets one.
+  // older_q[a][b] marks entry a as parked before entry b. A parked fill
+  // goes back to F3 once its row is saved or a record is free for it, unless
+  // an older parked fill has the same row, and the oldest such fill goes
+  // first. That choice is registered a cycle ahead and still holds in F3,
+  // because a saved row stays saved and the chosen fill's record cannot be
+  // taken meanwhile: the choice is dropped for a cycle after each record is
+  // set, and no fill is tried in a cycle that sets one.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int other = 0; other < DEPTH; other++) begin
@@ -485,29 +482,23 @@ module pdr_tracker #(
   end
 
   always_comb begin
-    park_tag         = '0;
-    park_pick_entry  = '0;
+    park_pick_entry = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       logic [12:0] row;
       logic        saved;
-      logic        unread;
       logic        same_row;
 
       row      = stored_payload[entry][12:0];
       saved    = ({1'b0, row} < save_pointer);
-      unread   = ({1'b0, row} >= read_pointer);
       same_row = 1'b0;
       for (int other = 0; other < DEPTH; other++) begin
         same_row |= parked_q[other] & older_q[other][entry] & (stored_payload[other][12:0] == row);
       end
 
-      park_head[entry]     = parked_q[entry] & ((parked_q & older_column[entry]) == '0);
+      record_free[entry]   = ~early_valid[parked_tag_q[entry]] | spare_free;
       park_in_f3[entry]    = valid3_q & from_park3_q & (entry3_q == 2'(entry));
       park_eligible[entry] = parked_q[entry] & ~park_in_f3[entry] & ~same_row
-                           & ((saved & unread) | (park_head[entry] & (saved | head_record_free)));
-      if (park_head[entry]) begin
-        park_tag = parked_tag_q[entry];
-      end
+                           & (saved | record_free[entry]);
     end
 
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -517,8 +508,6 @@ module pdr_tracker #(
       end
     end
   end
-
-  assign head_record_free = ~early_valid[park_tag] | spare_free;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -699,8 +688,8 @@ module pdr_tracker #(
   a_park_oldest_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (place3 && from_park3_q && !behind3) |-> !wait3);
 
-  a_merge_passes: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-    (place3 && merge3 && !row_match3) |-> !park3);
+  a_other_row_passes: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    (place3 && !wait3 && !row_match3) |-> !park3);
 
   a_wait_never_holds: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (place3 && wait3) |-> advance3);
@@ -713,6 +702,12 @@ module pdr_tracker #(
   // discards it, which leaves the read past the end of early_valid unused.
   a_busy_tag_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (valid3_q && !discard3_q) |-> ({1'b0, tag3_q} < 9'(TAGS)));
+
+  // Check that record_free is read only for tags below TAGS
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_parked_check
+    a_parked_tag_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      parked_q[entry] |-> ({1'b0, parked_tag_q[entry]} < 9'(TAGS)));
+  end
 
   a_early_row_unsaved: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     early_set |-> (row3_wide >= save_pointer));
