@@ -105,7 +105,7 @@ var
   row_count: 0..QUEUE;
   rows_sent: pointer_t;
   patch: write_t;
-  patch_last: value_t;
+  patch_last: array[row_t] of value_t;
   memory: array[row_t] of lanes_t;
 
   -- reference
@@ -203,13 +203,11 @@ begin
   error "fill is not parked";
 end;
 
--- The oldest parked fill can go back to F3 once a record is free or its row
--- is saved, and any other once its row is saved and not yet read, unless an
--- older parked fill has the same row.
+-- A parked fill can go back to F3 once its row is saved or a record is free
+-- for it, unless an older parked fill has the same row.
 function park_eligible(i: park_index_t; spare: boolean): boolean;
 var
   row: row_t;
-  saved: boolean;
 begin
   if i >= park_count then
     return false;
@@ -221,9 +219,7 @@ begin
   if row_parked(row, i) then
     return false;
   endif;
-  saved := row < save_pointer;
-  return (saved & row >= read_pointer)
-         | (i = 0 & (saved | !early[parked[i].tag].valid | spare));
+  return row < save_pointer | !early[parked[i].tag].valid | spare;
 end;
 
 function park_possible(): boolean;
@@ -274,7 +270,9 @@ begin
   row_count := 0;
   rows_sent := 0;
   clear_write(patch);
-  patch_last := 0;
+  for r: row_t do
+    patch_last[r] := 0;
+  endfor;
   undefine memory;
   for r: row_t do
     for lane: lane_t do
@@ -292,9 +290,8 @@ end;
 -- the first fill takes lane 0. The last fill is offered only while a fill
 -- is parked or may wait for its record, and takes lane 0, to keep the run
 -- short. A discarded fill (taken or stray) passes F3 without a placement
--- and only holds back the try of a parked fill, so it is offered only while
--- the chosen fill is not the oldest, where the delay can leave the choice
--- out of date.
+-- and only holds back the try of a parked fill. It is offered only while the
+-- chosen fill is not the oldest, also to keep the run short.
 
 ruleset save_in: boolean; l2_ready: boolean; arrival: arrival_t; fill_row: 0..ROWS-2;
         lane_in: lane_t do
@@ -429,11 +426,10 @@ begin
     endif;
 
     -- An early patch of a tag that still holds an early record takes a spare,
-    -- or is parked while every spare is in use. A patch behind an older
-    -- parked fill is parked too, to keep patches in fill order, and so is a
-    -- merge into an older parked fill's row, so that the later fill lands
-    -- last. A tried fill counts only the parked fills ahead of it as older,
-    -- and is parked again in its place.
+    -- or is parked while every spare is in use. A fill of an older parked
+    -- fill's row is parked too, so that the later fill lands last in each
+    -- lane, and every fill of another row passes the parked fills. A tried
+    -- fill counts only the parked fills ahead of it as older.
     if f3_from_park then
       older := park_index(f3.id);
     else
@@ -442,7 +438,7 @@ begin
     busy := early[f3.tag].valid;
     waiting := busy & ((f3_early & !spare) | (!f3_early & !EARLY_WAIT_ONLY));
     matched := row_parked(f3.row, older);
-    behind := older > 0 & (!f3_merge | matched);
+    behind := matched;
     park := waiting | behind;
     if park then
       f3_advance := true;
@@ -453,12 +449,15 @@ begin
     endif;
 
     -- check and cover the parked fills
-    assert !(f3_from_park & older = 0 & waiting) "tried fill with no older parked fill waits for its record";
-    if f3_merge & park then
-      assert matched "merge held behind a parked fill of another row";
+    assert !(f3_from_park & park) "tried fill is parked again";
+    if !matched & !(f3_early & busy & !spare) then
+      assert !park "fill of another row that needs no record is parked";
     endif;
     if waiting & f3_early then
       cover "early patch waits with every spare record in use" !spare_free();
+    endif;
+    if f3_patch & !park & older > 0 then
+      cover "patch passes a parked fill of another row" !f3_from_park;
     endif;
     if f3_merge & !park & older > 0 then
       cover "merge passes a parked fill" !f3_from_park;
@@ -466,11 +465,10 @@ begin
     endif;
     if f3_from_park then
       cover "parked fill enters F3 again as a merge" f3_merge;
-      cover "tried fill is parked again in its place" park;
     endif;
     if behind & !waiting then
       cover "merge waits behind a parked fill of its row" f3_merge;
-      cover "patch waits behind a parked fill" !f3_merge;
+      cover "patch waits behind a parked fill of its row" !f3_merge;
     endif;
 
     if park then
@@ -541,9 +539,9 @@ begin
     else
       assert patch.row >= rows_sent "early patch after its row";
     endif;
-    -- check the patch order by fill number
-    assert patch.data[0] > patch_last "patch ahead of an older fill's patch";
-    patch_last := patch.data[0];
+    -- check the patch order of each row by fill number
+    assert patch.data[0] > patch_last[patch.row] "patch ahead of an older fill's patch of its row";
+    patch_last[patch.row] := patch.data[0];
     write_memory(patch);
     clear_write(patch);
   endif;
