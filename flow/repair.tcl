@@ -48,6 +48,36 @@ foreach bterm [$block getBTerms] {
 }
 puts "$buffered inputs buffered ahead of their logic, $kept buffers kept"
 
+# Keep the bank arbiters' input nets as synthesis wrote them. The arbiter ECO
+# takes the requests from these nets. Repair that wrote the logic anew across
+# the arbiters' border left no net with a request's function, and the patch
+# copied the requests' cones instead (run set-aside).
+set arbiter_inputs [dict create]
+foreach inst [$block getInsts] {
+  if {![string match $spare_arbiters/* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set inside 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match $spare_arbiters/* [[$other getInst] getName]]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      dict set arbiter_inputs [$net getName] $net
+    }
+  }
+}
+dict for {name net} $arbiter_inputs {
+  $net setDoNotTouch 1
+}
+puts "[dict size $arbiter_inputs] arbiter input nets kept"
+
 # Buffer long and heavy nets. The functional constraints hold scan_en at 0,
 # so its tree is only built with the held ports included.
 estimate_parasitics -placement

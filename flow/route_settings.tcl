@@ -73,8 +73,10 @@ set post_rounds       3
 # timing, which takes back a round that loses. The loop's second round took
 # one base from -54.6 to -142.6 ps with 85 slew pins (run merge-clear).
 set post_route_repair routed
-# 1: a round of slew repair also on the nets of ports held by case analysis
-set post_case_ports 0
+# 1: a round of slew repair also on the nets of ports held by case analysis.
+# Sign-off found the test_mode port net at 348 ps against 320 ps on the base
+# of run set-aside, where timing had left it out.
+set post_case_ports 1
 set hold_buffer      BUFx2_ASAP7_75t_R
 set slew_buffer      BUFx4f_ASAP7_75t_R
 
