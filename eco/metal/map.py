@@ -11,7 +11,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-from patch import MASK, Library, Netlist, PatchError, read_places  # noqa: E402
+from patch import MASK, SIZE, Library, Netlist, PatchError, read_places, strength  # noqa: E402
 
 # Inputs a changed endpoint may read
 MOST_INPUTS = 6
@@ -23,6 +23,20 @@ CONE_DEPTH = 6
 LOW_LAYER = 3
 LAYER_COST_UM = 20.0
 VIA = re.compile(r"^VIA(\d)(\d)")
+
+# Repeat an input through spare inverters past this wire length, in um. An
+# x1 gate at SS gives about 14 ps of slew for each fF it drives and a wire
+# carries about 0.17 fF per um, so past 60 um an x1 source spends half of
+# the 320 ps slew limit at its own pin, and the wire's resistance and the
+# router's detours take the rest.
+REPEAT_UM = 60.0
+
+# Hold each span from a repeater to 90 um. The spare INVx2 drives twice the
+# load of an x1 gate, but a wire's own slew grows with the square of its
+# length, so its span is held shorter than twice an x1 source's.
+REPEATER_SPAN_UM = 90.0
+REPEATER = re.compile(r"^INVx")
+MOST_REPEATERS = 8
 
 
 def say(text):
@@ -438,26 +452,43 @@ def assign(arguments):
         if spare["free"]:
             free.setdefault(spare["master"], []).append(spare)
 
-    def take(master, point, reason):
-        choices = [spare for spare in free.get(master, []) if spare["name"] not in used]
+    def nearest(master, point, reason, skip=()):
+        choices = [spare for spare in free.get(master, []) if spare["name"] not in used and spare["name"] not in skip]
         if not choices:
             fail(f"no free {master} left for {reason}")
-        spare = min(choices, key=lambda spare: (manhattan((spare["x"], spare["y"]), point) + layer_cost(spare["tie_top"]),
-                                                spare["name"]))
+        return min(choices, key=lambda spare: (manhattan((spare["x"], spare["y"]), point) + layer_cost(spare["tie_top"]),
+                                               spare["name"]))
+
+    def take(master, point, reason):
+        spare = nearest(master, point, reason)
         used.add(spare["name"])
         return spare
 
     new_sources = {}
+    sources = {}
+    far_inputs = set()
     tops = top_layers(arguments.base_def, [bit for signal in change["inputs"] if "nets" in signal["source"]
                                            for bit in signal["source"]["nets"]])
     for signal in change["inputs"]:
         if "nets" in signal["source"]:
             nets = signal["source"]["nets"]
             best = min(nets, key=lambda bit: (manhattan(position(bit), anchor) + layer_cost(tops.get(bit, 0)), bit))
+            far = manhattan(position(best), anchor)
             net_of[signal["name"]] = best
-            places_of_net[signal["name"]] = position(best)
-            say(f"{signal['name']} from {best}, wires up to M{tops.get(best, 0)}, "
-                f"{manhattan(position(best), anchor):.1f} um from the changed registers, of {len(nets)} copies")
+            sources[signal["name"]] = position(best)
+            wires = f"wires up to M{tops[best]}" if tops.get(best) else "no wires"
+            say(f"{signal['name']} from {best}, {wires}, {far:.1f} um from the changed registers, of {len(nets)} copies")
+
+            # A far input reaches the change through repeaters that end
+            # beside its gates, so place those gates as if it started at the
+            # changed registers
+            if far > REPEAT_UM:
+                far_inputs.add(signal["name"])
+                places_of_net[signal["name"]] = anchor
+                say(f"{signal['name']} lies past the {REPEAT_UM:.0f} um that an x1 source drives, "
+                    f"so its gates are placed at the changed registers and spare inverters repeat it to them")
+            else:
+                places_of_net[signal["name"]] = position(best)
         else:
             new_sources[signal["name"]] = signal["source"]["new"]
 
@@ -476,7 +507,7 @@ def assign(arguments):
                 net_of[name] = output
                 places_of_net[name] = (spare["x"], spare["y"])
         report.append((spare["name"], spare["master"], f"the new register {register}",
-                       manhattan((spare["x"], spare["y"]), anchor), spare["tie_top"]))
+                       manhattan((spare["x"], spare["y"]), anchor), spare["tie_top"], "the logic it joins"))
     unresolved = [name for name in new_sources if name not in net_of]
     if unresolved:
         fail(f"signals {unresolved} come from no new register")
@@ -539,7 +570,7 @@ def assign(arguments):
                 gate_place[bit] = (spare["x"], spare["y"])
                 places_of_net[bit] = (spare["x"], spare["y"])
         report.append((spare["name"], master, f"mapped gate {name}", manhattan((spare["x"], spare["y"]), point),
-                       spare["tie_top"]))
+                       spare["tie_top"], "the logic it joins"))
 
     # Drive each changed endpoint from its output, a new register's D
     # through its spare
@@ -547,6 +578,76 @@ def assign(arguments):
     for output, (cell, pin) in loads_of.items():
         target = spare_of.get(cell, cell)
         connections.append((target, pin, net_for(output)))
+
+    # Repeat each input whose wire from its source to the farthest pin that
+    # reads it would pass what an x1 source drives. An even number of the
+    # strongest spare inverters keeps its polarity: the first beside the
+    # source, the last beside the pins that read it, and any others evenly
+    # between, so that no span from a repeater passes its limit.
+    inverters = sorted((strength(SIZE.match(master).group(2)), master) for master in spare_masters
+                       if REPEATER.match(master) and SIZE.match(master))
+    spare_places = {spare["name"]: (spare["x"], spare["y"]) for spare in spares}
+    for name, source in sources.items():
+        net = net_of[name]
+        loads = [index for index, (_, _, bit) in enumerate(connections) if bit == net]
+        if not loads:
+            continue
+        points = [spare_places.get(connections[index][0]) or places[connections[index][0]] for index in loads]
+        span = max(manhattan(source, point) for point in points)
+        if span <= REPEAT_UM and name not in far_inputs:
+            continue
+        if not inverters:
+            fail(f"{name} needs repeaters over {span:.1f} um, and the base has no spare inverters")
+        inverter = inverters[-1][1]
+        reach = REPEATER_SPAN_UM
+        target = centroid(points)
+        count = 2
+        while manhattan(source, target) / (count - 1) > reach and count < MOST_REPEATERS:
+            count += 2
+        while True:
+            places_on_way = [(source[0] + (target[0] - source[0]) * step / (count - 1),
+                              source[1] + (target[1] - source[1]) * step / (count - 1)) for step in range(count)]
+            chain = []
+            for point in places_on_way:
+                chain.append(nearest(inverter, point, f"repeating {name}", [spare["name"] for spare in chain]))
+            stops = [(spare["x"], spare["y"]) for spare in chain]
+            spans = [manhattan(source, stops[0])]
+            spans += [manhattan(stops[step], stops[step + 1]) for step in range(count - 1)]
+            spans.append(max(manhattan(stops[-1], point) for point in points))
+            if max(spans[1:]) <= reach or count >= MOST_REPEATERS:
+                break
+            count += 2
+
+        # Chain the inverters from the source net, and move its new loads
+        # onto the last one
+        previous = net
+        for step, (spare, point) in enumerate(zip(chain, places_on_way)):
+            used.add(spare["name"])
+            output = f"metal_{len(new_nets)}"
+            new_nets.append(output)
+            connections.append((spare["name"], "A", previous))
+            connections.append((spare["name"], "Y", output))
+            if step == 0:
+                where = "its source"
+            elif step == count - 1:
+                where = "the pins it drives"
+            else:
+                where = "its point on the way"
+            report.append((spare["name"], spare["master"], f"repeater {step + 1} of {count} on {name}",
+                           manhattan(stops[step], point), spare["tie_top"], where))
+            previous = output
+        for index in loads:
+            cell, pin, _ = connections[index]
+            connections[index] = (cell, pin, previous)
+        say(f"{name} runs {span:.1f} um from its source {net} to the farthest pin that reads it, past the "
+            f"{REPEAT_UM:.0f} um that an x1 source drives within half the slew limit at SS, so {count} spare "
+            f"{inverter} repeat it, each span from a repeater within {reach:.0f} um: "
+            f"{', '.join(spare['name'] for spare in chain)}")
+        say(f"{name} spans {', '.join(f'{far:.1f}' for far in spans)} um from the source through the "
+            f"repeaters to the farthest pin")
+        if spans[0] > REPEAT_UM or max(spans[1:]) > reach:
+            say(f"{name} keeps a span past its driver's reach, since no free {inverter} lies nearer, "
+                f"so the timing stage's electrical check must judge it")
 
     # Check the edit by simulation against the patched netlist
     patched = Netlist(arguments.patched_synth, library)
@@ -596,10 +697,10 @@ def assign(arguments):
             handle.write(f"{spare} {register}\n")
     with open(arguments.report, "w") as handle:
         handle.write("# spare master role distance_um tie_net_top_layer\n")
-        for name, master, role, far, tie_top in report:
+        for name, master, role, far, tie_top, _ in report:
             handle.write(f"{name} {master} {role.replace(' ', '_')} {far:.1f} M{tie_top}\n")
-    for name, master, role, far, tie_top in report:
-        say(f"{name} ({master}) for {role}, {far:.1f} um from the logic it joins, tie net up to M{tie_top}")
+    for name, master, role, far, tie_top, where in report:
+        say(f"{name} ({master}) for {role}, {far:.1f} um from {where}, tie net up to M{tie_top}")
     say(f"{len(used)} spares used, {len(new_nets)} new nets, {len(connections)} pins moved "
         f"({time.time() - started:.0f} s)")
 
