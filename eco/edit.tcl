@@ -9,6 +9,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source $layout_dir/patch.tcl
 
+# Release the arbiters' input nets, which the base kept for this change
+set released 0
+foreach name $eco_removed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr released
+    }
+  }
+}
+puts "eco edit: $released kept nets of the arbiters released"
+
 # Start the record of touched nets afresh
 file delete {*}[glob -nocomplain $layout_dir/*.nets]
 

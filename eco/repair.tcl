@@ -152,6 +152,42 @@ proc free_violations {} {
   return $count
 }
 
+# Free the base cells on the late paths through the change for sizing too.
+# Some paths from the new grants run on through nets whose function did not
+# change, whose drivers the repair would otherwise hold (run set-aside).
+# Registers, clock gates and clock buffers stay held.
+proc free_late_cells {} {
+  global free_driver free_cells
+  set block [ord::get_db_block]
+  set count 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $end points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      if {$inst_name eq "" || [info exists free_driver($inst_name)]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
+          || [string match ICG* [[$inst getMaster] getName]] || [string match clk* $inst_name]} {
+        continue
+      }
+      set free_driver($inst_name) 1
+      lappend free_cells $inst
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+          set ::free([$net getName]) 1
+          $net setDoNotTouch 0
+        }
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
 set before [changed_path_figures $added]
 dict set before free_violations [free_violations]
 report_figures before $before
@@ -167,6 +203,9 @@ for {set round 1} {$round <= $post_rounds} {incr round} {
   set pins [net_pins]
 
   # Repair slew, load, setup and hold on the free cells and nets
+  if {[dict get $figures changed_setup_ps] < 0} {
+    puts "eco repair: [free_late_cells] base cells on late paths freed for sizing"
+  }
   global_route -start_incremental
   repair_within [expr {$added_cell_limit - [added_cells]}] added_cells "slew and load repair" \
     repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
