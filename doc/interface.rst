@@ -166,6 +166,14 @@ pulse a cycle. A sender that runs ahead on credits must saturate its count at
 4, so that the credits returned after a reset of the unit alone never push it
 past the buffer depth.
 
+A fill set aside (see Placement) keeps its buffer entry, and so its credit,
+until it is placed. The fill port therefore stops taking fills only while all
+4 entries hold fills set aside, each waiting for an early record or for an
+older fill of its own row. This is contention for the records. ``fill_ready``
+then stays low and no fill credit is returned until one of those fills is
+placed, which happens at the latest once the save has passed the lowest of
+their rows.
+
 ``save_ready`` is high only in state SAVE, while fewer than ``IMAGE_ROWS`` rows
 have been accepted and the save buffer has room. It also falls while the
 staging window is full, which happens when the image port is held off for long.
@@ -390,17 +398,17 @@ image writer has looked up the patch's row. Each tag has an early record of its
 own, and four spare records serve an early patch whose tag still holds the
 record of an older use. Such a patch takes a free spare record and is written
 at once. When all four spare records are in use, the patch is set aside until
-a record is free or its row has been saved, and it is then placed against the
-pointers of that cycle, as an early patch, a merge or a late patch. A merge or
-a late patch never waits for an early record.
+a record is free for it or its row has been saved, and it is then placed
+against the pointers of that cycle, as an early patch, a merge or a late patch.
+A merge or a late patch never waits for an early record.
 
-While fills are set aside, a later fill is set aside behind them when it is a
-patch, so that patches keep the order of their fills, and when it is a merge
-into the row of a fill set aside before it, so that the later-accepted fill
-lands last. Every other merge, and every discarded fill, goes past the fills
-set aside without waiting for them. A fill set aside behind others is placed
-as a merge ahead of them once its row has been saved and while it is still in
-the window, unless a fill set aside before it has the same row.
+A later fill of the row of a fill set aside is set aside behind it, whether it
+is a merge or a patch, so that the later-accepted fill lands last in each lane.
+Every fill of another row, and every discarded fill, goes past the fills set
+aside without waiting for them. A fill set aside goes back once its row has
+been saved or a record is free for it, unless a fill set aside before it has
+the same row, and of the fills that can go back the one set aside first goes
+first.
 
 The window holds rows ``S - 255`` to ``S`` at most, so a save row ``S`` is not
 accepted into the window until row ``S - 256`` has been read out. The image
@@ -453,8 +461,11 @@ late patch      as an early patch
 ==============  =============================================================
 
 Rows are written in row order, 0 to ``IMAGE_ROWS - 1``, and each is written
-exactly once per save. Patches are written in the order in which their fills
-were accepted, interleaved with the rows as placement demands. A write response
+exactly once per save. Patches of one row are written in the order in which
+their fills were accepted, interleaved with the rows as placement demands.
+Patches of different rows keep that order too, except that a fill set aside
+(see Placement) is written after the patches of other rows that were accepted
+while it waited. A write response
 with ``img_bresp`` other than 0 still completes its write and is reported as
 error 4. A write is outstanding from the edge at which its first valid (AW or
 W) rises until its response. A response that arrives with no write outstanding
@@ -656,8 +667,10 @@ A fill is written into the window within seven cycles of its acceptance in
 both revisions when, in the cycles from its entry into F4 to its write, no
 access other than its own takes its bank set or the bank set of any fill
 ahead of it in F4 to F6, and no patch accepted before it waits for the image
-port. Fills that wait for an early record are set aside (see Placement), so
-they hold no merge into another row, however many of them wait. In the ECO
+port. Fills set aside (see Placement) hold no fill of another row, however
+many of them wait. The port itself takes no fill while all four entries of the
+fill buffer hold fills set aside, which is contention for the records (see
+Handshakes and credits). In the ECO
 revision a near merge loses its bank set to a save write only when a merge
 write that is not near waits there, so the bound is met at least as often as
 in the base revision.

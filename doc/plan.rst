@@ -122,8 +122,9 @@ the cycles from its entry into F4 to its write, no access other than its own
 takes its bank set or the bank set of any fill ahead of it in F4 to F6, and no
 patch ahead of it waits for the patch register. The neighbor sizes its
 hold-back window on this bound, and an RTL assertion checks it. A fill that
-waits for an early record is parked beside F3 and holds no merge into another
-row.
+waits for an early record is parked beside F3 and holds no fill of another row
+there. It keeps its fill buffer entry, so the port stops only when all four
+entries hold parked fills (see Placement of fills).
 
 =====  ===============================================================  ======
 Stage  Work                                                             Budget
@@ -172,7 +173,10 @@ fill.
   for a patch. An early patch whose tag still holds an early record from an
   earlier use takes a spare record. With all four spares in use it is parked
   and F3 moves on (see Placement of fills). A merge or a late patch of such a
-  tag is never parked for the record, because it sets none.
+  tag is never parked for the record, because it sets none. A fill of a parked
+  fill's row is parked behind it.
+* The fill port holds ``fill_ready`` low while its four entries are taken, and
+  parked fills keep theirs.
 
 Staging
 -------
@@ -241,17 +245,22 @@ of ``R`` is between F3 and its staging write.
 
 An early patch that finds its tag's record and every spare record in use is
 parked. It leaves F3 but keeps its fill buffer entry, and its payload stays in
-the tracker's store. While fills are parked, F3 parks every later patch, to
-keep the patch order, and every later merge into a parked fill's row, so that
-the later fill lands last in each lane. Other merges and discards pass the
-parked fills. A parked fill goes back to F3 only in a cycle in which the skid
-and F2 are empty, so it never delays a newer fill. The oldest goes back once a
-record is free or its row is saved, and any other once its row is saved and
-not yet read, unless an older parked fill has the same row. The choice is
-registered a cycle ahead, and a fill whose row was read meanwhile is parked
-again in its place. The fill buffer frees its entries in any order. Parked
-fills hold their entries, so with four parked ``fill_ready`` stays low until
-one of them is placed.
+the tracker's store. While fills are parked, F3 parks every later fill of a
+parked fill's row, merge or patch, so that the later fill lands last in each
+lane. Every fill of another row and every discard passes the parked fills and
+frees its entry. Patches therefore keep the order of their fills within a row
+but not across rows, which the image does not need. A parked fill goes back to
+F3 only in a cycle in which the skid and F2 are empty, so it never delays a
+newer fill. It can go once its row is saved or a record is free for it (its
+tag's own record, or a spare), unless an older parked fill has the same row,
+and the oldest such fill is chosen. The choice is registered a cycle ahead. It
+still holds when the fill reaches F3, because a saved row stays saved, and the
+choice is dropped for a cycle after each record is set, with no fill tried in a
+cycle that sets one. The fill
+buffer frees its entries in any order. Parked fills hold their entries, so
+``fill_ready`` stays low only while all four entries hold parked fills, each
+waiting for a record or for an older fill of its row, until one of them is
+placed.
 A parked fill is not between F3 and its staging write, so the interlock never
 holds an image read for it. When its row is read before it goes back, it is
 placed as a late patch.
@@ -262,7 +271,9 @@ Image writer
 Rows and patches take separate paths to the image port. A row enters a short
 row queue in the cycle after its read grant, when its data arrives, with the
 mask from its lookup. A patch leaves F3 for a single patch register, so patches
-keep the order of their fills. The port takes the patch first, except that a
+leave in the order in which F3 places them, which is the order of their fills
+except that a parked fill follows the patches of other rows that passed it.
+The port takes the patch first, except that a
 late patch waits until its row has been sent. An early patch always goes before
 its row, because its row is not even in staging when the patch is decided.
 
@@ -381,9 +392,9 @@ um2 of cells, 13% above the estimate, and gave a core of 412.56 by 164.97 um.
 The freeze's scan netlist gave the core of 406.08 by 162.27 um, which the
 floorplan has held since, so that the die and the abstract stay as released.
 The spare early records and the merge's lane clear added about 1,180 um2 of
-cells after the freeze (run ``merge-clear``), and with the parked fills of run
-``park-fills`` the scan netlist (12,260.5 um2 of cells) now starts at 49.9% in
-that core. The locked cell ceiling is 96,000, and the size check allows
+cells after the freeze (run ``merge-clear``). With the parked fills of runs
+``park-fills`` and ``set-aside`` the scan netlist (12,241.4 um2 of cells) now
+starts at 49.8% in that core. The locked cell ceiling is 96,000, and the size check allows
 1.5 times that.
 
 Floorplan
@@ -926,9 +937,9 @@ image holds the later-accepted of the fills placed in it, or the saved value
 when none is), order (reissue in drain order, rows once each) and deadlock. The
 pipeline model also checks that the merge clear, taken from F4 one cycle late,
 reaches its row before the row is read, that no merge waits behind a fill that
-waits for its record or behind a parked fill of another row, that a fill tried
-again without an older parked fill never waits for its record, and that
-patches reach the image port in the order of their fills.
+waits for its record, that no fill of another row is parked unless it waits
+for a record itself, that a fill tried again is never parked again, and that
+the patches of each row reach the image port in the order of their fills.
 
 ======================  ===========================================================
 Run                     Contents and size
@@ -967,12 +978,12 @@ Every run passes with two threads:
 ======================  =========  =====
 Run                     States     Time
 ======================  =========  =====
-messages                461,310    9 s
-messages_wide           2,311,177  67 s
-messages_reset          1,529,375  26 s
-pipeline                1,946,846  165 s
-pipeline_eco            1,876,666  154 s
-pipeline_eco_one_bank   1,948,333  153 s
+messages                461,310    8 s
+messages_wide           2,311,177  59 s
+messages_reset          1,529,375  22 s
+pipeline                2,028,126  133 s
+pipeline_eco            1,961,098  135 s
+pipeline_eco_one_bank   2,040,226  123 s
 ======================  =========  =====
 
 Each run also counts covers, and a cover that is never hit fails the run, so a
@@ -988,28 +999,30 @@ Run                     Spare taken  Wait     Record lane    Looked-up
 messages                3,402        none     none           none
 messages_wide           58,752       none     none           none
 messages_reset          7,776        none     none           none
-pipeline                72,560       119,652  36,589         110,120
-pipeline_eco            72,768       119,872  33,001         99,218
-pipeline_eco_one_bank   77,344       120,112  47,448         82,360
+pipeline                79,608       119,652  37,161         110,431
+pipeline_eco            79,732       119,872  33,729         99,519
+pipeline_eco_one_bank   84,484       120,112  47,904         82,622
 ======================  ===========  =======  =============  =============
 
-The pipeline runs also cover the parked fills: a merge that passes one, a
-merge that waits behind a parked fill of its row, a patch that waits behind a
-parked fill, a parked fill that goes back to F3 as a merge (the oldest or
-another), and a fill tried again that is parked again in its place:
+The pipeline runs also cover the parked fills: a merge and a patch that pass
+a parked fill of another row, a merge and a patch that wait behind a parked
+fill of their row, and a parked fill that goes back to F3 as a merge (the
+oldest or another):
 
-======================  ======  ==========  ==========  ==========  =========  =========
-Run                     Merge   Same-row    Patch       Back as     Not the    Parked
-                        passes  merge       behind      a merge     oldest     again
-                                waits
-======================  ======  ==========  ==========  ==========  =========  =========
-pipeline                26,988  16,248      67,096      248,091     9,664      10,288
-pipeline_eco            26,988  16,248      67,096      237,627     9,664      10,288
-pipeline_eco_one_bank   26,988  15,752      65,352      243,747     9,664      9,376
-======================  ======  ==========  ==========  ==========  =========  =========
+======================  ======  ======  ==========  ==========  ==========  =========
+Run                     Merge   Patch   Same-row    Same-row    Back as     Not the
+                        passes  passes  merge       patch       a merge     oldest
+                                        waits       waits
+======================  ======  ======  ==========  ==========  ==========  =========
+pipeline                29,548  90,304  16,248      6,288       251,716     9,664
+pipeline_eco            29,548  90,304  16,248      6,288       242,096     9,664
+pipeline_eco_one_bank   29,548  89,472  15,752      6,288       250,204     9,664
+======================  ======  ======  ==========  ==========  ==========  =========
 
-A fill is parked again only when a discard holds back its try long enough
-for its row to be read, which is why the model has a discarded fill. With
+A fill tried again is never parked again, because it is chosen only once its
+row is saved or a record is free for it, and neither can change before its
+try. The model's discarded fill still holds back a try, and is offered only
+while the chosen fill is not the oldest, to keep the run short. With
 four fills no state has three fills parked, so two parked fills of one row
 behind an older one are not reached.
 
@@ -1030,8 +1043,8 @@ Constant set to undo it      Model                  Result
                                                     request's record
 ``RECORDS_BEFORE_LAST_ROW``  messages               an image lane without its fill
 ``LOOKUP_AFTER_SAVE``        pipeline               an image lane without its fill
-``EARLY_WAIT_ONLY``          pipeline               a merge held behind a parked
-                                                    fill of another row
+``EARLY_WAIT_ONLY``          pipeline               a fill of another row that
+                                                    needs no record is parked
 ``BYPASS_FROM_F6``           pipeline               an image lane without its fill
 ``LATE_PATCH_WAITS``         pipeline               an image lane without its fill
 ``MERGE_CLEARS_EARLY``       messages, pipeline     an image lane that keeps an
@@ -1040,7 +1053,8 @@ Constant set to undo it      Model                  Result
                                                     are never hit. No check of the
                                                     image fails, because without
                                                     spares a patch is parked and
-                                                    holds no merge, so the spares
+                                                    holds no fill of another row,
+                                                    so the spares
                                                     only shorten the waits
 ``WRITE_BEFORE_READ``        pipeline_eco_one_bank  liveness fails: a near read, a
                                                     far write and a save wait on
@@ -1066,7 +1080,7 @@ decision.
   planned, a waiting fill held the image read of its own row through the
   interlock while its tag's record waited for a later row. Only an early patch
   waits for a record now, only while every spare record is in use, and it is
-  parked beside F3, so that it holds no other merge.
+  parked beside F3, so that it holds no fill of another row.
 * A merge that cleared its lanes from the early records alone missed a row
   whose lookup had already been made, and the row was written with those lanes'
   strobes low over the merge. The clear also covers the lookup's stages and the
