@@ -14,19 +14,19 @@ Revisions
 The block has three revisions with the same ports, pin order, outline,
 supply pins and constraints, so a chip can take any of them without a change
 around it. Each is a change to the routed layout of the base revision.
-Release 1.4 ships all three, each laid out again: a new base, and the ECO and
+Release 1.5 ships all three, each laid out again: a new base, and the ECO and
 metal revisions made on it.
 
 ==========  ==================================================================
 Revision    Change against the base revision
 ==========  ==================================================================
-base        none; the layout carries 67 clusters of spare cells (1,742 cells)
+base        none; the layout carries 58 clusters of spare cells (1,508 cells)
             for later metal-only fixes (plan, section Spare cells)
 ECO         the staging window's bank sets order a merge against a save write
             by its distance from the image writer (interface, section ECO
             revision). The four arbiters between the staging macros are
-            replaced, 137 cells are added, 14 base cells are removed, 108
-            resized in place and 109 moved, in the base layers and the metal
+            replaced, 138 cells are added, 11 base cells are removed, 113
+            resized in place and 66 moved, in the base layers and the metal
             above them.
 metal       ``stat_error_code`` holds the first error of each window
             instead of the latest (interface, section Metal revision). Made
@@ -65,22 +65,23 @@ File                       Contents
 =========================  ====================================================
 
 The revisions' views have the same ports, pins, outline and supply pins, so
-the LEF abstracts agree on every pin. The metal revision's GDS, netlist,
-SPEF and timing models differ from the base's only in the metal wires of the
-nets that the change routed again, on M1 to M5 around its spare cells, in
-those spare cells, and on the paths into ``stat_error_code``. Its base
-layers, and its M6 to M9, are the base's. Its ``stat_error_code`` outputs
-leave up to 41.5 ps later than the base's at SS (early clock to output of bit 0,
-416.5 to 458.0 ps), through the spare cells' longer wires. The ECO revision's
-views differ from the base's on the paths through the staging buffer and the
-image writer: on 360 pin figures at SS by more than 0.5 ps, by up to 6.1 ps
-in setup (``save_data``) and 4.7 ps in clock to output (``img_wdata``).
+the LEF abstracts agree on every pin. The metal revision keeps every cell
+and place of the base, its base layers and its M5 to M9 (its frozen
+comparison), and routes the changed nets again on M1 to M3 around its spare
+cells. Its timing models differ from the base's on 120 pin figures at SS by
+more than 0.5 ps, the largest in ``stat_error_code``, which leaves up to
+32.4 ps later than the base's at SS
+(early clock to output of bit 2, 448.3 to 480.6 ps), through the spare
+cells' longer wires. The ECO revision's views differ from the base's on the
+paths through the staging buffer and the image writer: on 194 pin figures
+at SS by more than 0.5 ps, by up to 8.4 ps in setup (``save_data``) and 5.4
+ps in clock to output (``img_wdata``).
 These figures are from ``make views-summary`` on this release's views, which
 prints the figures of each revision's views and the pins whose figures
 differ from the base's.
 
-Release 1.4 keeps the outline, pin order (``doc/pin_order.txt``, held by the
-floorplan check), supply pins and port budgets of releases 1.1 to 1.3, but
+Release 1.5 keeps the outline, pin order (``doc/pin_order.txt``, held by the
+floorplan check), supply pins and port budgets of releases 1.1 to 1.4, but
 its cells, placement, clock tree and routes are all new, so time the top
 against its views again.
 
@@ -106,25 +107,25 @@ shift    10 ns        1             1
 =======  ===========  ============  ===========
 
 The chip's clock tree drives ``clk`` at the pin, and the block's own tree
-adds its insertion delay behind it. On the base layout of release 1.4 (run
-``release-1.4``) the registers are clocked 329.4 to 364.0 ps after the pin
-at SS (191.0 to 220.5 ps at FF) and the SRAM macros 303.1 to 333.7 ps (182.3
-to 208.0 ps), from the project's clock tree script
+adds its insertion delay behind it. On the base layout of release 1.5 (run
+``release-1.5``) the registers are clocked 331.3 to 368.0 ps after the pin
+at SS (195.7 to 230.6 ps at FF) and the SRAM macros 302.5 to 334.4 ps (181.9
+to 205.2 ps), from the project's clock tree script
 (``scripts/clock_tree.tcl``). Balance the chip's tree to a block latency of
-about 342 ps at SS and 203 ps at FF, the mean over the registers. The port
+about 344 ps at SS and 205 ps at FF, the mean over the registers. The port
 budgets assume that the registers behind the ports see the mean. The spare
 flip-flops' clocks are tied low and are on no tree. The metal revision keeps
 the base's tree, and its flag hangs on the existing ungated leaf
-``clknet_leaf_124_clk``, at 340.9 ps at SS beside the status registers'
-331.6 to 339.8 ps (the same script, run ``release-1.4``). The ECO revision
+``clknet_leaf_171_clk``, at 344.2 ps at SS beside the status registers'
+338.5 to 340.8 ps (the same script, run ``release-1.5``). The ECO revision
 keeps the base's tree too, and its two near flags hang on existing leaves of
-the F4 and F6 clock gates, at 355.7 and 361.2 ps at SS beside those gates'
-means of 354.2 and 360.1 ps (the ECO's clock stage).
+the F4 and F6 clock gates, at 360.8 and 368.2 ps at SS beside those gates'
+means of 362.9 and 368.1 ps (the ECO's clock stage).
 
 Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` of 1,286 or
-1,287 flip-flops each in the base revision. In the ECO revision chain 5
-holds 1,288, with the two near flags, and in the metal revision chain 15
-holds 1,288, with the flag. The 134 spare flip-flops of the base are on
+1,287 flip-flops each in the base revision. In the ECO revision chain 4
+holds 1,289, with the two near flags, and in the metal revision chain 15
+holds 1,288, with the flag. The 116 spare flip-flops of the base are on
 no chain until a change uses them. ``test_mode`` bypasses the reset synchronizer, so
 in shift ``rst_n`` acts on the flip-flops directly.
 
@@ -274,10 +275,10 @@ at the chip level. The block is planned at about 93 mW, 53 mW of it in the
 macros (an estimate from the macros' figures and the plan's logic estimate).
 
 The M9 straps are 2.0 um wide, with VDD and VSS pairs every 6.25 um, so each
-16 um bump pad covers three straps of its net. Sign-off measured 150.7 mW at
-TT on the workload run of release 1.4's base revision, 115.8 mW of it in the
+16 um bump pad covers three straps of its net. Sign-off measured 150.4 mW at
+TT on the workload run of release 1.5's base revision, 115.7 mW of it in the
 macros and 2.23 mW of leakage, and a static drop of 1.84% on VDD and 2.15%
 (15.1 mV) on VSS with the feed points on the straps under each pad (run
-``release-1.4``). These figures are estimates, because the SRAMs' power comes
+``release-1.5``). These figures are estimates, because the SRAMs' power comes
 only from their Liberty views and the specification's estimates.
 

@@ -8,7 +8,7 @@ them is timed or routed there. Cell area excludes the 17 SRAM macros
 (20,594.8 um2). Overflow counts gcell edges short of real tracks; the
 router's count against its derated capacity is in each run's record.
 ``signoff.csv`` holds the figures that sign-off wrote with ``--record``, for
-all three revisions in run ``release-1.4``.
+all three revisions in run ``release-1.5``.
 
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
 Run                Date       Stage       WNS (ps)   TNS (ns)  Worst hold Overflow DRC   Cell area  Cells  Notes
@@ -257,4 +257,25 @@ release-1.4 eco    2026-12-23 sign-off    +5.5       0.0       +10.9      none  
 release-1.4 metal  2026-12-23 sign-off    +43.4      0.0       +5.0       none     0     14,317     85,651 whole run of pdr_metal with --record:
                                                                                                            SIGNOFF PASS, 29 checks; one mutant
                                                                                                            survived
+set-aside 1        2026-12-23 GDS         +33.0      0.0       +11.0      none     0     14,195.7   83,798 first base of the mend, flow as
+                                                                                                           released; sign-off electrical fails
+                                                                                                           on the test_mode port net; ECO patch
+                                                                                                           164 cells
+set-aside 2        2026-12-23 GDS         -51.9      -0.41     +12.3      none     n/a   14,159.8   84,278 no logic rebuilt by any repair; not
+                                                                                                           kept
+set-aside 3        2026-12-23 GDS         +30.9      0.0       +9.3       none     0     14,192.7   83,881 arbiter input nets kept, case ports
+                                                                                                           repaired after routing; the released
+                                                                                                           base
+set-aside 3 eco    2026-12-24 ECO GDS     +25.3      0.0       +9.4       none     0     14,201.5   83,971 root buffers, late base cells freed
+                                                                                                           for sizing; 138 cells added; see
+                                                                                                           set-aside.rst
+release-1.5        2026-12-23 sign-off    +31.4      0.0       +9.3       none     0     14,212     83,881 whole run of pdr with --record:
+                                                                                                           SIGNOFF PASS, 28 checks; see
+                                                                                                           release-1.5.rst
+release-1.5 eco    2026-12-24 sign-off    +25.4      0.0       +9.3       none     0     14,221     83,971 whole run of pdr_eco with --record:
+                                                                                                           SIGNOFF PASS, 29 checks; 138 added,
+                                                                                                           66 moved
+release-1.5 metal  2026-12-24 sign-off    +31.4      0.0       +9.3       none     0     14,212     83,881 whole run of pdr_metal with --record:
+                                                                                                           SIGNOFF PASS, 29 checks; 15 spares
+                                                                                                           used
 ================== ========== =========== ========== ========= ========== ======== ===== ========== ====== =====================================
