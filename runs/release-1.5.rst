@@ -1,5 +1,5 @@
 release-1.5: fills of other rows pass a waiting fill, on a new base with the ECO and metal revisions made again
-==============================================================================================================
+===============================================================================================================
 
 Release 1.5 ships the RTL of run ``set-aside`` on a base laid out again from
 synthesis, with the ECO and metal revisions made again on that base by the
